@@ -1,0 +1,328 @@
+Pyramid anchor matcher interface
+================================
+
+This document specifies what is seen at the ports and registers of
+``pam``, fully enough to verify the block from it. The arithmetic behind
+the result record is in the specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - south
+     - main clock, 7.0 ns
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - clk domain reset, active low
+   * - ``pix_valid``
+     - in
+     - 1
+     - clk
+     - west
+     - pixel beat valid
+   * - ``pix_ready``
+     - out
+     - 1
+     - clk
+     - west
+     - pixel beat accepted when high with ``pix_valid``
+   * - ``pix_data``
+     - in
+     - 32
+     - clk
+     - west
+     - four pixels, leftmost in bits 7:0
+   * - ``res_valid``
+     - out
+     - 1
+     - clk
+     - east
+     - result record valid
+   * - ``res_ready``
+     - in
+     - 1
+     - clk
+     - east
+     - record taken when high with ``res_valid``
+   * - ``res_data``
+     - out
+     - 64
+     - clk
+     - east
+     - result record
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - south
+     - AHB-Lite clock, 20 ns
+   * - ``hresetn``
+     - in
+     - 1
+     - hclk
+     - south
+     - AHB-Lite reset, active low, released synchronously to hclk
+   * - ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``,
+       ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]``,
+       ``ahb_hready``
+     - in
+     -
+     - hclk
+     - south
+     - AHB-Lite subordinate inputs
+   * - ``ahb_hreadyout``, ``ahb_hrdata[31:0]``, ``ahb_hresp``
+     - out
+     -
+     - hclk
+     - south
+     - AHB-Lite subordinate outputs
+   * - ``irq``
+     - out
+     - 1
+     - hclk
+     - south
+     - interrupt, active high level
+   * - ``scan_mode``, ``scan_en``
+     - in
+     - 1
+     -
+     - south
+     - test controls, 0 in functional operation
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, out
+     - 8
+     -
+     - south
+     - scan chains
+
+Pixel stream
+------------
+
+A beat is transferred at a rising clk edge when ``pix_valid`` and
+``pix_ready`` are both high. ``pix_data`` and ``pix_valid`` enter a
+register at the west edge, and ``pix_ready`` comes straight from one, so
+the source sees no combinational path. A tile is 1,024 beats, row by row
+from the top, 16 beats a row, pixel 0 of a beat in bits 7:0 and leftmost.
+Tiles are framed by counting beats. The first beat accepted after a clk
+reset is pixel 0 of a tile, so the source must restart its tile with the
+same reset.
+
+``pix_ready`` may fall at any beat. It is low while ``CTRL.ENABLE`` is 0
+and no tile is partly received, while both tile buffers are owned by the
+search, and during a clk reset.
+
+Result stream
+-------------
+
+A record is transferred at a rising clk edge when ``res_valid`` and
+``res_ready`` are both high. ``res_valid`` and ``res_data`` come straight
+from registers, and ``res_data`` holds its value while ``res_valid`` is
+high and ``res_ready`` low. Records leave in tile order, each exactly
+once. When the output buffer is full the next tile's search waits, and
+when tiles keep arriving ``pix_ready`` falls, so a long stall on the
+result stream loses and repeats nothing.
+
+Record layout (see the specification for the fields' arithmetic):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 63:48
+     - winner score, Q0.16
+   * - 47:36
+     - x offset, signed sixteenths of a pixel from (16, 16)
+   * - 35:24
+     - y offset, signed sixteenths of a pixel from (16, 16)
+   * - 23:16
+     - tile sequence number, modulo 256
+   * - 15
+     - x edge flag
+   * - 14
+     - y edge flag
+   * - 13
+     - zero score
+   * - 12:0
+     - zero
+
+AHB-Lite
+--------
+
+The block is an AHB-Lite subordinate selected by ``ahb_hsel``. A transfer
+starts when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high at
+an hclk edge. IDLE and BUSY transfers get a zero-wait OKAY. Every other
+transfer crosses to clk over a four-phase request and acknowledge
+handshake, during which ``ahb_hreadyout`` is low and the address, the
+write data and the control are held in registers. The response is
+OKAY, or ERROR with the usual two cycles. Read data is valid in the last
+cycle of an OKAY read. A transfer takes about eight hclk cycles when the
+engine is idle, and can take a few clk cycles more while a search holds
+the template memory.
+
+Only aligned word transfers (``ahb_hsize`` = 2, ``ahb_haddr[1:0]`` = 0)
+are supported. These get ERROR and change nothing:
+
+* a transfer of another size, or a misaligned one,
+* an address outside the register map,
+* a template write while ``CTRL.ENABLE`` is 1 or ``STATUS.IDLE`` is 0,
+* any transfer while the clk domain is in reset.
+
+Every ERROR response that the clk side gives sets ``STATUS.ERROR``. An
+ERROR given because the clk domain is in reset cannot set it.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - register
+     - access
+     - reset
+     - contents
+   * - 0x000
+     - ID
+     - RO
+     - 0x5041_xxxx
+     - bits 31:16 0x5041, bits 15:8 ``LANES``, bits 7:0 normalizer
+       latency in cycles (10)
+   * - 0x004
+     - CTRL
+     - RW
+     - 0
+     - bit 0 ENABLE, bit 1 DONE_IE, bit 2 ERROR_IE
+   * - 0x008
+     - STATUS
+     - RO, W1C
+     - 1
+     - bit 0 IDLE (read only), bit 1 ERROR, bit 2 DONE (each sticky,
+       written 1 to clear)
+   * - 0x00C
+     - TILES
+     - RO
+     - 0
+     - records taken on the result stream since the clk reset
+   * - 0x010
+     - CYCLES
+     - RO
+     - 0
+     - clk cycles from the start of the last completed search to its
+       last full-resolution score
+   * - 0x800 to 0xD3F
+     - template window
+     - RW
+     - kept
+     - 336 words, coarse template first
+
+Bits that the table does not name read as zero and ignore writes. Writes
+to the read-only registers are ignored and get OKAY.
+
+STATUS.IDLE is 1 when no tile is partly received, held for search or
+being searched and the refit has no record to finish. Records may still
+wait in the output buffer. STATUS.DONE is set when a record is taken on
+the result stream. When a set and a write-1-to-clear meet in one cycle,
+the set wins. ``irq`` is (ERROR and ERROR_IE) or (DONE and DONE_IE),
+passed to hclk through a synchronizer and a register.
+
+The template window holds the coarse template's 16 words (rows 0 to 7,
+two words a row), then the middle template's 64 words from 0x840 (16
+rows, four words a row) and the full template's 256 words from 0x940 (32
+rows, eight words a row). Each word holds four pixels, the leftmost in
+bits 7:0. Template memory word w >> 1 holds window words w and w + 1 of
+an even w, in bits 31:0 and 63:32.
+
+Enable and tile boundaries
+--------------------------
+
+Setting ENABLE lets ``pix_ready`` rise as soon as a tile buffer is free.
+Clearing ENABLE takes effect at the next tile boundary. The tile being
+received is completed, every received tile is searched and its record
+delivered, and ``pix_ready`` then stays low until ENABLE is set again.
+ENABLE set again before the boundary is reached cancels the stop. The
+search does not depend on ENABLE, so a tile already received is always
+searched.
+
+Resets
+------
+
+A clk reset (``rst_n`` low) clears every tile in flight, including
+records in the output buffer, and the registers CTRL, STATUS, TILES and
+CYCLES. ``pix_ready`` and ``res_valid`` fall at once when ``rst_n`` falls
+and stay low until the reset has been released through the synchronizer.
+The contents of all memories, templates included, are kept. ``rst_n``
+may be asserted at any time and for any length. Both clocks must run
+while ``rst_n`` is low for three clk cycles at least, so that the reset
+reaches the whole domain.
+
+An hclk reset (``hresetn`` low) alone abandons the AHB transfer in
+progress, with no response, and leaves the engine running and the
+registers as they were. While ``hresetn`` is low the front end ignores
+the bus and drives ``ahb_hreadyout`` high, ``ahb_hresp`` OKAY and ``irq``
+low. ``hresetn`` must be released synchronously to hclk, as AHB-Lite
+requires, and the transfer whose address phase ends at the first hclk
+edge after the release is taken. The first transfer after an hclk reset
+waits until the clk side has finished any handshake that was under way
+before the reset, so an acknowledge from before the reset can never
+complete a later transfer.
+
+While the clk domain is in reset, an AHB transfer gets ERROR. In its
+first cycle out of reset the clk side answers a request that is already
+pending with an error acknowledge and performs nothing, so no transfer is
+performed twice and a clk reset shorter than an hclk period cannot hang
+the bus. The request and response holding registers have no reset, and a
+transfer that the clk side acknowledged before a clk reset completes with
+OKAY and the data it was acknowledged with.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - template write against search reads
+     - cannot meet. A template write is refused with ERROR unless
+       ENABLE is 0 and IDLE is 1
+   * - template read against search reads
+     - search reads first. The AHB read waits for a free cycle of the
+       template memory and returns the stored word
+   * - builder writes against search reads, middle and coarse memories
+     - search reads first. They belong to different tiles, so the order
+       changes no data
+   * - score writes against refit reads, candidate memory
+     - score writes first and never wait. The refit reads another
+       tile's addresses in the free cycles
+   * - ENABLE cleared or set mid-tile
+     - takes effect at the next tile boundary, as above
+   * - STATUS set and write-1-to-clear in one cycle
+     - the set wins
+   * - TILES read in the cycle a record is taken
+     - the order is free. The read returns the count before or after
+       that record
+   * - AHB transfer while the clk domain is in reset
+     - ERROR, nothing performed
+   * - AHB transfer while ``hresetn`` is low
+     - ignored, as AHB-Lite defines
+   * - transfer acknowledged just before a clk reset
+     - completes with OKAY and its data
+   * - clk reset during a pending transfer, before its acknowledge
+     - ERROR, nothing performed, at the latest at the first clk cycle
+       out of reset

@@ -1,0 +1,397 @@
+Pyramid anchor matcher specification
+====================================
+
+The pyramid anchor matcher (``pam``) locks a 64x64 care-area tile to its
+die's anchor. It takes the tile's 8-bit pixels on a stream, builds a
+three-level image pyramid, correlates the anchor's templates with each
+level, and returns one 64-bit result record per tile that gives the best
+match to a sixteenth of a pixel. It is a flat hard macro in IHP SG13G2
+with eight single-port SRAM macros, clocked at 7.0 ns. Templates and
+registers are written over AHB-Lite.
+
+The ports, registers and everything that can be observed at them are
+specified in the interface specification. This document defines the
+arithmetic, the search and the structure that produce the records. The
+bit-exact reference model (``model/pam_model.py``) follows it.
+
+Levels and data
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - image
+     - template
+     - offsets per axis
+     - template pixels N
+     - n = log2 N
+   * - coarse
+     - 16 x 16
+     - 8 x 8
+     - 0 to 8
+     - 64
+     - 6
+   * - middle
+     - 32 x 32
+     - 16 x 16
+     - 0 to 16
+     - 256
+     - 8
+   * - full
+     - 64 x 64
+     - 32 x 32
+     - 0 to 32
+     - 1,024
+     - 10
+
+Pixels are unsigned 8-bit values. A pixel is addressed as (x, y), with x
+the column counted from the left and y the row counted from the top. An
+offset (dx, dy) places the template's top left pixel on image pixel
+(dx, dy), so template pixel T(u, v) meets image pixel I(dx + u, dy + v).
+The centred position is (4, 4) at the coarse level, (8, 8) at the middle
+level and (16, 16) at full resolution.
+
+Pyramid
+-------
+
+The middle level is built from the full-resolution tile and the coarse
+level from the rounded middle level, with the same filter. For an input
+level ``P`` of size S x S the output level ``Q`` has size S/2 x S/2 and
+
+.. math::
+
+   Q(i, j) = \left\lfloor \frac{\sum_{u=-2}^{2}\sum_{v=-2}^{2}
+             w_u w_v\, P(c(2i+u), c(2j+v)) + 128}{256} \right\rfloor
+
+with weights w = (1, 4, 6, 4, 1) and c(k) = min(max(k, 0), S - 1), which
+replicates the edge pixel. Output (i, j) is centred on input (2i, 2j).
+The sum is exact (at most 65,280), so its order does not matter and the
+hardware may add horizontally first. Each level is rounded exactly once,
+half up.
+
+Correlation sums
+----------------
+
+For each offset the lanes accumulate, over the N template pixels,
+
+* S_I, the sum of the image pixels under the template (18 bits),
+* S_II, the sum of their squares (26 bits),
+* S_IT, the sum of image-template products (26 bits).
+
+The template sums S_T (18 bits) and S_TT (26 bits) are accumulated once
+per level. All sums are exact.
+
+Normalizer
+----------
+
+The score of an offset is r squared, the squared normalized correlation,
+as unsigned Q0.16. It is computed exactly as follows, with every value an
+integer and every shift a truncation toward minus infinity.
+
+1. cov = N S_IT - S_I S_T, var_I = N S_II - S_I², var_T = N S_TT - S_T².
+   These are exact (N is a power of two, so N S is a shift by n). cov is
+   signed and at most 37 bits with its sign. var_I and var_T are never
+   negative.
+2. If cov <= 0, var_I = 0 or var_T = 0, the score is 0.
+3. Each of cov, var_I and var_T is normalized to a 16-bit mantissa. For a
+   positive x let b = bitlength(x) and e = b - 16. Then m = x >> e when
+   e >= 0 and m = x << -e when e < 0, so 2^15 <= m < 2^16 and the
+   mantissa is exact whenever x < 2^16. This gives (a, e_a) for cov,
+   (b, e_b) for var_I and (t, e_t) for var_T.
+4. The products a·a and b·t are formed exactly (32 bits, each in
+   [2^30, 2^32)) and normalized again in the same way to (p, e_p') and
+   (d, e_d'). The exponents are e_p = 2 e_a + e_p' and
+   e_d = e_b + e_t + e_d'.
+5. With sh = e_p - e_d the quotient q = floor(p · 2^17 / d) is formed
+   (18 bits, since p / d < 2). The score is
+
+   * 65,535 when sh >= 2,
+   * q >> (1 - sh) when sh <= 1, which is 0 when 1 - sh >= 18,
+   * then limited to 65,535.
+
+The result equals floor(65,536 · p 2^e_p / (d 2^e_d)) limited to 65,535.
+Exact r squared never exceeds 1, but the truncations can lift a perfect
+match to 65,536 or slightly above, hence the limit.
+
+The normalizer accepts one offset a cycle and has a fixed latency of 10
+cycles from the lane sums at its input to the score at its output. Its
+stage registers are named ``stage<k>_*`` with k = 1 to 10, the number of
+the stage whose logic ends in them. The latency is reported in the ID
+register, and the sequencer relies on it to write scores and insert them
+into the sorter with no handshake.
+
+Search
+------
+
+Every level is searched in blocks. A block is a set of offsets that share
+image rows. For each template row of a block the sequencer runs one work
+list, and every lane gets the same number of cycles in it.
+
+Blocks
+~~~~~~
+
+* Coarse: all 81 offsets, in five blocks. Block k (k = 0 to 3) holds the
+  offset rows dy = 2k and 2k + 1, and block 4 holds dy = 8.
+* Middle: a 3x3 window around each of the coarse level's best eight
+  offsets, in rank order. Coarse offset (cx, cy) gives the window centre
+  (min(max(2cx, 1), 15), min(max(2cy, 1), 15)), so the window always
+  holds nine valid offsets. Each window is one block, except at five
+  lanes, where windows 2j and 2j + 1 form block j.
+* Full: a 3x3 window around each of the middle level's best two offsets,
+  in rank order, with centres clamped to 1 to 31 in the same way. Each
+  window is one block, except at five lanes, where both form one block.
+
+Within a block the offsets are ordered window by window, and in each
+window (or coarse offset row pair) row by row from the top and left to
+right. This order is the order in which scores leave the normalizer and
+enter the sorter and the candidate memory. It does not depend on the
+number of lanes.
+
+Work lists
+~~~~~~~~~~
+
+A template row of width W pixels is split into P = W / 4 column groups
+of four pixels (P = 2, 4 and 8). For a block of K offsets, the work items
+of one template row are numbered k = 0 to KP - 1, item k being offset
+k div P of the block and column group k mod P. A row takes
+C = ceil(KP / L) cycles, where L = ``LANES``, and lane l takes the items
+lC to lC + C - 1 that exist, one a cycle in that order. Each lane
+therefore works through a run of neighbouring offsets, and an offset is
+split between two lanes at most, since C >= P at every lane count. The
+two partial sums of a split offset are added before the normalizer.
+
+Each lane forms four image-template products, four squares and the sum
+of four pixels in a cycle and adds them into its accumulator. The
+sequencer rounds up to whole cycles once per template row of a block.
+
+.. list-table:: Search cycles per tile (work list cycles only)
+   :header-rows: 1
+
+   * - LANES
+     - coarse
+     - middle
+     - full
+     - total
+     - bound per tile
+   * - 3
+     - 432
+     - 1,536
+     - 1,536
+     - 3,504
+     - 3,800
+   * - 4
+     - 328
+     - 1,152
+     - 1,152
+     - 2,632
+     - 2,900
+   * - 5
+     - 288
+     - 960
+     - 928
+     - 2,176
+     - 2,360
+   * - 6
+     - 216
+     - 768
+     - 768
+     - 1,752
+     - 2,000
+
+At four lanes a coarse block takes 8 rows x ceil(36 / 4) = 72 cycles and
+the last one 8 x ceil(18 / 4) = 40, so the level takes 4 x 72 + 40 = 328
+cycles. A middle block takes 16 x ceil(36 / 4) = 144 cycles and a full
+block 32 x ceil(72 / 4) = 576. The bound is 200 + 10,800 / LANES cycles
+between consecutive records in sustained operation. The difference from
+the schedule, at least 184 cycles, covers the two level changes (the last
+block's drain, the normalizer's latency, the sorter and the first rows of
+the next level, about 45 cycles each) and the start of the next tile.
+
+Block overlap
+~~~~~~~~~~~~~
+
+The window unit keeps a second set of row buffers and loads the next
+block's first rows while the current block works on its last template
+rows, so a block start costs no cycles. A block's sums leave the
+accumulators through a second bank before the next block writes them,
+one offset a cycle into the normalizer, so no sum is overwritten before
+it is drained. At a level change the next level's blocks can only start
+once the sorter holds the last score of the level before.
+
+Sorter
+------
+
+The sorter is a systolic insertion list of eight entries, cleared at the
+start of each level. An entry holds a score and its offset. An insert is
+placed after every entry whose score is greater than or equal to its own,
+so a later score that equals an earlier one ranks after it, and the last
+entry falls off. An insert whose offset is already listed is dropped,
+because neighbouring 3x3 windows overlap and score the same offset twice
+with the same result.
+
+The middle level is searched around entries 0 to 7 of the coarse list,
+the full level around entries 0 and 1 of the middle list, and entry 0 of
+the full list is the winner (wx, wy) with score s0.
+
+Refit
+-----
+
+The refit fits a parabola along each axis through the winner's score and
+its neighbours' scores, taking each neighbour from whichever full
+resolution window scored it. For the x axis, s- and s+ are the scores at
+(wx - 1, wy) and (wx + 1, wy), and likewise for y.
+
+* When both neighbours were scored, with D = s- - 2 s0 + s+, the offset
+  is f = trunc(8 (s- - s+) / D) sixteenths, and 0 when D = 0. The edge
+  flag of the axis is clear.
+* When one neighbour was scored by neither window, the two next offsets
+  on the other side, at distance 1 and 2 in direction g (g = +1 when s-
+  is missing, -1 when s+ is missing), are taken from the winner's own
+  window, which always holds them. With s1 and s2 their scores and
+  D = s0 - 2 s1 + s2, the offset is
+  f = g · trunc(8 (3 s0 - 4 s1 + s2) / D), and 0 when D = 0. The edge
+  flag of the axis is set.
+
+trunc rounds toward zero. Either result is then limited to -8 to +8.
+A window is three offsets wide and holds the winner, so at least one
+neighbour is always scored.
+
+The record's x offset is 16 (wx - 16) + f_x sixteenths of a pixel from the
+centred position, and likewise for y, each a 12-bit two's complement
+field.
+
+Result record
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 63:48
+     - winner score s0, Q0.16
+   * - 47:36
+     - x offset, signed sixteenths of a pixel from (16, 16)
+   * - 35:24
+     - y offset, signed sixteenths of a pixel from (16, 16)
+   * - 23:16
+     - tile sequence number, modulo 256, 0 for the first tile after a clk reset
+   * - 15
+     - x edge flag
+   * - 14
+     - y edge flag
+   * - 13
+     - zero score (s0 = 0)
+   * - 12:0
+     - zero
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - contents and layout
+   * - ``u_full_mem0`` to ``u_full_mem3``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - full-resolution tiles. Set 0 is memories 0 (rows 0 to 31) and 1
+       (rows 32 to 63), set 1 is memories 2 and 3. Address
+       (y mod 32) · 8 + x div 8
+   * - ``u_mid_mem``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - middle level, set s at 128 s + y · 4 + x div 8
+   * - ``u_coarse_mem``
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - coarse level, set s at 32 s + y · 2 + x div 8
+   * - ``u_tmpl_mem``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - templates, coarse at 0 (one word a row), middle at 8 (two), full
+       at 40 (four); 168 words
+   * - ``u_cand_mem``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - every score of a tile with its offset, in search order: coarse at
+       0 to 80, middle at 81 to 152, full at 153 to 170. A word holds
+       the score in bits 15:0, x in 21:16 and y in 27:22
+
+A 64-bit word holds eight pixels, the leftmost in bits 7:0. Tiles use the
+two sets in turn, set 0 first after a clk reset. Each wrapper registers
+the macro's read data in the cycle after the macro gives it, so read data
+is ready two cycles after the request. Read data of the middle, coarse
+and template memories, whose pins face band B, passes one more transport
+register on its way to band A. Each wrapper ties the BIST inputs low and
+``A_DLY`` high, and blocks writes while ``scan_mode`` is 1 or the clk
+reset is being entered.
+
+Tile flow
+---------
+
+Ingest writes an arriving tile into the free set of memories, and the
+pyramid builder writes that tile's middle and coarse levels into the same
+set of the shared memories as their words complete. The tile is handed to
+the search when its last beat and the builder's last word are written.
+The search of a tile starts when the sequencer is free and the refit and
+the output buffer have room for the record of the tile before it. It then
+owns the set until its full-resolution phase ends, and ingest can fill
+that set again only after that. While both sets are owned, ``pix_ready``
+is low.
+
+Search reads of the middle and coarse memories have priority over the
+builder's writes, which wait in a small buffer that the free read cycles
+of the schedule drain. Scores are written into the candidate memory in
+the cycle they leave the normalizer and never wait. The refit reads the
+full-resolution scores of the tile before, in cycles that the score
+writes leave free, while the next tile's coarse phase runs. The two use
+different addresses.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - func period
+     - shift period
+     - drives
+   * - clk
+     - ``clk``
+     - 7.0 ns
+     - 40 ns
+     - everything except the AHB front end
+   * - hclk
+     - ``hclk``
+     - 20.0 ns
+     - 40 ns
+     - AHB-Lite front end and the interrupt output
+
+The two clocks are asynchronous and cross only between the AHB front end
+and the registers, through two-flop synchronizers. The request and
+response handshake between them is specified in the interface
+specification.
+
+``rst_n`` resets the clk domain. Its assertion is caught at once by a
+two-stage reset synchronizer, which drops ``pix_ready`` and ``res_valid``
+immediately. At the next clk edge a flip-flop without reset blocks every
+SRAM enable, and one edge later the rest of the clk logic is reset. A
+write that is under way when ``rst_n`` falls therefore completes with
+stable address and data, and memory contents survive. The release passes
+the same synchronizer.
+
+``hresetn`` resets the AHB front end directly, because AHB-Lite releases
+it synchronously to hclk. The front end's flip-flops leave reset at the
+hclk edge that the bus sees as the first one out of reset, so the first
+address phase after the reset is taken.
+
+The modes are ``func`` (``scan_mode`` = 0, ``scan_en`` = 0) and ``shift``
+(``scan_mode`` = 1, ``scan_en`` = 1, both clocks at 40 ns). In
+``scan_mode`` the clk reset synchronizer is bypassed so that ``rst_n``
+reaches the flip-flops directly. Clock gates (``pam_clock_gate`` on
+``sg13g2_slgcp_1``) stop the lanes, the window, the normalizer and the
+pyramid builder when they have no work, with the test enable on
+``scan_en``. There are eight scan chains. Chain 7 holds only hclk
+flip-flops and chains 0 to 6 hold the clk flip-flops, balanced to within
+10%, so no chain changes clock.
