@@ -1,0 +1,161 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in
+it and had only the requirements and the plan. They worked concrete cases
+through it for ordinary operation, for limits, errors and mode changes,
+and for the budgets. A second review of the plan, by reading alone,
+brought four more cases (R-1 to R-4). Every case below held for the plan
+as it then stood, and the plan was corrected. The last column names the
+test or run that covers each case, and its state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - At four lanes all 18 offsets of a coarse block finish in its last
+       template row, the normalizer drains one a cycle, and the next
+       block rewrites the first accumulator slots at once, so at least
+       two sums of every block are lost.
+     - serious
+     - A block's totals leave through a drain array before the next
+       block writes its slots, one offset a cycle into the normalizer.
+     - RTL assertion that no drain entry is overwritten before it is
+       read; every record compared with the model at three to six lanes
+   * - DR-2
+     - With a registered ``res_ready`` the output registers reload before
+       the ready arrives, so a record held high is shown and taken twice.
+     - serious
+     - ``res_valid`` and ``res_data`` come from registers, and the live
+       ``res_ready`` drives their load enable and the buffer's pop.
+     - testbench run ``stalls``: back-to-back records with ``res_ready``
+       held high and random, each record counted once
+   * - DR-3
+     - True position (17.3, 16.0). The winner 17 sits on the edge of its
+       own window, and its neighbour 16, scored by the other window, is
+       not used, so the offset loses its fraction.
+     - serious
+     - The refit takes each neighbour from whichever window scored it,
+       and sets the edge flag only when neither did.
+     - testbench run ``subpixel`` at odd and even shifts on both axes;
+       edge-flag share printed by ``workload``
+   * - DR-4
+     - At five lanes per-row rounding gives 2,272 cycles against a bound
+       of 2,360, and block starts that fetch one row at a time cost
+       about 15 cycles each.
+     - serious
+     - At five lanes two 3x3 windows form one block (both at full
+       resolution), and the window prefetches the next block's first
+       rows into a second set of row buffers.
+     - ``FIGURE tile_cycles`` of the workload run at three, four, five
+       and six lanes
+   * - DR-5
+     - ``res_ready`` held low fills the output buffer, and nothing holds
+       the search, so the next full-resolution phase overwrites the
+       scores that a later refit needs.
+     - serious
+     - A tile's search starts only when the refit and the output buffer
+       have room for the previous tile's record. Otherwise the tile
+       buffers stay owned and ``pix_ready`` falls.
+     - testbench run ``long_stall``: every record once and in order
+   * - DR-6
+     - Tiles are framed by counting beats, so a clk reset after beat 500
+       with a source that does not restart shifts every later tile.
+     - serious
+     - The first beat accepted after a clk reset is pixel 0 of a tile,
+       and the source restarts its tile with the same reset.
+     - testbench run ``clk_reset``: mid-tile reset with the source
+       restarting, later records compared with the model
+   * - DR-7
+     - A 3 ns ``rst_n`` pulse during a crossing access: the clk side
+       waits for the request to fall and the hclk side for an
+       acknowledge, so ``ahb_hreadyout`` stays low for ever.
+     - serious
+     - In its first cycle out of reset the clk side answers a request
+       that is already high with an error acknowledge.
+     - testbench run ``ahb_reset``: short ``rst_n`` pulse during a
+       crossing, watchdog on ``ahb_hreadyout``, ERROR checked
+   * - DR-8
+     - A read acknowledged just before a clk reset returns OKAY with a
+       cleared value, and a template write done just before it returns
+       ERROR although the word was written.
+     - minor
+     - The request and response holding registers have no reset, and
+       an access acknowledged before a clk reset completes with OKAY.
+     - testbench run ``ahb_reset``: reset one cycle after an acknowledge,
+       for a read and for a template write
+   * - R-1
+     - The host is loading templates and ``rst_n`` falls just before a
+       clk edge while a write is at the template memory. Its address and
+       enable flip-flops clear at once, each with its own delay, so the
+       macro can latch a changing address with the write on and damage
+       another word. Recovery and removal checks cover only the release.
+     - serious
+     - The clk reset is sequenced. Its assertion drops the port handshake
+       flip-flops at once, a flip-flop without reset blocks every SRAM
+       enable at the next clk edge, and the rest of the clk logic is
+       reset one edge later, so the reset's arrival is timed like data.
+     - RTL assertion in the reset synchronizer that the core reset
+       follows the memory block; testbench run ``clk_reset`` resets
+       during template loading and reads every template word back
+   * - R-2
+     - ``hresetn`` is released after hclk edge 0 and passes a two-stage
+       synchronizer, so the front end leaves reset only after edge 2,
+       while the manager's first address phase ends at edge 2. The
+       transfer is lost and the manager sees OKAY.
+     - serious
+     - ``hresetn`` resets the front end directly, since AHB-Lite
+       releases it synchronously to hclk, and its recovery and removal
+       are timed.
+     - testbench run ``hclk_reset``: a CTRL write in the first cycle
+       after the release, read back; recovery and removal in sign-off
+       timing
+   * - R-3
+     - True position (17.0, 17.4). The middle level's best two give full
+       windows that cover y 17 to 19 only, the winner is (17, 17), and
+       its neighbour at y = 16 was never scored. The plan returned a
+       zero fraction with the edge flag, six sixteenths off, and the
+       model followed the same rule.
+     - serious
+     - When one neighbour was scored by neither window, the parabola
+       goes through the winner and the next two offsets on the other
+       side, which its own window holds, and the result is limited to
+       eight sixteenths either way. The edge flag marks such a fit.
+     - model self-test and testbench run ``subpixel`` with the case
+       (17.0, 17.4)
+   * - R-4
+     - A template read waits for the search, and ``hresetn`` pulses for
+       5 ns just after the clk side took it. The front end restarts and
+       raises a new request before the old acknowledge rises, then takes
+       that acknowledge as its own and returns OKAY, and the new write
+       is never performed.
+     - serious
+     - After an hclk reset the front end holds back its first request
+       until a synchronized clk-side busy flag, which covers request
+       seen to acknowledge withdrawn, reads low. Its synchronizer resets
+       to busy.
+     - testbench run ``hclk_reset``: short ``hresetn`` pulse during a
+       crossing that waits for the search, then a write read back
+
+Checked and found sound
+-----------------------
+
+Memory word counts and the template window, the schedule figures at
+three, four and six lanes, image and template bandwidth per block, the
+builder's write rate against the shared memory ports, the bit widths of
+the lane sums, the normalizer and the record, the outline arithmetic
+(macros 659,061 um², core about 2,040 x 1,275 um), the macro rows and
+bands, pins per edge, SRAM read and setup timing with the capture
+register at the macro, the port budgets after uncertainty and derates,
+the normalizer's fit in its stages, scan shift timing, and static IR drop
+with the supply pins on TopMetal1.
+
+The fixes for R-1 to R-4 change the plan's reset scheme and refit. They
+were checked against the cases above, but have not had a second review
+by reviewers outside the design.
