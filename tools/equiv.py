@@ -1,0 +1,82 @@
+#!/usr/bin/env python3
+"""Equivalence of a placed netlist with the RTL, by gatesyn's reference and eqcheck."""
+import argparse
+import os
+import re
+import shutil
+import subprocess
+import sys
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--folder", required=True)
+parser.add_argument("--netlist", required=True)
+parser.add_argument("--top", required=True)
+parser.add_argument("--lanes", required=True)
+parser.add_argument("--threads", default="4")
+parser.add_argument("--stages", required=True)
+parser.add_argument("--libs", required=True)
+parser.add_argument("--rtl", required=True)
+parser.add_argument("--budget", default="900")
+args = parser.parse_args()
+
+# eqcheck refuses paths through a symbolic link and inputs in its working folder
+folder = os.path.realpath(args.folder)
+inputs = os.path.join(folder, "in")
+shutil.rmtree(folder, ignore_errors=True)
+os.makedirs(inputs)
+libs = args.libs.split()
+root = os.getcwd()
+
+# scan outputs are stitched after synthesis, so they are compared on neither side
+removed = [f"scan_out[{k}]" for k in range(8)]
+reference = os.path.join(inputs, "reference.v")
+command = ["gatesyn", "ref", "--top", args.top, "-G", f"LANES={args.lanes}",
+           "--findings", reference + ".findings", "-o", reference]
+for lib in libs:
+    command += ["--lib", lib]
+command += ["--remove-port", "scan_out"]
+command += [os.path.join(root, path) for path in args.rtl.split()]
+print(" ".join(command), flush=True)
+if subprocess.run(command).returncode != 0:
+    sys.exit("reference was not written")
+
+text = open(args.netlist).read()
+header = re.search(r"module\s+%s\s*\((.*?)\);" % re.escape(args.top), text, re.S)
+if not header:
+    sys.exit("no module %s in %s" % (args.top, args.netlist))
+ports = [port.strip() for port in header.group(1).split(",")]
+kept = [port for port in ports if port != "scan_out"]
+if len(kept) == len(ports):
+    sys.exit("the netlist has no scan_out port")
+text = text[:header.start(1)] + ",\n ".join(kept) + text[header.end(1):]
+text, count = re.subn(r"\boutput\s+(\[7:0\]\s*)scan_out\s*;", r"wire \1scan_out;", text)
+if count != 1:
+    sys.exit("scan_out declaration not found in %s" % args.netlist)
+netlist = os.path.join(inputs, "netlist.v")
+open(netlist, "w").write(text)
+
+stages = os.path.join(inputs, "stages")
+shutil.copytree(os.path.realpath(args.stages), stages)
+
+job = os.path.join(folder, "job.yaml")
+with open(job, "w") as out:
+    out.write("input_paths:\n  - ['in/reference.v', 'in/reference.v.boxes']\n  - ['in/netlist.v', 'in/reference.v.boxes']\n")
+    out.write(f"verilog_design1_top: '{args.top}'\n")
+    out.write(f"verilog_design2_top: '{args.top}'\n")
+    out.write("liberty_files: [%s]\n" % ", ".join(f"'{lib}'" for lib in libs))
+    out.write("mode: replace\n")
+    out.write("golden_x: free\n")
+    out.write("coarse_cells: true\n")
+    out.write("clock: [clk, hclk]\n")
+    out.write("constants: {scan_en: 0}\n")
+    # two clocks: glitches and crossings are left to the crossing check at sign-off
+    out.write("control_rule: off\n")
+    out.write("hints: ['in/stages']\n")
+    out.write(f"threads: {args.threads}\n")
+    out.write(f"budget_wall_s: {args.budget}\n")
+    out.write("report_json: report.json\n")
+    out.write("log_file: eqcheck.log\n")
+
+result = subprocess.run(["eqcheck", "--config", "job.yaml"], cwd=folder)
+print("eqcheck exit %d (0 equivalent, 1 not equivalent, 2 no answer)" % result.returncode)
+sys.exit(0 if result.returncode == 0 else 1)
