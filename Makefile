@@ -1,0 +1,112 @@
+include tools/tools.mk
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+
+LANES ?= 4
+THREADS ?= 4
+DESIGN ?= design.json
+FLOW := build/flow
+PDK_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN)"))["top"])')
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
+RTL_INCLUDES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)")).get("inc") or []))')
+
+MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+TECH_LEF := $(PDK_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef
+CELL_LEFS := $(PDK_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(foreach m,$(MACROS),$(PDK_REF)/sg13g2_sram/lef/$(m).lef)
+SLOW_LIBS := $(PDK_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(foreach m,$(MACROS),$(PDK_REF)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
+SDC := constraints/func.sdc
+SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/common.sdc
+SYNTH_OUT := $(FLOW)
+
+export TOP LANES THREADS SDC RTL_FILES RTL_INCLUDES TECH_LEF CELL_LEFS SLOW_LIBS SYNTH_OUT FLOW
+
+# a stage reruns when the hash of its inputs' contents changes, not their dates
+define input_hash
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo "LANES=$(LANES) THREADS=$(THREADS) TOP=$(TOP)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(basename $(@F)) changed"; fi
+endef
+
+.PHONY: all synth floorplan scan grid place ci-flow equiv early check check-fault picture clean FORCE
+FORCE:
+
+all: place
+
+synth: $(FLOW)/synth.v
+floorplan: $(FLOW)/1_floorplan.odb
+scan: $(FLOW)/2_scan.odb
+grid: $(FLOW)/3_grid.odb
+place: $(FLOW)/4_place.def
+
+# synthesis
+$(FLOW)/synth.hash: FORCE
+	$(call input_hash,$(RTL_FILES) tools/synth.tcl $(SDC_FILES))
+
+$(FLOW)/synth.v: $(FLOW)/synth.hash
+	$(SYNTH_RUN) > $(FLOW)/synth.log 2>&1 || { tail -20 $(FLOW)/synth.log; exit 1; }
+	python3 scripts/count_cells.py $(FLOW)/synth.v > $(FLOW)/synth_cells.rpt
+	cat $(FLOW)/synth_cells.rpt
+
+# layout stages
+LAYOUT_COMMON := flow/settings.tcl $(SDC_FILES)
+
+$(FLOW)/floorplan.hash: $(FLOW)/synth.v FORCE
+	$(call input_hash,$(FLOW)/synth.v flow/floorplan.tcl $(LAYOUT_COMMON))
+
+$(FLOW)/1_floorplan.odb: $(FLOW)/floorplan.hash
+	$(call LAYOUT_RUN,flow/floorplan.tcl) > $(FLOW)/1_floorplan.log 2>&1 || { tail -30 $(FLOW)/1_floorplan.log; exit 1; }
+
+$(FLOW)/scan.hash: $(FLOW)/1_floorplan.odb FORCE
+	$(call input_hash,$(FLOW)/1_floorplan.odb flow/scan_swap.tcl $(LAYOUT_COMMON))
+
+$(FLOW)/2_scan.odb: $(FLOW)/scan.hash
+	$(call LAYOUT_RUN,flow/scan_swap.tcl) > $(FLOW)/2_scan.log 2>&1 || { tail -30 $(FLOW)/2_scan.log; exit 1; }
+
+$(FLOW)/grid.hash: $(FLOW)/2_scan.odb FORCE
+	$(call input_hash,$(FLOW)/2_scan.odb flow/grid.tcl $(LAYOUT_COMMON))
+
+$(FLOW)/3_grid.odb: $(FLOW)/grid.hash
+	$(call LAYOUT_RUN,flow/grid.tcl) > $(FLOW)/3_grid.log 2>&1 || { tail -30 $(FLOW)/3_grid.log; exit 1; }
+
+$(FLOW)/place.hash: $(FLOW)/3_grid.odb FORCE
+	$(call input_hash,$(FLOW)/3_grid.odb flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_COMMON))
+
+$(FLOW)/4_place.def: $(FLOW)/place.hash
+	$(call LAYOUT_RUN,flow/place.tcl) > $(FLOW)/4_place.log 2>&1 || { tail -30 $(FLOW)/4_place.log; exit 1; }
+	grep -A12 "^worst slack" $(FLOW)/4_place_timing.rpt | head -20 || true
+
+# checks
+equiv: $(FLOW)/4_place.def
+	$(call EQUIV_RUN,$(FLOW)/equiv,$(FLOW)/4_place.v)
+
+early: $(FLOW)/4_place.def
+	signoff run signoff/$(TOP).toml --early $(FLOW)/4_place.def
+
+check: $(FLOW)/4_place.def
+	CHECK_PART=floorplan $(call VIEW_RUN,scripts/check_floorplan.tcl) > $(FLOW)/check_floorplan.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL)" $(FLOW)/check_floorplan.log; test $$status -eq 0
+	CHECK_PART=placed $(call VIEW_RUN,scripts/check_floorplan.tcl) > $(FLOW)/check_placed.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL)" $(FLOW)/check_placed.log; test $$status -eq 0
+
+# the check must reject a layout with one SRAM turned
+check-fault: $(FLOW)/4_place.def
+	mkdir -p $(FLOW)/fault
+	python3 scripts/turn_macro.py $(FLOW)/4_place.def $(FLOW)/fault/turned_macro.def
+	CHECK_DEF=$(FLOW)/fault/turned_macro.def $(call VIEW_RUN,scripts/check_floorplan.tcl) > $(FLOW)/fault/check.log 2>&1; \
+	  status=$$?; grep "^FAIL" $(FLOW)/fault/check.log; test $$status -eq 1 && grep -q "^FAIL macro u_full_mem0 orientation" $(FLOW)/fault/check.log
+
+ci-flow: $(FLOW)/4_place.def
+	$(MAKE) equiv
+	$(MAKE) early
+	$(MAKE) check
+	$(MAKE) check-fault
+
+picture: $(FLOW)/4_place.def
+	$(call VIEW_RUN,flow/picture.tcl)
+
+clean:
+	rm -rf $(FLOW)

@@ -1,0 +1,12 @@
+read_lef $::env(TECH_LEF)
+foreach lef $::env(CELL_LEFS) { read_lef $lef }
+set def [expr {[info exists ::env(PICTURE_DEF)] ? $::env(PICTURE_DEF) : "$::env(FLOW)/4_place.def"}]
+set image [expr {[info exists ::env(PICTURE)] ? $::env(PICTURE) : "$::env(FLOW)/4_place.png"}]
+read_def $def
+gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Nets/Power" visible [expr {[info exists ::env(PICTURE_GRID)]}]
+gui::set_display_controls "Nets/Ground" visible [expr {[info exists ::env(PICTURE_GRID)]}]
+gui::fit
+set box [[ord::get_db_block] getDieArea]
+set area [list 0 0 [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+save_image -width 1600 -area $area $image

@@ -1,0 +1,39 @@
+source flow/settings.tcl
+source flow/scan_stitch.tcl
+load_stage 3_grid
+read_constraints constraints/func.sdc
+set_wire_values
+set_routing_layers -signal $signal_layers
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dlygate4sd1_1 sg13g2_antennanp}
+set block [ord::get_db_block]
+
+# global placement with the flops' scan pins still open
+global_placement -density 0.65 -timing_driven
+
+stitch_scan_chains
+
+# port buffers, scan_en tree and electrical repair
+buffer_ports
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
+# timing at the slow corner, derates and uncertainties from the constraints
+estimate_parasitics -placement
+set report $flow_dir/4_place_timing.rpt
+with_output_to_variable unconstrained { check_setup -verbose }
+report_worst_slack -max > $report
+report_tns >> $report
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 >> $report
+report_checks -path_delay min -group_path_count 3 -digits 3 >> $report
+puts [exec head -4 $report]
+
+write_db $flow_dir/4_place.odb
+write_def $flow_dir/4_place.def
+write_verilog $flow_dir/4_place.v
+
+if {[string trim $unconstrained] ne ""} {
+  puts $unconstrained
+  error "timing setup is incomplete"
+}
