@@ -14,8 +14,10 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(D
 RTL_INCLUDES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)")).get("inc") or []))')
 
 MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
-TECH_LEF := $(PDK_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef
-CELL_LEFS := $(PDK_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(foreach m,$(MACROS),$(PDK_REF)/sg13g2_sram/lef/$(m).lef)
+# sign-off reads the layout with the open flow's views of the kit, so the layout is made with them too
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+TECH_LEF := $(PLATFORM)/lef/sg13g2_tech.lef
+CELL_LEFS := $(PLATFORM)/lef/sg13g2_stdcell.lef $(foreach m,$(MACROS),$(PDK_REF)/sg13g2_sram/lef/$(m).lef)
 SLOW_LIBS := $(PDK_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(foreach m,$(MACROS),$(PDK_REF)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
 SDC := constraints/func.sdc

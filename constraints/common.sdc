@@ -10,7 +10,9 @@ set_clock_uncertainty -hold 0.05 [get_clocks hclk]
 set_clock_uncertainty -setup 0.6 [get_clocks hclk]
 
 # mode
+# scan_mode selects the reset bypass and blocks SRAM writes, 0 in func and 1 in shift
 set_case_analysis $scan_setting [get_ports scan_mode]
+# scan_en selects the scan data of every flip-flop, 0 in func and 1 in shift
 set_case_analysis $scan_setting [get_ports scan_en]
 
 # drivers and loads
@@ -25,9 +27,10 @@ set result_outputs [get_ports {res_valid res_data[*]}]
 set clk_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set hclk_outputs [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp irq scan_out[7]}]
 
-set_driving_cell -lib_cell sg13g2_buf_2 -pin X [concat $pixel_inputs $result_inputs]
+set_driving_cell -lib_cell $pixel_driver -pin X $pixel_inputs
+set_driving_cell -lib_cell $result_driver -pin X $result_inputs
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [concat $clk_inputs $hclk_inputs $test_inputs [get_ports {clk hclk rst_n}]]
-set_load 0.05 $pixel_outputs
+set_load $pixel_load $pixel_outputs
 set_load 0.02 [concat $result_outputs $clk_outputs $hclk_outputs]
 
 # derates

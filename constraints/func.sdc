@@ -1,8 +1,11 @@
 set clk_period 7.0
 set hclk_period 20.0
-set pixel_budget 4.55
-set result_budget 3.15
 set scan_setting 0
+set pixel_budget 4.55
+set pixel_driver sg13g2_buf_2
+set pixel_load 0.05
+set result_budget 3.15
+set result_driver sg13g2_buf_2
 
 source constraints/common.sdc
 
