@@ -19,6 +19,17 @@ repair_design
 detailed_placement
 check_placement -verbose
 
+# supplies of the new buffers
+global_connect
+set loose {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} { lappend loose [$iterm getName] }
+  }
+}
+if {[llength $loose]} { error "[llength $loose] supply pins are unconnected, such as [lrange $loose 0 4]" }
+foreach net {VDD VSS} { check_power_grid -net $net }
+
 # timing at the slow corner, derates and uncertainties from the constraints
 estimate_parasitics -placement
 set report $flow_dir/4_place_timing.rpt
