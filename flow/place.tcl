@@ -35,7 +35,9 @@ estimate_parasitics -placement
 set report $flow_dir/4_place_timing.rpt
 with_output_to_variable unconstrained { check_setup -verbose }
 report_worst_slack -max > $report
-report_tns >> $report
+report_tns -max >> $report
+report_worst_slack -min >> $report
+report_tns -min >> $report
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 >> $report
 report_checks -path_delay min -group_path_count 3 -digits 3 >> $report
 puts [exec head -4 $report]
