@@ -20,7 +20,7 @@ case $unit in
   pam_sram)       rtl="pam_sram_256x64 pam_sram_64x64 pam_sram_256x32"; models=$sram_models ;;
   pam_clock_gate) rtl="pam_clock_gate"; models=$cell_models ;;
   pam_reset_sync) rtl="pam_sync pam_reset_sync"; models="" ;;
-  pam_host)       rtl="pam_sync pam_ahb pam_regs"; models="" ;;
+  pam_host)       rtl="pam_sync pam_reset_sync pam_ahb pam_regs"; models="" ;;
   pam_ingest)     rtl="pam_ingest"; models="" ;;
   pam_pyramid)    rtl="pam_clock_gate pam_pyramid"; models=$cell_models ;;
   *) echo "unknown unit $unit"; exit 2 ;;
@@ -39,7 +39,7 @@ if [ -z "$simulator" ]; then
   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN --timescale 1ns/1ps \
     -DFUNCTIONAL -f "$list" --top-module "${unit}_tb" -Mdir "$work/verilator" > "$work/build.log" 2>&1 \
     || { tail -30 "$work/build.log"; exit 1; }
-  "$work/verilator/V${unit}_tb" | tee "$work/run.log" || true
+  "$work/verilator/V${unit}_tb" +verilator+error+limit+100 | tee "$work/run.log" || true
 else
   $simulator -DFUNCTIONAL -f "$list" --top "${unit}_tb" 2>&1 | tee "$work/run.log" || true
 fi

@@ -1,0 +1,149 @@
+module pam_ahb (
+  input  logic        hclk,
+  input  logic        hresetn,
+  input  logic        ahb_hsel,
+  input  logic [11:0] ahb_haddr,
+  // sequential and non-sequential transfers are served alike
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [1:0]  ahb_htrans,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic        ahb_hwrite,
+  input  logic [2:0]  ahb_hsize,
+  input  logic [31:0] ahb_hwdata,
+  input  logic        ahb_hready,
+  output logic        ahb_hreadyout,
+  output logic [31:0] ahb_hrdata,
+  output logic        ahb_hresp,
+  output logic        irq,
+  output logic        host_req,
+  output logic        host_write,
+  output logic [11:0] host_addr,
+  output logic [2:0]  host_size,
+  output logic [31:0] host_wdata,
+  input  logic        host_ack,
+  input  logic        host_error,
+  input  logic [31:0] host_rdata,
+  input  logic        host_busy,
+  input  logic        clk_up,
+  input  logic        irq_level
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    WAIT,
+    CROSS,
+    DONE,
+    ERROR_FIRST,
+    ERROR_LAST
+  } state_t;
+
+  state_t state;
+  logic   ack_seen;
+  logic   busy_seen;
+  logic   up_seen;
+  logic   irq_seen;
+  logic   start;
+  logic   open_phase;
+  logic   crossing_free;
+
+  // clk side flags
+  pam_sync #(
+    .RESET_VALUE (1'b0)
+  ) u_ack_sync (
+    .clk   (hclk),
+    .rst_n (hresetn),
+    .d     (host_ack),
+    .q     (ack_seen)
+  );
+
+  // busy after an hclk reset until shown otherwise
+  pam_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_busy_sync (
+    .clk   (hclk),
+    .rst_n (hresetn),
+    .d     (host_busy),
+    .q     (busy_seen)
+  );
+
+  // up after an hclk reset, so the busy hold-back decides first
+  pam_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_up_sync (
+    .clk   (hclk),
+    .rst_n (hresetn),
+    .d     (clk_up),
+    .q     (up_seen)
+  );
+
+  pam_sync #(
+    .RESET_VALUE (1'b0)
+  ) u_irq_sync (
+    .clk   (hclk),
+    .rst_n (hresetn),
+    .d     (irq_level),
+    .q     (irq_seen)
+  );
+
+  // transfer acceptance
+  assign open_phase    = (state == IDLE) | (state == DONE) | (state == ERROR_LAST);
+  assign start         = open_phase & ahb_hsel & ahb_hready & ahb_htrans[1];
+  assign crossing_free = ~ack_seen & ~busy_seen;
+
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      state    <= IDLE;
+      host_req <= 1'b0;
+    end else begin
+      case (state)
+        WAIT: begin
+          if (!up_seen) begin
+            state <= ERROR_FIRST;
+          end else if (crossing_free) begin
+            state    <= CROSS;
+            host_req <= 1'b1;
+          end
+        end
+        CROSS: begin
+          if (ack_seen) begin
+            host_req <= 1'b0;
+            state    <= host_error ? ERROR_FIRST : DONE;
+          end
+        end
+        ERROR_FIRST: begin
+          state <= ERROR_LAST;
+        end
+        default: begin
+          state <= start ? WAIT : IDLE;
+        end
+      endcase
+    end
+  end
+
+  // holding registers
+  always_ff @(posedge hclk) begin
+    if (start) begin
+      host_write <= ahb_hwrite;
+      host_addr  <= ahb_haddr;
+      host_size  <= ahb_hsize;
+    end
+    if (state == WAIT) begin
+      host_wdata <= ahb_hwdata;
+    end
+    if (state == CROSS && ack_seen) begin
+      ahb_hrdata <= host_rdata;
+    end
+  end
+
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      irq <= 1'b0;
+    end else begin
+      irq <= irq_seen;
+    end
+  end
+
+  assign ahb_hreadyout = open_phase;
+  assign ahb_hresp     = (state == ERROR_FIRST) | (state == ERROR_LAST);
+
+endmodule
