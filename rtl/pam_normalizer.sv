@@ -19,12 +19,12 @@ module pam_normalizer #(
   output logic [TAG_WIDTH-1:0] out_tag
 );
 
-  // n s for n = 6, 8, 10
-  function automatic logic [35:0] scale(input logic [25:0] sum, input logic [1:0] level);
+  // n s for n = 6, 8, 10, less the six low bits that are always zero
+  function automatic logic [29:0] scale(input logic [25:0] sum, input logic [1:0] level);
     case (level)
-      2'd0:    scale = {4'd0, sum, 6'd0};
-      2'd1:    scale = {2'd0, sum, 8'd0};
-      default: scale = {sum, 10'd0};
+      2'd0:    scale = {4'd0, sum};
+      2'd1:    scale = {2'd0, sum, 2'd0};
+      default: scale = {sum, 4'd0};
     endcase
   endfunction
 
@@ -61,10 +61,10 @@ module pam_normalizer #(
 
   logic                 stage1_valid;
   logic [TAG_WIDTH-1:0] stage1_tag;
-  logic [35:0]          stage1_scaled_it;
-  logic [35:0]          stage1_scaled_ii;
+  logic [29:0]          stage1_scaled_it;
+  logic [29:0]          stage1_scaled_ii;
   logic [35:0]          stage1_product_it;
-  logic [35:0]          stage1_product_ii;
+  logic [34:0]          stage1_square_i;
   logic [17:0]          stage1_template_sum_t;
   logic [25:0]          stage1_template_sum_tt;
   logic [1:0]           stage1_template_level;
@@ -76,8 +76,8 @@ module pam_normalizer #(
   logic [5:0]           stage2_cov_zeros;
   logic [15:0]          stage2_var_i_mantissa;
   logic [5:0]           stage2_var_i_zeros;
-  logic [35:0]          stage2_var_t_scaled;
-  logic [35:0]          stage2_var_t_square;
+  logic [29:0]          stage2_var_t_scaled;
+  logic [34:0]          stage2_var_t_square;
 
   logic                 stage3_valid;
   logic [TAG_WIDTH-1:0] stage3_tag;
@@ -196,12 +196,19 @@ module pam_normalizer #(
   end
 
   // stage 1: products
+  // bit 1 of a square is always zero, so it is neither stored nor read
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [35:0] square_i;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign square_i = in_sum_i * in_sum_i;
+
   always_ff @(posedge gclk) begin
     stage1_tag <= in_tag;
     stage1_scaled_it <= scale(in_sum_it, in_level);
     stage1_scaled_ii <= scale(in_sum_ii, in_level);
     stage1_product_it <= in_sum_i * stage1_template_sum_t;
-    stage1_product_ii <= in_sum_i * in_sum_i;
+    stage1_square_i <= {square_i[35:2], square_i[0]};
   end
 
   // stage 2: differences and mantissas
@@ -209,11 +216,16 @@ module pam_normalizer #(
   logic [35:0] variance_i;
   logic [21:0] cov_normalized;
   logic [21:0] var_i_normalized;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [35:0] square_t;
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  assign covariance = {1'b0, stage1_scaled_it} - {1'b0, stage1_product_it};
-  assign variance_i = stage1_scaled_ii - stage1_product_ii;
+  assign covariance = {1'b0, stage1_scaled_it, 6'd0} - {1'b0, stage1_product_it};
+  assign variance_i = {stage1_scaled_ii, 6'd0} - {stage1_square_i[34:1], 1'b0, stage1_square_i[0]};
   assign cov_normalized = normalize(covariance[35:0]);
   assign var_i_normalized = normalize(variance_i);
+
+  assign square_t = stage1_template_sum_t * stage1_template_sum_t;
 
   always_ff @(posedge gclk) begin
     stage2_tag <= stage1_tag;
@@ -223,7 +235,7 @@ module pam_normalizer #(
     stage2_var_i_mantissa <= var_i_normalized[15:0];
     stage2_var_i_zeros <= var_i_normalized[21:16];
     stage2_var_t_scaled <= scale(stage1_template_sum_tt, stage1_template_level);
-    stage2_var_t_square <= stage1_template_sum_t * stage1_template_sum_t;
+    stage2_var_t_square <= {square_t[35:2], square_t[0]};
   end
 
   // stage 3: products of mantissas, renormalized
@@ -235,7 +247,7 @@ module pam_normalizer #(
   logic [31:0] divisor_product;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign variance_t = stage2_var_t_scaled - stage2_var_t_square;
+  assign variance_t = {stage2_var_t_scaled, 6'd0} - {stage2_var_t_square[34:1], 1'b0, stage2_var_t_square[0]};
   assign var_t_normalized = normalize(variance_t);
   assign numerator_product = stage2_cov_mantissa * stage2_cov_mantissa;
   assign divisor_product = stage2_var_i_mantissa * stage3_var_t_mantissa;

@@ -38,23 +38,28 @@ module pam_sorter (
   logic [ENTRIES-1:0] take_above;
 
   always_comb begin
-    for (int i = 0; i < ENTRIES; i++) begin
-      if (i == 0)
-        take_insert[i] = !ahead[i];
-      else
-        take_insert[i] = !ahead[i] && ahead[i-1];
-      take_above[i] = i > 0 && !ahead[i] && !take_insert[i];
+    take_insert[0] = !ahead[0];
+    take_above[0] = 1'b0;
+    for (int i = 1; i < ENTRIES; i++) begin
+      take_insert[i] = !ahead[i] && ahead[i-1];
+      take_above[i] = !ahead[i] && !ahead[i-1];
     end
   end
 
   // a clear in the cycle of an insert leaves the list holding that insert alone
+  logic store;
+
+  assign store = insert_valid && (clear || !duplicate);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_valid <= '0;
     end else if (clear) begin
       entry_valid <= {{(ENTRIES-1){1'b0}}, insert_valid};
-    end else if (insert_valid && !duplicate) begin
-      for (int i = 0; i < ENTRIES; i++) begin
+    end else if (store) begin
+      if (take_insert[0])
+        entry_valid[0] <= 1'b1;
+      for (int i = 1; i < ENTRIES; i++) begin
         if (take_insert[i])
           entry_valid[i] <= 1'b1;
         else if (take_above[i])
@@ -64,17 +69,20 @@ module pam_sorter (
   end
 
   always_ff @(posedge clk) begin
-    if (insert_valid && (clear || !duplicate)) begin
-      for (int i = 0; i < ENTRIES; i++) begin
-        if ((clear && i == 0) || (!clear && take_insert[i])) begin
-          entry_score[i] <= insert_score;
-          entry_x[i] <= insert_x;
-          entry_y[i] <= insert_y;
-        end else if (!clear && take_above[i]) begin
-          entry_score[i] <= entry_score[i-1];
-          entry_x[i] <= entry_x[i-1];
-          entry_y[i] <= entry_y[i-1];
-        end
+    if (store && (clear || take_insert[0])) begin
+      entry_score[0] <= insert_score;
+      entry_x[0] <= insert_x;
+      entry_y[0] <= insert_y;
+    end
+    for (int i = 1; i < ENTRIES; i++) begin
+      if (store && !clear && take_insert[i]) begin
+        entry_score[i] <= insert_score;
+        entry_x[i] <= insert_x;
+        entry_y[i] <= insert_y;
+      end else if (store && !clear && take_above[i]) begin
+        entry_score[i] <= entry_score[i-1];
+        entry_x[i] <= entry_x[i-1];
+        entry_y[i] <= entry_y[i-1];
       end
     end
   end
