@@ -187,6 +187,8 @@ module pam_normalizer #(
   end
 
   // template sums, held until the next level
+  // var_T is derived from them over the next two edges, in step with the offsets
+  // presented after the load, so an offset in the cycle of the load still sees the old var_T
   always_ff @(posedge gclk) begin
     if (tmpl_valid) begin
       stage1_template_sum_t <= tmpl_sum_t;
@@ -216,6 +218,7 @@ module pam_normalizer #(
   logic [35:0] variance_i;
   logic [21:0] cov_normalized;
   logic [21:0] var_i_normalized;
+  // template square, bit 1 dropped as above
   /* verilator lint_off UNUSEDSIGNAL */
   logic [35:0] square_t;
   /* verilator lint_on UNUSEDSIGNAL */
