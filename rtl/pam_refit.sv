@@ -128,6 +128,7 @@ module pam_refit (
   logic signed [4:0] magnitude;
   logic signed [4:0] result;
 
+  // a quotient of 8 or more is limited to 8, so its low bits are not needed then
   assign magnitude = quotient[3] ? 5'sd8 : 5'(quotient[2:0]);
   assign result = flat ? 5'sd0 : negative ? -magnitude : magnitude;
 
