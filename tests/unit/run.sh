@@ -21,7 +21,7 @@ case $unit in
   pam_clock_gate) rtl="pam_clock_gate"; models=$cell_models ;;
   pam_reset_sync) rtl="pam_sync pam_reset_sync"; models="" ;;
   pam_host)       rtl="pam_sync pam_reset_sync pam_ahb pam_regs"; models="" ;;
-  pam_ingest)     rtl="pam_ingest"; models="" ;;
+  pam_ingest)     rtl="pam_sync pam_reset_sync pam_ingest"; models="" ;;
   pam_pyramid)    rtl="pam_clock_gate pam_pyramid"; models=$cell_models ;;
   *) echo "unknown unit $unit"; exit 2 ;;
 esac

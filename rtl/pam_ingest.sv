@@ -1,0 +1,144 @@
+module pam_ingest (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        port_rst_n,
+  input  logic        pix_valid,
+  output logic        pix_ready,
+  input  logic [31:0] pix_data,
+  input  logic        enable,
+  input  logic        fill_free,
+  input  logic        fill_set,
+  output logic        full_wr_en,
+  output logic        full_wr_set,
+  output logic [8:0]  full_wr_addr,
+  output logic [63:0] full_wr_data,
+  output logic        beat_valid,
+  output logic [31:0] beat_data,
+  output logic        beat_first,
+  input  logic        builder_stall,
+  output logic        tile_receiving
+);
+
+  logic        port_valid;
+  logic        port_ready;
+  logic [31:0] port_data;
+  logic        arrive;
+  logic [31:0] skid_data [2];
+  logic [1:0]  skid_count;
+  logic [1:0]  skid_count_next;
+  logic        head_valid;
+  logic [31:0] head_data;
+  logic        take;
+  logic [9:0]  port_count;
+  logic [9:0]  port_count_next;
+  logic        port_full;
+  logic        port_full_next;
+  logic        tile_open_next;
+  logic        last_write;
+  logic [9:0]  beat_count;
+  logic [31:0] left_half;
+  logic        tile_room;
+  logic        tile_start;
+  logic        room;
+
+  // west edge registers
+  always_ff @(posedge clk) begin
+    port_valid <= pix_valid;
+    port_data  <= pix_data;
+  end
+
+  always_ff @(posedge clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
+      port_ready <= 1'b0;
+    end else begin
+      port_ready <= pix_ready;
+    end
+  end
+
+  assign arrive = port_valid & port_ready;
+
+  // skid buffer, bypassed when empty
+  assign head_valid      = (skid_count != 2'd0) | arrive;
+  assign head_data       = (skid_count != 2'd0) ? skid_data[0] : port_data;
+  assign take            = head_valid & ~builder_stall;
+  assign skid_count_next = skid_count + {1'b0, arrive} - {1'b0, take};
+
+  always_ff @(posedge clk) begin
+    if (take && skid_count == 2'd2) begin
+      skid_data[0] <= skid_data[1];
+    end
+    if (arrive && skid_count_next == 2'd1) begin
+      skid_data[0] <= port_data;
+    end
+    if (arrive && skid_count_next == 2'd2) begin
+      skid_data[1] <= port_data;
+    end
+  end
+
+  // framing at the port
+  assign port_count_next = port_count + {9'd0, arrive};
+  assign port_full_next  = (port_full | (arrive & (port_count == 10'd1023))) & ~last_write;
+  assign tile_open_next  = (tile_receiving & ~last_write) | arrive;
+  assign last_write      = full_wr_en & (full_wr_addr == 9'd511);
+
+  // ready only for beats that have room and a tile to go to; a beat may be arriving at this edge
+  assign room       = ({1'b0, skid_count_next} + {2'd0, pix_ready}) <= 3'd1;
+  assign tile_room  = tile_open_next & ~port_full_next & ~((port_count_next == 10'd1023) & pix_ready);
+  assign tile_start = ~tile_open_next & enable & fill_free;
+
+  always_ff @(posedge clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
+      pix_ready <= 1'b0;
+    end else begin
+      pix_ready <= room & (tile_room | tile_start);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skid_count     <= 2'd0;
+      port_count     <= 10'd0;
+      port_full      <= 1'b0;
+      tile_receiving <= 1'b0;
+      full_wr_set    <= 1'b0;
+      beat_count     <= 10'd0;
+      beat_valid     <= 1'b0;
+      full_wr_en     <= 1'b0;
+    end else begin
+      skid_count     <= skid_count_next;
+      port_count     <= port_count_next;
+      port_full      <= port_full_next;
+      tile_receiving <= tile_open_next;
+      if (arrive && !tile_receiving) begin
+        full_wr_set <= fill_set;
+      end
+      if (take) begin
+        beat_count <= beat_count + 10'd1;
+      end
+      beat_valid <= take;
+      full_wr_en <= take & beat_count[0];
+    end
+  end
+
+  // beats to the builder, pairs to the full level
+  always_ff @(posedge clk) begin
+    if (take) begin
+      beat_data  <= head_data;
+      beat_first <= beat_count == 10'd0;
+    end
+    if (take && !beat_count[0]) begin
+      left_half <= head_data;
+    end
+    if (take && beat_count[0]) begin
+      full_wr_addr <= beat_count[9:1];
+      full_wr_data <= {head_data, left_half};
+    end
+  end
+
+  // checks, with the reset used only as their disable
+  /* verilator lint_off SYNCASYNCNET */
+  skid_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) skid_count_next <= 2'd2);
+  tiles_apart: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(arrive && last_write));
+  /* verilator lint_on SYNCASYNCNET */
+
+endmodule
