@@ -1,0 +1,622 @@
+module pam_sequencer #(
+  parameter int LANES = 4,
+  parameter int WINDOWS = LANES == 5 ? 2 : 1
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+
+  input  logic                  tile_ready,
+  output logic                  search_release,
+  output logic                  busy,
+
+  input  logic                  refit_busy,
+  input  logic                  result_space,
+  output logic                  refit_start,
+  output logic [15:0]           winner_score,
+  output logic [5:0]            winner_x,
+  output logic [5:0]            winner_y,
+  output logic [7:0]            tile_seq,
+
+  output logic                  level_start,
+  output logic [1:0]            level,
+  output logic [3:0]            level_blocks,
+  output logic                  row_start,
+  output logic                  row_first,
+  output logic                  row_last,
+  output logic                  row_sums,
+  output logic                  row_sums_last,
+  output logic                  next_first,
+  input  logic                  window_ready,
+  input  logic [3:0]            load_block,
+  output logic [WINDOWS*12-1:0] load_origin,
+  input  logic                  sums_valid,
+  input  logic [17:0]           sum_t,
+  input  logic [25:0]           sum_tt,
+
+  output logic [LANES*15-1:0]   lane_control,
+  output logic [2:0]            drain_slot,
+  input  logic [LANES*70-1:0]   drain_sums,
+  input  logic [LANES*70-1:0]   head_sums,
+
+  output logic                  norm_valid,
+  output logic [1:0]            norm_level,
+  output logic [17:0]           norm_sum_i,
+  output logic [25:0]           norm_sum_ii,
+  output logic [25:0]           norm_sum_it,
+  output logic [11:0]           norm_tag,
+  output logic                  tmpl_valid,
+  output logic [1:0]            tmpl_level,
+  output logic [17:0]           tmpl_sum_t,
+  output logic [25:0]           tmpl_sum_tt,
+  input  logic                  score_valid,
+  input  logic [15:0]           score,
+  input  logic [11:0]           score_tag,
+
+  output logic                  sort_clear,
+  output logic                  sort_valid,
+  output logic [15:0]           sort_score,
+  output logic [5:0]            sort_x,
+  output logic [5:0]            sort_y,
+  input  logic [7:0]            list_valid,
+  input  logic [15:0]           list_score,
+  input  logic [47:0]           list_x,
+  input  logic [47:0]           list_y,
+
+  output logic                  cand_req,
+  output logic                  cand_write,
+  output logic [7:0]            cand_addr,
+  output logic [31:0]           cand_wdata,
+  input  logic [31:0]           cand_rdata,
+  input  logic                  refit_rd_req,
+  input  logic [7:0]            refit_rd_addr,
+  output logic                  refit_rd_grant,
+  output logic [31:0]           refit_rd_data,
+  output logic                  refit_rd_valid,
+
+  output logic [15:0]           search_cycles,
+  output logic                  search_cycles_valid
+);
+
+  // block types: coarse block of two offset rows, the last coarse block, middle, full
+  localparam int TYPE_PAIR = 0;
+  localparam int TYPE_LAST = 1;
+  localparam int TYPE_MIDDLE = 2;
+  localparam int TYPE_FULL = 3;
+
+  function automatic int type_offsets(int block_type);
+    if (block_type == TYPE_PAIR) begin
+      return 18;
+    end
+    if (block_type == TYPE_LAST) begin
+      return 9;
+    end
+    return LANES == 5 ? 18 : 9;
+  endfunction
+
+  function automatic int type_groups(int block_type);
+    if (block_type == TYPE_MIDDLE) begin
+      return 4;
+    end
+    if (block_type == TYPE_FULL) begin
+      return 8;
+    end
+    return 2;
+  endfunction
+
+  function automatic int type_cycles(int block_type);
+    return (type_offsets(block_type) * type_groups(block_type) + LANES - 1) / LANES;
+  endfunction
+
+  // a lane's first item of a row: count, group, column and row of its first offset
+  function automatic logic [14:0] lane_first_item(int block_type, int lane);
+    int items;
+    int cycles;
+    int first;
+    int count;
+    int offset;
+    logic [2:0] row;
+    logic [3:0] column;
+    items  = type_offsets(block_type) * type_groups(block_type);
+    cycles = type_cycles(block_type);
+    first  = lane * cycles;
+    count  = items - first;
+    if (count > cycles) begin
+      count = cycles;
+    end
+    if (count < 0) begin
+      count = 0;
+    end
+    offset = first / type_groups(block_type);
+    if (block_type == TYPE_PAIR || block_type == TYPE_LAST) begin
+      row    = 3'(offset / 9);
+      column = 4'(offset % 9);
+    end else begin
+      row    = 3'(offset / 3);
+      column = 4'(offset % 3);
+    end
+    // the last coarse block's single offset row sits in the middle row of the window
+    if (block_type == TYPE_LAST) begin
+      row = 3'd1;
+    end
+    return {5'(count), 3'(first % type_groups(block_type)), column, row};
+  endfunction
+
+  logic [1:0] block_type;
+  logic [3:0] block;
+  logic [4:0] row_v;
+  logic [4:0] rows_last;
+
+  always_comb begin
+    case (level)
+      2'd0: block_type = block == 4'd4 ? 2'(TYPE_LAST) : 2'(TYPE_PAIR);
+      2'd1: block_type = 2'(TYPE_MIDDLE);
+      default: block_type = 2'(TYPE_FULL);
+    endcase
+  end
+
+  assign rows_last = level == 2'd0 ? 5'd7 : level == 2'd1 ? 5'd15 : 5'd31;
+
+  always_comb begin
+    case (level)
+      2'd0: level_blocks = 4'd5;
+      2'd1: level_blocks = LANES == 5 ? 4'd4 : 4'd8;
+      default: level_blocks = LANES == 5 ? 4'd1 : 4'd2;
+    endcase
+  end
+
+  for (genvar l = 0; l < LANES; l++) begin : g_lane_control
+    localparam logic [14:0] PAIR = lane_first_item(TYPE_PAIR, l);
+    localparam logic [14:0] LAST = lane_first_item(TYPE_LAST, l);
+    localparam logic [14:0] MIDDLE = lane_first_item(TYPE_MIDDLE, l);
+    localparam logic [14:0] FULL = lane_first_item(TYPE_FULL, l);
+
+    always_comb begin
+      case (block_type)
+        2'(TYPE_PAIR): lane_control[15*l +: 15] = PAIR;
+        2'(TYPE_LAST): lane_control[15*l +: 15] = LAST;
+        2'(TYPE_MIDDLE): lane_control[15*l +: 15] = MIDDLE;
+        default: lane_control[15*l +: 15] = FULL;
+      endcase
+    end
+  end
+
+  logic [4:0] row_cycles;
+
+  always_comb begin
+    case (block_type)
+      2'(TYPE_PAIR): row_cycles = 5'(type_cycles(TYPE_PAIR));
+      2'(TYPE_LAST): row_cycles = 5'(type_cycles(TYPE_LAST));
+      2'(TYPE_MIDDLE): row_cycles = 5'(type_cycles(TYPE_MIDDLE));
+      default: row_cycles = 5'(type_cycles(TYPE_FULL));
+    endcase
+  end
+
+  // window centres of the middle and full levels
+  logic [4:0] centre_x [8];
+  logic [4:0] centre_y [8];
+
+  function automatic logic [11:0] block_origin(logic [1:0] origin_level, logic [3:0] origin_block, int window, logic coarse_remap);
+    int index;
+    logic [5:0] x0;
+    logic [5:0] y0;
+    index = LANES == 5 ? 2 * int'(origin_block) + window : int'(origin_block);
+    if (index > 7) begin
+      index = 7;
+    end
+    if (origin_level == 2'd0) begin
+      x0 = '0;
+      y0 = {1'b0, origin_block, 1'b0};
+      if (origin_block == 4'd4 && coarse_remap) begin
+        y0 = 6'd7;
+      end
+    end else begin
+      x0 = {1'b0, centre_x[index]} - 6'd1;
+      y0 = {1'b0, centre_y[index]} - 6'd1;
+    end
+    return {y0, x0};
+  endfunction
+
+  always_comb begin
+    for (int w = 0; w < WINDOWS; w++) begin
+      load_origin[12*w +: 12] = block_origin(level, load_block, w, 1'b1);
+    end
+  end
+
+  // tile and level flow
+  localparam logic [1:0] STATE_IDLE = 2'd0;
+  localparam logic [1:0] STATE_ROWS = 2'd1;
+  localparam logic [1:0] STATE_SCORES = 2'd2;
+
+  logic [1:0]  state;
+  logic [4:0]  row_remaining;
+  logic        level_end;
+  logic [7:0]  score_index;
+  logic        score_level_last;
+  logic [7:0]  tile_count;
+  logic [15:0] cycle_count;
+  logic        can_take;
+  logic        search_take;
+
+  assign can_take  = state == STATE_IDLE & tile_ready & (~refit_busy | result_space);
+  assign row_start = state == STATE_ROWS & row_remaining == 5'd0 & window_ready;
+
+  assign row_first     = row_v == 5'd0;
+  assign row_last      = row_v == rows_last;
+  assign row_sums      = block == 4'd0;
+  assign row_sums_last = block == 4'd0 & row_v == rows_last;
+  assign next_first    = row_v == 5'd0;
+
+  always_comb begin
+    case (level)
+      2'd0: score_level_last = score_index == 8'd80;
+      2'd1: score_level_last = score_index == 8'd152;
+      default: score_level_last = score_index == 8'd170;
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state          <= STATE_IDLE;
+      level          <= '0;
+      block          <= '0;
+      row_v          <= '0;
+      row_remaining  <= '0;
+      level_start    <= 1'b0;
+      level_end      <= 1'b0;
+      search_take    <= 1'b0;
+      search_release <= 1'b0;
+      refit_start    <= 1'b0;
+      sort_clear     <= 1'b0;
+      tile_count     <= '0;
+      tile_seq       <= '0;
+      winner_score   <= '0;
+      winner_x       <= '0;
+      winner_y       <= '0;
+    end else begin
+      level_start    <= 1'b0;
+      search_take    <= 1'b0;
+      search_release <= 1'b0;
+      refit_start    <= 1'b0;
+      sort_clear     <= 1'b0;
+      level_end      <= score_valid & score_level_last;
+      if (row_remaining != 5'd0) begin
+        row_remaining <= row_remaining - 5'd1;
+      end
+      case (state)
+        STATE_IDLE: begin
+          if (can_take) begin
+            state       <= STATE_ROWS;
+            level       <= 2'd0;
+            block       <= '0;
+            row_v       <= '0;
+            level_start <= 1'b1;
+            sort_clear  <= 1'b1;
+            search_take <= 1'b1;
+            tile_seq    <= tile_count;
+            tile_count  <= tile_count + 8'd1;
+          end
+        end
+        STATE_ROWS: begin
+          if (row_start) begin
+            row_remaining <= row_cycles - 5'd1;
+            if (row_v != rows_last) begin
+              row_v <= row_v + 5'd1;
+            end else begin
+              row_v <= '0;
+              if (block != level_blocks - 4'd1) begin
+                block <= block + 4'd1;
+              end else begin
+                state <= STATE_SCORES;
+              end
+            end
+          end
+        end
+        default: begin
+          if (row_remaining == 5'd1 && level == 2'd2) begin
+            search_release <= 1'b1;
+          end
+          if (level_end) begin
+            sort_clear <= 1'b1;
+            block      <= '0;
+            row_v      <= '0;
+            if (level == 2'd2) begin
+              state        <= STATE_IDLE;
+              refit_start  <= 1'b1;
+              winner_score <= list_score[15:0];
+              winner_x     <= list_x[5:0];
+              winner_y     <= list_y[5:0];
+            end else begin
+              state       <= STATE_ROWS;
+              level       <= level + 2'd1;
+              level_start <= 1'b1;
+            end
+          end
+        end
+      endcase
+    end
+  end
+
+  assign busy = state != STATE_IDLE;
+
+  // centres of the next level, taken from the list the cycle after its last insert
+  function automatic logic [4:0] centre(logic [5:0] position, logic [4:0] top);
+    logic [6:0] doubled;
+    doubled = {position, 1'b0};
+    if (doubled < 7'd1) begin
+      return 5'd1;
+    end
+    if (doubled > {2'b00, top}) begin
+      return top;
+    end
+    return doubled[4:0];
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (level_end && level == 2'd0) begin
+      for (int j = 0; j < 8; j++) begin
+        centre_x[j] <= centre(list_x[6*j +: 6], 5'd15);
+        centre_y[j] <= centre(list_y[6*j +: 6], 5'd15);
+      end
+    end else if (level_end && level == 2'd1) begin
+      for (int j = 0; j < 2; j++) begin
+        centre_x[j] <= centre(list_x[6*j +: 6], 5'd31);
+        centre_y[j] <= centre(list_y[6*j +: 6], 5'd31);
+      end
+    end
+  end
+
+  // template sums once a level, ahead of its first offset
+  logic tmpl_sent;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tmpl_sent  <= 1'b0;
+      tmpl_valid <= 1'b0;
+    end else begin
+      tmpl_valid <= 1'b0;
+      if (level_start) begin
+        tmpl_sent <= 1'b0;
+      end else if (sums_valid && !tmpl_sent) begin
+        tmpl_sent  <= 1'b1;
+        tmpl_valid <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sums_valid && !tmpl_sent) begin
+      tmpl_level  <= level;
+      tmpl_sum_t  <= sum_t;
+      tmpl_sum_tt <= sum_tt;
+    end
+  end
+
+  // drain: a block's totals leave the lanes' second banks one offset a cycle in block order
+  logic       drain_pending;
+  logic [4:0] drain_wait;
+  logic       drain_running;
+  logic [1:0] drain_level;
+  logic [1:0] drain_type;
+  logic [3:0] drain_block;
+  logic [4:0] drain_offset;
+  logic [7:0] drain_item;
+  logic [7:0] drain_bound;
+  logic [2:0] drain_lane;
+  logic       drain_split;
+  logic [3:0] drain_column;
+  logic [1:0] drain_row;
+  logic       drain_window;
+  logic [4:0] drain_offsets;
+  logic [3:0] drain_groups;
+  logic [4:0] drain_cycles;
+  logic [3:0] drain_column_last;
+  logic       drain_start;
+  logic [11:0] drain_origin;
+
+  always_comb begin
+    case (drain_type)
+      2'(TYPE_PAIR): begin
+        drain_offsets = 5'(type_offsets(TYPE_PAIR));
+        drain_groups  = 4'(type_groups(TYPE_PAIR));
+        drain_cycles  = 5'(type_cycles(TYPE_PAIR));
+      end
+      2'(TYPE_LAST): begin
+        drain_offsets = 5'(type_offsets(TYPE_LAST));
+        drain_groups  = 4'(type_groups(TYPE_LAST));
+        drain_cycles  = 5'(type_cycles(TYPE_LAST));
+      end
+      2'(TYPE_MIDDLE): begin
+        drain_offsets = 5'(type_offsets(TYPE_MIDDLE));
+        drain_groups  = 4'(type_groups(TYPE_MIDDLE));
+        drain_cycles  = 5'(type_cycles(TYPE_MIDDLE));
+      end
+      default: begin
+        drain_offsets = 5'(type_offsets(TYPE_FULL));
+        drain_groups  = 4'(type_groups(TYPE_FULL));
+        drain_cycles  = 5'(type_cycles(TYPE_FULL));
+      end
+    endcase
+  end
+
+  assign drain_column_last = drain_level == 2'd0 ? 4'd8 : 4'd2;
+  assign drain_start = drain_pending & drain_wait == 5'd0 & tmpl_sent;
+  assign drain_split = drain_item + {4'd0, drain_groups} - 8'd1 >= drain_bound;
+  assign drain_origin = block_origin(drain_level, drain_block, int'(drain_window), 1'b0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drain_pending <= 1'b0;
+      drain_wait    <= '0;
+      drain_level   <= '0;
+      drain_type    <= '0;
+      drain_block   <= '0;
+    end else begin
+      if (drain_wait != 5'd0) begin
+        drain_wait <= drain_wait - 5'd1;
+      end
+      if (row_start && row_last) begin
+        drain_pending <= 1'b1;
+        drain_wait    <= row_cycles + 5'd1;
+        drain_level   <= level;
+        drain_type    <= block_type;
+        drain_block   <= block;
+      end else if (drain_start) begin
+        drain_pending <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drain_running <= 1'b0;
+      drain_offset  <= '0;
+      drain_item    <= '0;
+      drain_bound   <= '0;
+      drain_lane    <= '0;
+      drain_slot    <= '0;
+      drain_column  <= '0;
+      drain_row     <= '0;
+      drain_window  <= 1'b0;
+    end else if (drain_start) begin
+      drain_running <= 1'b1;
+      drain_offset  <= '0;
+      drain_item    <= '0;
+      drain_bound   <= {3'd0, drain_cycles};
+      drain_lane    <= '0;
+      drain_slot    <= '0;
+      drain_column  <= '0;
+      drain_row     <= '0;
+      drain_window  <= 1'b0;
+    end else if (drain_running) begin
+      if (drain_offset == drain_offsets - 5'd1) begin
+        drain_running <= 1'b0;
+      end
+      drain_offset <= drain_offset + 5'd1;
+      drain_item   <= drain_item + {4'd0, drain_groups};
+      if (drain_item + {4'd0, drain_groups} >= drain_bound) begin
+        drain_lane  <= drain_lane + 3'd1;
+        drain_bound <= drain_bound + {3'd0, drain_cycles};
+        drain_slot  <= (drain_bound & ({4'd0, drain_groups} - 8'd1)) != 8'd0 ? 3'd1 : 3'd0;
+      end else begin
+        drain_slot <= drain_slot + 3'd1;
+      end
+      if (drain_column == drain_column_last) begin
+        drain_column <= '0;
+        if (drain_level != 2'd0 && drain_row == 2'd2) begin
+          drain_row    <= '0;
+          drain_window <= 1'b1;
+        end else begin
+          drain_row <= drain_row + 2'd1;
+        end
+      end else begin
+        drain_column <= drain_column + 4'd1;
+      end
+    end
+  end
+
+  // lane totals, the second part of a split offset added in
+  logic [69:0] drain_main;
+  logic [69:0] drain_second;
+  logic [69:0] drain_total;
+
+  always_comb begin
+    drain_main   = drain_sums[69:0];
+    drain_second = '0;
+    for (int l = 1; l < LANES; l++) begin
+      if (drain_lane == 3'(l)) begin
+        drain_main = drain_sums[70*l +: 70];
+      end
+    end
+    if (drain_split) begin
+      for (int l = 1; l < LANES; l++) begin
+        if (drain_lane == 3'(l - 1)) begin
+          drain_second = head_sums[70*l +: 70];
+        end
+      end
+    end
+  end
+
+  assign drain_total[69:52] = drain_main[69:52] + drain_second[69:52];
+  assign drain_total[51:26] = drain_main[51:26] + drain_second[51:26];
+  assign drain_total[25:0]  = drain_main[25:0] + drain_second[25:0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      norm_valid <= 1'b0;
+    end else begin
+      norm_valid <= drain_running;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (drain_running) begin
+      norm_level  <= drain_level;
+      norm_sum_i  <= drain_total[69:52];
+      norm_sum_ii <= drain_total[51:26];
+      norm_sum_it <= drain_total[25:0];
+      norm_tag[5:0]  <= drain_origin[5:0] + {2'd0, drain_column};
+      norm_tag[11:6] <= drain_origin[11:6] + {4'd0, drain_row};
+    end
+  end
+
+  // scores: candidate memory and sorter in the same cycle, no handshake
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      score_index <= '0;
+    end else if (search_take) begin
+      score_index <= '0;
+    end else if (score_valid) begin
+      score_index <= score_index + 8'd1;
+    end
+  end
+
+  assign sort_valid = score_valid;
+  assign sort_score = score;
+  assign sort_x     = score_tag[5:0];
+  assign sort_y     = score_tag[11:6];
+
+  logic [1:0] read_pipe;
+
+  assign refit_rd_grant = refit_rd_req & ~score_valid;
+  assign cand_req       = score_valid | refit_rd_req;
+  assign cand_write     = score_valid;
+  assign cand_addr      = score_valid ? score_index : refit_rd_addr;
+  assign cand_wdata     = {4'd0, score_tag, score};
+  assign refit_rd_data  = cand_rdata;
+  assign refit_rd_valid = read_pipe[1];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pipe <= '0;
+    end else begin
+      read_pipe <= {read_pipe[0], refit_rd_grant};
+    end
+  end
+
+  // search cycles of the tile, from its start to its last full-resolution score
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cycle_count         <= '0;
+      search_cycles       <= '0;
+      search_cycles_valid <= 1'b0;
+    end else begin
+      search_cycles_valid <= 1'b0;
+      if (can_take) begin
+        cycle_count <= 16'd1;
+      end else if (cycle_count != 16'hffff) begin
+        cycle_count <= cycle_count + 16'd1;
+      end
+      if (score_valid && score_level_last && level == 2'd2) begin
+        search_cycles       <= cycle_count;
+        search_cycles_valid <= 1'b1;
+      end
+    end
+  end
+
+  // invariants
+  lists_full: assert property (@(posedge clk) disable iff (!rst_n)
+    level_end |-> (level == 2'd0 ? list_valid == 8'hff : list_valid[1:0] == 2'b11));
+  refit_free: assert property (@(posedge clk) disable iff (!rst_n) level_end && level == 2'd2 |-> !refit_busy);
+  drain_clear: assert property (@(posedge clk) disable iff (!rst_n) row_start && row_last |-> !drain_pending && !drain_running);
+
+endmodule
