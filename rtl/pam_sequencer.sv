@@ -222,23 +222,32 @@ module pam_sequencer #(
     end
   end
 
-  // tile and level flow
-  localparam logic [1:0] STATE_IDLE = 2'd0;
-  localparam logic [1:0] STATE_ROWS = 2'd1;
-  localparam logic [1:0] STATE_SCORES = 2'd2;
+  // rows of a tile: the next tile's coarse rows follow the last full row at once
+  localparam logic [1:0] ISSUE_IDLE = 2'd0;
+  localparam logic [1:0] ISSUE_ROWS = 2'd1;
+  localparam logic [1:0] ISSUE_WAIT = 2'd2;
 
   logic [1:0]  state;
   logic [4:0]  row_remaining;
-  logic        level_end;
-  logic [7:0]  score_index;
-  logic        score_level_last;
-  logic [7:0]  tile_count;
-  logic [15:0] cycle_count;
+  logic        sums_pending;
   logic        can_take;
-  logic        search_take;
+  logic        centres_ready;
+  logic        centres_taken;
+  logic        level_end;
+  logic [1:0]  end_level;
+  logic [7:0]  score_index;
+  logic        score_last;
+  logic [1:0]  tiles_open;
+  logic        tile_closed;
+  logic        winner_held;
+  logic [15:0] now;
+  logic [15:0] stamp [2];
+  logic        take_parity;
+  logic        score_parity;
 
-  assign can_take  = state == STATE_IDLE & tile_ready & (~refit_busy | result_space);
-  assign row_start = state == STATE_ROWS & row_remaining == 5'd0 & window_ready;
+  assign row_start      = state == ISSUE_ROWS & row_remaining == 5'd0 & window_ready;
+  assign can_take       = state == ISSUE_IDLE & tile_ready & ~refit_busy & result_space & ~sums_pending;
+  assign centres_taken  = state == ISSUE_WAIT & centres_ready;
 
   assign row_first     = row_v == 5'd0;
   assign row_last      = row_v == rows_last;
@@ -246,97 +255,113 @@ module pam_sequencer #(
   assign row_sums_last = block == 4'd0 & row_v == rows_last;
   assign next_first    = row_v == 5'd0;
 
-  always_comb begin
-    case (level)
-      2'd0: score_level_last = score_index == 8'd80;
-      2'd1: score_level_last = score_index == 8'd152;
-      default: score_level_last = score_index == 8'd170;
-    endcase
-  end
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state          <= STATE_IDLE;
+      state          <= ISSUE_IDLE;
       level          <= '0;
       block          <= '0;
       row_v          <= '0;
       row_remaining  <= '0;
       level_start    <= 1'b0;
-      level_end      <= 1'b0;
-      search_take    <= 1'b0;
       search_release <= 1'b0;
-      refit_start    <= 1'b0;
-      sort_clear     <= 1'b0;
-      tile_count     <= '0;
-      tile_seq       <= '0;
-      winner_score   <= '0;
-      winner_x       <= '0;
-      winner_y       <= '0;
     end else begin
       level_start    <= 1'b0;
-      search_take    <= 1'b0;
       search_release <= 1'b0;
-      refit_start    <= 1'b0;
-      sort_clear     <= 1'b0;
-      level_end      <= score_valid & score_level_last;
       if (row_remaining != 5'd0) begin
         row_remaining <= row_remaining - 5'd1;
       end
-      case (state)
-        STATE_IDLE: begin
-          if (can_take) begin
-            state       <= STATE_ROWS;
-            level       <= 2'd0;
-            block       <= '0;
-            row_v       <= '0;
-            level_start <= 1'b1;
-            sort_clear  <= 1'b1;
-            search_take <= 1'b1;
-            tile_seq    <= tile_count;
-            tile_count  <= tile_count + 8'd1;
+      if (row_start) begin
+        row_remaining <= row_cycles - 5'd1;
+        if (row_v != rows_last) begin
+          row_v <= row_v + 5'd1;
+        end else begin
+          row_v <= '0;
+          if (block != level_blocks - 4'd1) begin
+            block <= block + 4'd1;
+          end else begin
+            block <= '0;
+            state <= level == 2'd2 ? ISSUE_IDLE : ISSUE_WAIT;
+            // every row of the tile is in the window once its last row starts
+            search_release <= level == 2'd2;
           end
         end
-        STATE_ROWS: begin
-          if (row_start) begin
-            row_remaining <= row_cycles - 5'd1;
-            if (row_v != rows_last) begin
-              row_v <= row_v + 5'd1;
-            end else begin
-              row_v <= '0;
-              if (block != level_blocks - 4'd1) begin
-                block <= block + 4'd1;
-              end else begin
-                state <= STATE_SCORES;
-              end
-            end
-          end
-        end
-        default: begin
-          if (row_remaining == 5'd1 && level == 2'd2) begin
-            search_release <= 1'b1;
-          end
-          if (level_end) begin
-            sort_clear <= 1'b1;
-            block      <= '0;
-            row_v      <= '0;
-            if (level == 2'd2) begin
-              state        <= STATE_IDLE;
-              refit_start  <= 1'b1;
-              winner_score <= list_score[15:0];
-              winner_x     <= list_x[5:0];
-              winner_y     <= list_y[5:0];
-            end else begin
-              state       <= STATE_ROWS;
-              level       <= level + 2'd1;
-              level_start <= 1'b1;
-            end
-          end
-        end
-      endcase
+      end
+      if (can_take) begin
+        state       <= ISSUE_ROWS;
+        level       <= 2'd0;
+        block       <= '0;
+        row_v       <= '0;
+        level_start <= 1'b1;
+      end else if (centres_taken) begin
+        state       <= ISSUE_ROWS;
+        level       <= level + 2'd1;
+        level_start <= 1'b1;
+      end
     end
   end
 
-  assign busy = state != STATE_IDLE;
+  // tiles taken and not yet closed by their last full-resolution score
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tiles_open <= '0;
+    end else begin
+      tiles_open <= tiles_open + {1'b0, can_take} - {1'b0, tile_closed};
+    end
+  end
+
+  assign busy = state != ISSUE_IDLE | tiles_open != 2'd0;
+
+  // scores of a tile arrive in search order: 81 coarse, 72 middle, 18 full
+  always_comb begin
+    score_last = score_index == 8'd80 | score_index == 8'd152 | score_index == 8'd170;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      score_index   <= '0;
+      level_end     <= 1'b0;
+      end_level     <= '0;
+      centres_ready <= 1'b0;
+      sort_clear    <= 1'b0;
+      winner_held   <= 1'b0;
+      refit_start   <= 1'b0;
+      tile_seq      <= '0;
+      winner_score  <= '0;
+      winner_x      <= '0;
+      winner_y      <= '0;
+    end else begin
+      sort_clear  <= 1'b0;
+      refit_start <= 1'b0;
+      level_end   <= score_valid & score_last;
+      if (score_valid) begin
+        score_index <= score_index == 8'd170 ? 8'd0 : score_index + 8'd1;
+        end_level   <= score_index == 8'd80 ? 2'd0 : score_index == 8'd152 ? 2'd1 : 2'd2;
+      end
+      if (centres_taken) begin
+        centres_ready <= 1'b0;
+      end
+      if (level_end) begin
+        sort_clear <= 1'b1;
+        if (end_level == 2'd2) begin
+          winner_held  <= 1'b1;
+          winner_score <= list_score[15:0];
+          winner_x     <= list_x[5:0];
+          winner_y     <= list_y[5:0];
+        end else begin
+          centres_ready <= 1'b1;
+        end
+      end
+      if (winner_held && !refit_busy) begin
+        winner_held <= 1'b0;
+        refit_start <= 1'b1;
+      end
+      if (refit_start) begin
+        tile_seq <= tile_seq + 8'd1;
+      end
+    end
+  end
+
+  assign tile_closed = level_end & end_level == 2'd2;
 
   // centres of the next level, taken from the list the cycle after its last insert
   function automatic logic [4:0] centre(logic [5:0] position, logic [4:0] top);
@@ -352,12 +377,12 @@ module pam_sequencer #(
   endfunction
 
   always_ff @(posedge clk) begin
-    if (level_end && level == 2'd0) begin
+    if (level_end && end_level == 2'd0) begin
       for (int j = 0; j < 8; j++) begin
         centre_x[j] <= centre(list_x[6*j +: 6], 5'd15);
         centre_y[j] <= centre(list_y[6*j +: 6], 5'd15);
       end
-    end else if (level_end && level == 2'd1) begin
+    end else if (level_end && end_level == 2'd1) begin
       for (int j = 0; j < 2; j++) begin
         centre_x[j] <= centre(list_x[6*j +: 6], 5'd31);
         centre_y[j] <= centre(list_y[6*j +: 6], 5'd31);
@@ -366,25 +391,23 @@ module pam_sequencer #(
   end
 
   // template sums once a level, ahead of its first offset
-  logic tmpl_sent;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tmpl_sent  <= 1'b0;
-      tmpl_valid <= 1'b0;
+      sums_pending <= 1'b0;
+      tmpl_valid   <= 1'b0;
     end else begin
       tmpl_valid <= 1'b0;
       if (level_start) begin
-        tmpl_sent <= 1'b0;
-      end else if (sums_valid && !tmpl_sent) begin
-        tmpl_sent  <= 1'b1;
-        tmpl_valid <= 1'b1;
+        sums_pending <= 1'b1;
+      end else if (sums_valid && sums_pending) begin
+        sums_pending <= 1'b0;
+        tmpl_valid   <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (sums_valid && !tmpl_sent) begin
+    if (sums_valid && sums_pending) begin
       tmpl_level  <= level;
       tmpl_sum_t  <= sum_t;
       tmpl_sum_tt <= sum_tt;
@@ -393,6 +416,7 @@ module pam_sequencer #(
 
   // drain: a block's totals leave the lanes' second banks one offset a cycle in block order
   logic       drain_pending;
+  logic       drain_sums_missing;
   logic [4:0] drain_wait;
   logic       drain_running;
   logic [1:0] drain_level;
@@ -439,13 +463,14 @@ module pam_sequencer #(
   end
 
   assign drain_column_last = drain_level == 2'd0 ? 4'd8 : 4'd2;
-  assign drain_start = drain_pending & drain_wait == 5'd0 & tmpl_sent;
+  assign drain_start = drain_pending & drain_wait == 5'd0 & ~drain_sums_missing;
   assign drain_split = drain_item + {4'd0, drain_groups} - 8'd1 >= drain_bound;
   assign drain_origin = block_origin(drain_level, drain_block, int'(drain_window), 1'b0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       drain_pending <= 1'b0;
+      drain_sums_missing <= 1'b0;
       drain_wait    <= '0;
       drain_level   <= '0;
       drain_type    <= '0;
@@ -454,8 +479,12 @@ module pam_sequencer #(
       if (drain_wait != 5'd0) begin
         drain_wait <= drain_wait - 5'd1;
       end
+      if (tmpl_valid) begin
+        drain_sums_missing <= 1'b0;
+      end
       if (row_start && row_last) begin
         drain_pending <= 1'b1;
+        drain_sums_missing <= sums_pending;
         drain_wait    <= row_cycles + 5'd1;
         drain_level   <= level;
         drain_type    <= block_type;
@@ -560,16 +589,6 @@ module pam_sequencer #(
   end
 
   // scores: candidate memory and sorter in the same cycle, no handshake
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      score_index <= '0;
-    end else if (search_take) begin
-      score_index <= '0;
-    end else if (score_valid) begin
-      score_index <= score_index + 8'd1;
-    end
-  end
-
   assign sort_valid = score_valid;
   assign sort_score = score;
   assign sort_x     = score_tag[5:0];
@@ -593,30 +612,41 @@ module pam_sequencer #(
     end
   end
 
-  // search cycles of the tile, from its start to its last full-resolution score
+  // search cycles of a tile, from its start to its last full-resolution score
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cycle_count         <= '0;
+      now                 <= '0;
+      take_parity         <= 1'b0;
+      score_parity        <= 1'b0;
       search_cycles       <= '0;
       search_cycles_valid <= 1'b0;
     end else begin
+      now                 <= now + 16'd1;
       search_cycles_valid <= 1'b0;
       if (can_take) begin
-        cycle_count <= 16'd1;
-      end else if (cycle_count != 16'hffff) begin
-        cycle_count <= cycle_count + 16'd1;
+        take_parity <= ~take_parity;
       end
-      if (score_valid && score_level_last && level == 2'd2) begin
-        search_cycles       <= cycle_count;
+      if (score_valid && score_index == 8'd170) begin
+        score_parity        <= ~score_parity;
+        search_cycles       <= now - stamp[score_parity];
         search_cycles_valid <= 1'b1;
       end
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (can_take) begin
+      stamp[take_parity] <= now;
+    end
+  end
+
   // invariants
   lists_full: assert property (@(posedge clk) disable iff (!rst_n)
-    level_end |-> (level == 2'd0 ? list_valid == 8'hff : list_valid[1:0] == 2'b11));
-  refit_free: assert property (@(posedge clk) disable iff (!rst_n) level_end && level == 2'd2 |-> !refit_busy);
+    level_end |-> (end_level == 2'd0 ? list_valid == 8'hff : list_valid[1:0] == 2'b11));
+  refit_free: assert property (@(posedge clk) disable iff (!rst_n) level_end && end_level == 2'd2 |-> !winner_held && !refit_busy);
+  centres_free: assert property (@(posedge clk) disable iff (!rst_n) level_end && end_level != 2'd2 |-> !centres_ready);
+  sums_first: assert property (@(posedge clk) disable iff (!rst_n) tmpl_valid |-> !drain_running);
+  two_tiles: assert property (@(posedge clk) disable iff (!rst_n) can_take |-> tiles_open != 2'd2);
   drain_clear: assert property (@(posedge clk) disable iff (!rst_n) row_start && row_last |-> !drain_pending && !drain_running);
 
 endmodule
