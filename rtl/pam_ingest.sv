@@ -122,18 +122,17 @@ module pam_ingest (
 
   // beats to the builder, pairs to the full level
   always_ff @(posedge clk) begin
-    if (take) begin
-      beat_data  <= head_data;
-      beat_first <= beat_count == 10'd0;
-    end
+    beat_data  <= head_data;
+    beat_first <= beat_count == 10'd0;
     if (take && !beat_count[0]) begin
       left_half <= head_data;
     end
     if (take && beat_count[0]) begin
       full_wr_addr <= beat_count[9:1];
-      full_wr_data <= {head_data, left_half};
     end
   end
+
+  assign full_wr_data = {beat_data, left_half};
 
   // checks, with the reset used only as their disable
   /* verilator lint_off SYNCASYNCNET */
