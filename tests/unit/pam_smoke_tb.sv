@@ -62,6 +62,8 @@ module pam_smoke_tb;
   logic [63:0] records [TILES_STORED * 2];
 
   int tile_count = 3;
+  int stall = 0;
+  bit readback_done = 1'b0;
   int failures = 0;
   int received = 0;
   longint last_record_cycle = -1;
@@ -100,6 +102,8 @@ module pam_smoke_tb;
     $readmemh("tests/cases/records.hex", records);
     if ($value$plusargs("tiles=%d", tile_count)) begin
     end
+    if ($value$plusargs("stall=%d", stall)) begin
+    end
     repeat (5) @(posedge clk);
     rst_n = 1'b1;
     @(posedge hclk);
@@ -114,6 +118,20 @@ module pam_smoke_tb;
       failures++;
     end
     ahb_transfer(1'b1, 12'h004, 32'd1, unused);
+    fork
+      begin
+        // template reads compete with the search for the template memory
+        logic [31:0] word;
+        for (int w = 0; w < 336; w++) begin
+          ahb_transfer(1'b0, 12'h800 + 12'(4 * w), 32'd0, word);
+          if (word !== templates[w]) begin
+            $display("ERROR template word %0d read back %h, expected %h", w, word, templates[w]);
+            failures++;
+          end
+        end
+        readback_done = 1'b1;
+      end
+    join_none
     for (int t = 0; t < tile_count; t++) begin
       for (int b = 0; b < 1024; b++) begin
         pix_valid = 1'b1;
@@ -124,6 +142,16 @@ module pam_smoke_tb;
       end
     end
     pix_valid = 1'b0;
+  end
+
+  // random stalls on the result port, or one long stall
+  always @(posedge clk) begin
+    if (stall == 1) begin
+      res_ready <= ($urandom % 3) == 0;
+    end
+    if (stall == 2) begin
+      res_ready <= cycle > 40000;
+    end
   end
 
   always @(posedge clk) begin
@@ -146,7 +174,7 @@ module pam_smoke_tb;
   end
 
   initial begin
-    wait (received == tile_count);
+    wait (received == tile_count && readback_done);
     repeat (10) @(posedge clk);
     begin
       logic [31:0] search;
