@@ -39,7 +39,7 @@ module pam #(
   localparam int WINDOWS = LANES == 5 ? 2 : 1;
   localparam int ROWS = 3 * WINDOWS;
 
-  // lane sizing from the work lists: offsets a lane touches in a row, and the image rows it can reach
+  // slots and reachable image rows of every lane
   function automatic int type_offsets(int block_type);
     if (block_type == 0) begin
       return 18;
@@ -446,69 +446,69 @@ module pam #(
   );
 
   // search engine
-  logic        norm_valid;
-  logic [1:0]  norm_level;
-  logic [17:0] norm_sum_i;
-  logic [25:0] norm_sum_ii;
-  logic [25:0] norm_sum_it;
-  logic [11:0] norm_tag;
-  logic        norm_tmpl_valid;
-  logic [1:0]  norm_tmpl_level;
-  logic [17:0] norm_tmpl_sum_t;
-  logic [25:0] norm_tmpl_sum_tt;
-  logic        score_valid;
-  logic [15:0] score;
-  logic [11:0] score_tag;
-  logic         sort_clear;
-  logic         sort_valid;
-  logic [15:0]  sort_score;
-  logic [5:0]   sort_x;
-  logic [5:0]   sort_y;
-  logic [7:0]   list_valid;
+  logic                        norm_valid;
+  logic [1:0]                  norm_level;
+  logic [17:0]                 norm_sum_i;
+  logic [25:0]                 norm_sum_ii;
+  logic [25:0]                 norm_sum_it;
+  logic [11:0]                 norm_tag;
+  logic                        norm_tmpl_valid;
+  logic [1:0]                  norm_tmpl_level;
+  logic [17:0]                 norm_tmpl_sum_t;
+  logic [25:0]                 norm_tmpl_sum_tt;
+  logic                        score_valid;
+  logic [15:0]                 score;
+  logic [11:0]                 score_tag;
+  logic                        sort_clear;
+  logic                        sort_valid;
+  logic [15:0]                 sort_score;
+  logic [5:0]                  sort_x;
+  logic [5:0]                  sort_y;
+  logic [7:0]                  list_valid;
   // only the best entry's score leaves the sorter's list
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [127:0] list_score;
+  logic [127:0]                list_score;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [47:0]  list_x;
-  logic [47:0]  list_y;
-  logic        refit_rd_req;
-  logic [7:0]  refit_rd_addr;
-  logic        refit_rd_grant;
-  logic [31:0] refit_rd_data;
-  logic        refit_rd_valid;
-  logic        record_valid;
-  logic        record_ready;
-  logic [63:0] record_data;
+  logic [47:0]                 list_x;
+  logic [47:0]                 list_y;
+  logic                        refit_rd_req;
+  logic [7:0]                  refit_rd_addr;
+  logic                        refit_rd_grant;
+  logic [31:0]                 refit_rd_data;
+  logic                        refit_rd_valid;
+  logic                        record_valid;
+  logic                        record_ready;
+  logic [63:0]                 record_data;
 
-  logic                  sequencer_busy;
-  logic                  refit_busy;
-  logic                  result_space;
-  logic                  refit_start;
-  logic [15:0]           winner_score;
-  logic [5:0]            winner_x;
-  logic [5:0]            winner_y;
-  logic [7:0]            tile_seq;
-  logic                  level_start;
-  logic [1:0]            level;
-  logic [3:0]            level_blocks;
-  logic                  row_start;
-  logic                  row_first;
-  logic                  row_last;
-  logic                  row_sums;
-  logic                  row_sums_last;
-  logic                  next_first;
-  logic                  window_ready;
-  logic [3:0]            load_block;
-  logic [WINDOWS*12-1:0] load_origin;
-  logic                  sums_valid;
-  logic [17:0]           sum_t;
-  logic [25:0]           sum_tt;
-  logic [LANES*15-1:0]   lane_control;
-  logic [2:0]            drain_slot;
-  logic [LANES*70-1:0]   drain_sums;
-  logic [LANES*70-1:0]   head_sums;
-  logic [ROWS*272-1:0]   image;
-  logic [255:0]          template_row;
+  logic                        sequencer_busy;
+  logic                        refit_busy;
+  logic                        result_space;
+  logic                        refit_start;
+  logic [15:0]                 winner_score;
+  logic [5:0]                  winner_x;
+  logic [5:0]                  winner_y;
+  logic [7:0]                  tile_seq;
+  logic                        level_start;
+  logic [1:0]                  level;
+  logic [3:0]                  level_blocks;
+  logic                        row_start;
+  logic                        row_first;
+  logic                        row_last;
+  logic                        row_sums;
+  logic                        row_sums_last;
+  logic                        next_first;
+  logic                        window_ready;
+  logic [3:0]                  load_block;
+  logic [WINDOWS*12-1:0]       load_origin;
+  logic                        sums_valid;
+  logic [17:0]                 sum_t;
+  logic [25:0]                 sum_tt;
+  logic [LANES*15-1:0]         lane_control;
+  logic [2:0]                  drain_slot;
+  logic [LANES*70-1:0]         drain_sums;
+  logic [LANES*70-1:0]         head_sums;
+  logic [ROWS*272-1:0]         image;
+  logic [255:0]                template_row;
 
   pam_sequencer #(
     .LANES   (LANES),

@@ -77,7 +77,7 @@ module pam_sequencer #(
   output logic                  search_cycles_valid
 );
 
-  // block types: coarse block of two offset rows, the last coarse block, middle, full
+  // block types
   localparam int TYPE_PAIR = 0;
   localparam int TYPE_LAST = 1;
   localparam int TYPE_MIDDLE = 2;
@@ -107,7 +107,7 @@ module pam_sequencer #(
     return (type_offsets(block_type) * type_groups(block_type) + LANES - 1) / LANES;
   endfunction
 
-  // a lane's first item of a row: count, group, column and row of its first offset
+  // first item of a lane in a row
   function automatic logic [14:0] lane_first_item(int block_type, int lane);
     int items;
     int cycles;
@@ -311,7 +311,7 @@ module pam_sequencer #(
 
   assign busy = state != ISSUE_IDLE | tiles_open != 2'd0;
 
-  // scores of a tile arrive in search order: 81 coarse, 72 middle, 18 full
+  // scores of a tile in search order
   always_comb begin
     score_last = score_index == 8'd80 | score_index == 8'd152 | score_index == 8'd170;
   end
@@ -414,7 +414,7 @@ module pam_sequencer #(
     end
   end
 
-  // drain: a block's totals leave the lanes' second banks one offset a cycle in block order
+  // drain of a block's totals, one offset a cycle in block order
   logic       drain_pending;
   logic       drain_sums_missing;
   logic [4:0] drain_wait;
@@ -469,9 +469,9 @@ module pam_sequencer #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      drain_pending <= 1'b0;
+      drain_pending      <= 1'b0;
       drain_sums_missing <= 1'b0;
-      drain_wait    <= '0;
+      drain_wait         <= '0;
       drain_level   <= '0;
       drain_type    <= '0;
       drain_block   <= '0;
@@ -483,7 +483,7 @@ module pam_sequencer #(
         drain_sums_missing <= 1'b0;
       end
       if (row_start && row_last) begin
-        drain_pending <= 1'b1;
+        drain_pending      <= 1'b1;
         drain_sums_missing <= sums_pending;
         drain_wait    <= row_cycles + 5'd1;
         drain_level   <= level;

@@ -48,7 +48,7 @@ module pam_tilebuf (
   output logic [63:0]  coarse_wdata
 );
 
-  // set ownership: taken when a tile starts, free again once its search has read it
+  // set ownership from the start of a tile to the end of its search
   logic [1:0] owned;
   logic [1:0] written;
   logic [1:0] built;
@@ -95,7 +95,7 @@ module pam_tilebuf (
   assign tile_ready = owned[search_pointer] & written[search_pointer] & built[search_pointer];
   assign owned_any  = |owned;
 
-  // full-resolution memories: ingest writes the filling set, the search reads its own
+  // full-resolution memories, written in the filling set and read in the searched one
   always_comb begin
     for (int m = 0; m < 4; m++) begin
       logic write_here;
@@ -119,7 +119,7 @@ module pam_tilebuf (
 
   assign full_rd_data = full_rdata[64*read_memory[1] +: 64];
 
-  // shared middle and coarse memories: search reads first, builder writes in free cycles
+  // shared middle and coarse memories, search reads first
   assign mid_req      = mid_rd_req | mid_wr_valid;
   assign mid_write    = ~mid_rd_req;
   assign mid_addr     = mid_rd_req ? {search_pointer, mid_rd_addr} : mid_wr_addr;

@@ -75,7 +75,7 @@ module pam_window #(
     template_transport <= tmpl_mem_rdata;
   end
 
-  // row queue occupancy: rows complete and rows reserved by issued loads
+  // rows complete and rows reserved in each queue
   logic [1:0] queue_count [WINDOWS];
   logic [1:0] queue_reserved [WINDOWS];
   logic       pop_one;
@@ -84,7 +84,7 @@ module pam_window #(
   assign pop_one   = row_start & ~row_first;
   assign pop_block = row_start & row_first;
 
-  // row loads: for every block, three rows a window at its first template row, then one
+  // row loads, three a window for a block's first template row and one for each later row
   logic       load_running;
   logic [3:0] load_row_block;
   logic [4:0] load_row_v;
@@ -206,7 +206,7 @@ module pam_window #(
   assign coarse_req  = load_issue & level == 2'd0;
   assign coarse_addr = {read_y[3:0], read_word[0]};
 
-  // read tags follow the data: two cycles for the full memories, three through the transport register
+  // read tags, two cycles behind for the full memories and three through the transport register
   logic [2:0]             tag_valid;
   logic [2:0]             tag_first;
   logic [2:0]             tag_last;
