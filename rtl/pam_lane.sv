@@ -274,4 +274,8 @@ module pam_lane #(
 
   assign head_sums = finished[69:0];
 
+  // the top wires only the rows this lane's work lists reach
+  row_reachable: assert property (@(posedge clk) disable iff (!rst_n) select_valid |-> (ROWS'(ROW_MASK >> select_row) & ROWS'(1)) != '0);
+  slot_present: assert property (@(posedge clk) disable iff (!rst_n) valid2 |-> 32'(slot2) < SLOTS);
+
 endmodule

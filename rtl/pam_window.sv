@@ -636,4 +636,9 @@ module pam_window #(
   assign tmpl_mem_wdata = {tmpl_wdata, tmpl_wdata};
   assign tmpl_mem_wmask = tmpl_index[0] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
 
+  // a level starts with empty queues, no read in flight and no template row waiting
+  level_clean: assert property (@(posedge clk) disable iff (!rst_n)
+    level_start |-> !load_running && !tload_running && tag_valid == '0 && !flush && tnext_state == TNEXT_EMPTY);
+  ready_rows: assert property (@(posedge clk) disable iff (!rst_n) row_start |-> ready);
+
 endmodule
