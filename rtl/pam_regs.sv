@@ -31,7 +31,6 @@ module pam_regs #(
   localparam logic [31:0] ID_VALUE = {16'h5041, 8'(LANES), 8'(NORM_LATENCY)};
 
   logic        req_seen;
-  logic        fresh;
   logic        start;
   logic        pending;
   logic        word_ok;
@@ -99,14 +98,15 @@ module pam_regs #(
   end
 
   // handshake
-  assign start     = ~fresh & req_seen & ~host_ack & ~pending;
+  assign start     = clk_up & req_seen & ~host_ack & ~pending;
   assign reg_write = start & ~refused & ~is_tmpl & host_write;
   assign finish    = pending & tmpl_done;
 
   always_comb begin
     ack_next   = host_ack;
     error_next = host_error;
-    if (fresh) begin
+    // a request met in reset or in the first cycle after it is refused unanswered
+    if (!clk_up) begin
       if (req_seen && !host_ack) begin
         ack_next   = 1'b1;
         error_next = 1'b1;
@@ -136,14 +136,12 @@ module pam_regs #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fresh     <= 1'b1;
       clk_up    <= 1'b0;
       host_busy <= 1'b0;
       pending   <= 1'b0;
       tmpl_req  <= 1'b0;
     end else begin
-      fresh     <= 1'b0;
-      clk_up    <= clk_up | (~fresh & ~host_busy);
+      clk_up    <= 1'b1;
       host_busy <= req_seen | ack_next | (pending & ~finish) | (start & is_tmpl & ~refused);
       if (start && is_tmpl && !refused) begin
         pending  <= 1'b1;

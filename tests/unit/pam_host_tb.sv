@@ -488,6 +488,24 @@ module pam_host_tb;
       errors++;
     end
 
+    // transfers right after a clk reset: refused only while the domain is still held
+    @(negedge clk);
+    rst_n = 1'b0;
+    #22.1;
+    rst_n = 1'b1;
+    @(posedge hclk);
+    refusals = 0;
+    for (int k = 0; k < 6; k++) begin
+      transfer(1'b1, 12'h004, 3'd2, 32'h0000_0006, resp, rdata);
+      refusals += int'(resp);
+    end
+    $display("transfers refused after a clk reset: %0d", refusals);
+    if (refusals > 1) begin
+      $error("%0d transfers refused after the clk reset ended", refusals);
+      errors++;
+    end
+    expect_read(12'h004, 32'h0000_0006, "CTRL after transfers at a clk reset release");
+
     // short hresetn pulse during a crossing
     done_delay = 40;
     templates[20] = 32'h1111_1111;
