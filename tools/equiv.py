@@ -40,6 +40,12 @@ print(" ".join(command), flush=True)
 if subprocess.run(command).returncode != 0:
     sys.exit("reference was not written")
 
+# where the reference holds an x (a read past the end of an array), synthesis may choose any value
+findings = [line.split()[0] for line in open(reference + ".findings") if line.strip()]
+unknowns = sorted(set(findings) & {"x", "undriven", "full_case", "parallel_case"})
+if unknowns:
+    print("reference findings %s: an x of the RTL may take any value" % ", ".join(unknowns))
+
 text = open(args.netlist).read()
 header = re.search(r"module\s+%s\s*\((.*?)\);" % re.escape(args.top), text, re.S)
 if not header:
@@ -65,10 +71,13 @@ with open(job, "w") as out:
     out.write(f"verilog_design2_top: '{args.top}'\n")
     out.write("liberty_files: [%s]\n" % ", ".join(f"'{lib}'" for lib in libs))
     out.write("mode: replace\n")
-    out.write("golden_x: free\n")
+    out.write("golden_x: %s\n" % ("dont_care" if unknowns else "free"))
     out.write("coarse_cells: true\n")
     out.write("clock: [clk, hclk]\n")
     out.write("constants: {scan_en: 0}\n")
+    # both resets through their synchronizers and the reset sequencer
+    out.write("reset: {rst_n: 0, hresetn: 0}\n")
+    out.write("reset_cycles: 6\n")
     # two clocks: glitches and crossings are left to the crossing check at sign-off
     out.write("control_rule: off\n")
     out.write("hints: ['in/stages']\n")
