@@ -37,14 +37,15 @@ module pam_ahb (
     ERROR_LAST
   } state_t;
 
-  state_t state;
-  logic   ack_seen;
-  logic   busy_seen;
-  logic   up_seen;
-  logic   irq_seen;
-  logic   start;
-  logic   open_phase;
-  logic   crossing_free;
+  state_t     state;
+  logic       ack_seen;
+  logic       busy_seen;
+  logic       up_seen;
+  logic       irq_seen;
+  logic       start;
+  logic       open_phase;
+  logic       crossing_free;
+  logic [2:0] down_wait;
 
   // clk side flags
   pam_sync #(
@@ -90,18 +91,22 @@ module pam_ahb (
   assign start         = open_phase & ahb_hsel & ahb_hready & ahb_htrans[1];
   assign crossing_free = ~ack_seen & ~busy_seen;
 
+  // a transfer refused for a clk reset waits a few cycles first, so one that follows the release closely
+  // sees the domain up through the synchronizers
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
-      state    <= IDLE;
-      host_req <= 1'b0;
+      state     <= IDLE;
+      host_req  <= 1'b0;
+      down_wait <= '0;
     end else begin
+      down_wait <= (state == WAIT && !up_seen) ? down_wait + 3'd1 : 3'd0;
       case (state)
         WAIT: begin
-          if (!up_seen) begin
-            state <= ERROR_FIRST;
-          end else if (crossing_free) begin
+          if (up_seen && crossing_free) begin
             state    <= CROSS;
             host_req <= 1'b1;
+          end else if (!up_seen && down_wait == 3'd7) begin
+            state <= ERROR_FIRST;
           end
         end
         CROSS: begin
