@@ -85,8 +85,10 @@ $(FLOW)/4_place.def: $(FLOW)/place.hash
 equiv: $(FLOW)/4_place.def
 	$(call EQUIV_RUN,$(FLOW)/equiv,$(FLOW)/4_place.v)
 
+SIGNOFF_CONFIG ?= signoff/$(TOP).toml
+
 early: $(FLOW)/4_place.def
-	signoff run signoff/$(TOP).toml --early $(FLOW)/4_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/4_place.def
 
 check: $(FLOW)/4_place.def
 	CHECK_PART=floorplan $(call VIEW_RUN,scripts/check_floorplan.tcl) > $(FLOW)/check_floorplan.log 2>&1; \
@@ -101,11 +103,8 @@ check-fault: $(FLOW)/4_place.def
 	CHECK_DEF=$(FLOW)/fault/turned_macro.def $(call VIEW_RUN,scripts/check_floorplan.tcl) > $(FLOW)/fault/check.log 2>&1; \
 	  status=$$?; grep "^FAIL" $(FLOW)/fault/check.log; test $$status -eq 1 && grep -q "^FAIL macro u_full_mem0 orientation" $(FLOW)/fault/check.log
 
-ci-flow: $(FLOW)/4_place.def
-	$(MAKE) equiv
-	$(MAKE) early
-	$(MAKE) check
-	$(MAKE) check-fault
+# one make run, so every check reads the same placed layout
+ci-flow: equiv early check check-fault
 
 picture: $(FLOW)/4_place.def
 	$(call VIEW_RUN,flow/picture.tcl)

@@ -16,6 +16,9 @@ stitch_scan_chains
 buffer_ports
 estimate_parasitics -placement
 repair_design
+
+# small cells on long wires, not logic depth, set the worst paths here
+repair_timing -setup -skip_pin_swap
 detailed_placement
 check_placement -verbose
 
