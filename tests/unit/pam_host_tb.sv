@@ -488,19 +488,21 @@ module pam_host_tb;
       errors++;
     end
 
-    // transfers right after a clk reset: refused only while the domain is still held
-    @(negedge clk);
-    rst_n = 1'b0;
-    #22.1;
-    rst_n = 1'b1;
-    @(posedge hclk);
+    // transfers right after a clk reset are performed
     refusals = 0;
-    for (int k = 0; k < 6; k++) begin
+    for (int delay = 0; delay < 8; delay++) begin
+      @(posedge hclk);
+      #1;
+      rst_n = 1'b0;
+      #18.5;
+      rst_n = 1'b1;
+      repeat (delay) @(posedge hclk);
       transfer(1'b1, 12'h004, 3'd2, 32'h0000_0006, resp, rdata);
       refusals += int'(resp);
+      repeat (12) @(posedge hclk);
     end
     $display("transfers refused after a clk reset: %0d", refusals);
-    if (refusals > 1) begin
+    if (refusals != 0) begin
       $error("%0d transfers refused after the clk reset ended", refusals);
       errors++;
     end
