@@ -613,6 +613,7 @@ module pam #(
     .tmpl_mem_wdata (tmpl_mem_wdata),
     .tmpl_mem_wmask (tmpl_mem_wmask),
     .tmpl_mem_rdata (tmpl_mem_rdata),
+    .mem_block      (mem_block),
     .tmpl_req       (tmpl_req),
     .tmpl_write     (tmpl_write),
     .tmpl_index     (tmpl_index),

@@ -92,7 +92,8 @@ module pam_tilebuf (
 
   assign fill_free  = ~owned[fill_pointer];
   assign fill_set   = fill_pointer;
-  assign tile_ready = owned[search_pointer] & written[search_pointer] & built[search_pointer];
+  // the set being released this cycle is the tile just searched, never the next one
+  assign tile_ready = owned[search_pointer] & written[search_pointer] & built[search_pointer] & ~search_release;
   assign owned_any  = |owned;
 
   // full-resolution memories, written in the filling set and read in the searched one

@@ -35,6 +35,7 @@ module pam_window #(
   output logic [63:0]             tmpl_mem_wmask,
   input  logic [63:0]             tmpl_mem_rdata,
 
+  input  logic                    mem_block,
   input  logic                    tmpl_req,
   input  logic                    tmpl_write,
   input  logic [8:0]              tmpl_index,
@@ -591,32 +592,36 @@ module pam_window #(
   end
 
   // host access to the template memory in cycles the loads leave free
-  logic       host_issue;
-  logic       host_pending;
-  logic       host_rest;
-  logic [2:0] host_delay;
-  logic       host_half;
+  logic host_issue;
+  logic host_reading;
+  logic host_rest;
+  logic read_done;
+  logic [1:0] read_delay;
+  logic host_half;
 
-  assign host_issue = tmpl_req & ~host_pending & ~tmpl_done & ~host_rest & ~tload_issue;
+  // A template write is acknowledged in the cycle it is written and is never issued while the
+  // memories are blocked, so a clk reset can never leave a write performed but refused.
+  assign host_issue = tmpl_req & ~host_reading & ~read_done & ~host_rest & ~tload_issue & ~(tmpl_write & mem_block);
+  assign tmpl_done  = read_done | host_issue & tmpl_write;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      host_pending <= 1'b0;
+      host_reading <= 1'b0;
       host_rest    <= 1'b0;
-      host_delay   <= '0;
-      tmpl_done    <= 1'b0;
+      read_delay   <= '0;
+      read_done    <= 1'b0;
     end else begin
-      tmpl_done <= 1'b0;
+      read_done <= 1'b0;
       host_rest <= tmpl_done;
-      if (host_issue) begin
-        host_pending <= 1'b1;
-        host_delay   <= tmpl_write ? 3'd0 : 3'd1;
-      end else if (host_pending) begin
-        if (host_delay == 3'd0) begin
-          host_pending <= 1'b0;
-          tmpl_done    <= 1'b1;
+      if (host_issue && !tmpl_write) begin
+        host_reading <= 1'b1;
+        read_delay   <= 2'd1;
+      end else if (host_reading) begin
+        if (read_delay == 2'd0) begin
+          host_reading <= 1'b0;
+          read_done    <= 1'b1;
         end else begin
-          host_delay <= host_delay - 3'd1;
+          read_delay <= read_delay - 2'd1;
         end
       end
     end
