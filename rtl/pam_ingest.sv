@@ -81,7 +81,7 @@ module pam_ingest (
   assign tile_open_next  = (tile_receiving & ~last_write) | arrive;
   assign last_write      = full_wr_en & (full_wr_addr == 9'd511);
 
-  // ready only for beats that have room and a tile to go to; a beat may be arriving at this edge
+  // ready only for beats that have room and a tile to go to, counting a beat that may arrive at this edge
   assign room       = ({1'b0, skid_count_next} + {2'd0, pix_ready}) <= 3'd1;
   assign tile_room  = tile_open_next & ~port_full_next & ~((port_count_next == 10'd1023) & pix_ready);
   assign tile_start = ~tile_open_next & enable & fill_free;

@@ -105,8 +105,8 @@ module pam_pyramid (
     return {3'b000, outer} + {1'b0, inner, 2'b00} + {1'b0, centre};
   endfunction
 
-  // one vertical step of a column on two adders: the first gives the next row's sum, the second either the
-  // finished sum (even rows, the last row) or the next partial sum (odd rows); edge rows are replicated
+  // one vertical step of a column on two adders. The first gives the next row's sum, the second the finished
+  // sum on even rows and the last row, or the next partial sum on odd rows. Edge rows are replicated.
   function automatic column_t vertical(input column_t column, input logic [11:0] h, input logic odd, input logic first,
                                        input logic last, output logic [7:0] pixel);
     logic [15:0] h1x;
@@ -126,7 +126,7 @@ module pam_pyramid (
     return result;
   endfunction
 
-  // step control: a finished word is offered straight from the pipeline, which holds until it is taken
+  // step control. A finished word is offered straight from the pipeline, which holds until it is taken.
   assign flushing      = step_index > LAST_BEAT;
   assign flush_step    = flushing & ~mid_wr_valid & ~coarse_wr_valid;
   assign step          = beat_valid | flush_step;

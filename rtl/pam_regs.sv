@@ -105,7 +105,7 @@ module pam_regs #(
   always_comb begin
     ack_next   = host_ack;
     error_next = host_error;
-    // a request met in reset or in the first cycle after it is refused unanswered
+    // a request met in reset or in the first cycle after it is refused with an error
     if (!clk_up) begin
       if (req_seen && !host_ack) begin
         ack_next   = 1'b1;
@@ -123,7 +123,7 @@ module pam_regs #(
     end
   end
 
-  // no reset on the response: an acknowledge given just before a clk reset must still complete
+  // no reset on the response, because an acknowledge given just before a clk reset must still complete
   always_ff @(posedge clk) begin
     host_ack   <= ack_next;
     host_error <= error_next;

@@ -20,7 +20,7 @@ module pam_reset_sync (
     .q     (port_sync_n)
   );
 
-  // no reset on the sequencing flops: entry and release follow the port reset one edge apart each
+  // the sequencing flops have no reset, so entry and release follow the port reset one edge apart each
   always_ff @(posedge clk) begin
     block_q <= ~port_sync_n;
     core_q  <= ~block_q;

@@ -36,7 +36,7 @@ module pam_sram_64x64 (
     .A_BIST_BM   ('0)
   );
 
-  // capture at the pins, no enable: the macro holds its output between reads
+  // capture at the pins with no enable, because the macro holds its output between reads
   always_ff @(posedge clk) begin
     rdata <= macro_dout;
   end
