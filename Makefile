@@ -3,7 +3,8 @@ include tools/tools.mk
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
-LANES ?= 4
+# the lane count is the RTL's default, so synthesis and sign-off build the same design
+LANES ?= $(shell sed -n 's/^ *parameter int LANES = \([0-9]*\).*/\1/p' rtl/pam.sv)
 THREADS ?= 4
 DESIGN ?= design.json
 FLOW := build/flow
@@ -23,6 +24,11 @@ SLOW_LIBS := $(PDK_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 SDC := constraints/func.sdc
 SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 SYNTH_OUT := $(FLOW)
+
+# synthesis and the equivalence reference read one copy of the sources, taken when synthesis starts
+SOURCE := $(FLOW)/source
+SOURCE_FILES := $(addprefix $(SOURCE)/,$(RTL_FILES))
+SOURCE_INCLUDES := $(addprefix $(SOURCE)/,$(RTL_INCLUDES))
 
 export TOP LANES THREADS SDC RTL_FILES RTL_INCLUDES TECH_LEF CELL_LEFS SLOW_LIBS SYNTH_OUT FLOW
 
@@ -49,7 +55,9 @@ $(FLOW)/synth.hash: FORCE
 	$(call input_hash,$(RTL_FILES) tools/synth.tcl $(SDC_FILES))
 
 $(FLOW)/synth.v: $(FLOW)/synth.hash
-	$(SYNTH_RUN) > $(FLOW)/synth.log 2>&1 || { tail -20 $(FLOW)/synth.log; exit 1; }
+	rm -rf $(SOURCE) && mkdir -p $(SOURCE)
+	cp --parents -r $(RTL_FILES) $(RTL_INCLUDES) $(SOURCE)/
+	RTL_FILES="$(SOURCE_FILES)" RTL_INCLUDES="$(SOURCE_INCLUDES)" $(SYNTH_RUN) > $(FLOW)/synth.log 2>&1 || { tail -20 $(FLOW)/synth.log; exit 1; }
 	python3 scripts/count_cells.py $(FLOW)/synth.v > $(FLOW)/synth_cells.rpt
 	cat $(FLOW)/synth_cells.rpt
 
