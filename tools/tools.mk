@@ -17,7 +17,7 @@ LAYOUT_RUN = $(LAYOUT_TOOL) -exit $(1)
 
 # equivalence of a placed netlist with the RTL: $(call EQUIV_RUN,folder,netlist)
 EQUIV_RUN = python3 tools/equiv.py --folder $(1) --netlist $(2) --top $(TOP) --lanes $(LANES) \
-	--threads $(THREADS) --stages $(SYNTH_OUT)/stages --libs "$(SLOW_LIBS)" --rtl "$(RTL_FILES)"
+	--threads $(THREADS) --stages $(SYNTH_OUT)/stages --libs "$(SLOW_LIBS)" --rtl "$(SOURCE_FILES)"
 
 # openroad reads DEF only, for pictures and the floorplan check
 VIEW_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -exit -no_splash $(1)
