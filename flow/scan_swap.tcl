@@ -33,7 +33,7 @@ foreach inst [$block getInsts] {
     set inst [replace_instance $inst [$db findMaster [dict get $scan_twin $name]]]
     incr swapped
   } elseif {![string match sg13g2_sdf* $name]} {
-    if {[string match sg13g2_df* $name] || [string match sg13g2_dl* $name]} {
+    if {[regexp {^sg13g2_(df|dlh|dll)} $name]} {
       error "[$inst getName] is a $name, which has no scan twin"
     }
     continue

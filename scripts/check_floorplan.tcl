@@ -203,7 +203,7 @@ set scan_flops {}
 set loose_enable {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[regexp {^sg13g2_(df|dl)} $master]} { lappend plain [$inst getName] }
+  if {[regexp {^sg13g2_(df|dlh|dll)} $master]} { lappend plain [$inst getName] }
   if {[string match sg13g2_sdf* $master]} {
     lappend scan_flops $inst
     if {[through_buffers [[$inst findITerm SCE] getNet]] ne {port scan_en}} { lappend loose_enable [$inst getName] }
