@@ -115,7 +115,7 @@ check-fault: $(FLOW)/4_place.def
 ci-flow: equiv early check check-fault
 
 picture: $(FLOW)/4_place.def
-	$(call VIEW_RUN,flow/picture.tcl)
+	$(call PICTURE_RUN,flow/picture.tcl)
 
 clean:
 	rm -rf $(FLOW)
