@@ -82,6 +82,19 @@ proc macro {name} {
   error "no SRAM macro under $name"
 }
 set gap 2.4
+
+# the orientations below assume every SRAM signal pin on the bottom edge in R0
+foreach master [lsort -unique [lmap inst [$block getInsts] { $inst getMaster }]] {
+  if {![$master isBlock]} continue
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box yMin] != 0} { error "[$master getName] pin [$mterm getName] is off the bottom edge" }
+      }
+    }
+  }
+}
 set core_left $margin_x
 set core_right [expr {$margin_x + $core_width}]
 set core_bottom $margin_y
