@@ -88,6 +88,7 @@ $(FLOW)/place.hash: $(FLOW)/3_grid.odb FORCE
 $(FLOW)/4_place.def: $(FLOW)/place.hash
 	$(call LAYOUT_RUN,flow/place.tcl) > $(FLOW)/4_place.log 2>&1 || { tail -30 $(FLOW)/4_place.log; exit 1; }
 	head -4 $(FLOW)/4_place_timing.rpt
+	head -4 $(FLOW)/4_place_timing_shift.rpt
 
 # checks
 equiv: $(FLOW)/4_place.def

@@ -45,6 +45,17 @@ report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -di
 report_checks -path_delay min -group_path_count 3 -digits 3 >> $report
 puts [exec head -4 $report]
 
+# shift mode on the same placement
+read_constraints constraints/shift.sdc
+set shift_report $flow_dir/4_place_timing_shift.rpt
+with_output_to_variable shift_unconstrained { check_setup -verbose }
+report_worst_slack -max > $shift_report
+report_tns -max >> $shift_report
+report_worst_slack -min >> $shift_report
+report_tns -min >> $shift_report
+report_checks -path_delay min -group_path_count 5 -digits 3 >> $shift_report
+append unconstrained $shift_unconstrained
+
 write_db $flow_dir/4_place.odb
 write_def $flow_dir/4_place.def
 write_verilog $flow_dir/4_place.v
