@@ -375,11 +375,17 @@ specification.
 
 ``rst_n`` resets the clk domain. Its assertion is caught at once by a
 two-stage reset synchronizer, which drops ``pix_ready`` and ``res_valid``
-immediately. At the next clk edge a flip-flop without reset blocks every
-SRAM enable, and one edge later the rest of the clk logic is reset. A
-write that is under way when ``rst_n`` falls therefore completes with
-stable address and data, and memory contents survive. The release passes
-the same synchronizer.
+immediately. Two flip-flops without reset carry the caught assertion to
+the SRAM enables, which are blocked two clk edges later, and one edge
+after that the rest of the clk logic is reset. The first of the two can
+go metastable, since the assertion arrives at any time, and the second
+resolves it. A write that is under way when ``rst_n`` falls therefore
+completes with stable address and data, and memory contents survive.
+The release passes the same synchronizer and then the same two
+flip-flops, so the memories are unblocked one edge before the logic
+leaves reset, and the port handshake flip-flops are released one edge
+after it. A reset of any length, however short, is carried through the
+whole sequence.
 
 ``hresetn`` resets the AHB front end directly, because AHB-Lite releases
 it synchronously to hclk. The front end's flip-flops leave reset at the

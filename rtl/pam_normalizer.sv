@@ -407,4 +407,7 @@ module pam_normalizer #(
   // division invariant, where the operands are meaningful
   remainder_below_divisor : assert property (@(posedge clk) stage4_valid && !stage4_clear |-> stage4_remainder < stage4_divisor);
 
+  // the sequencer writes and inserts scores in lockstep, so the latency must be exactly ten
+  fixed_latency : assert property (@(posedge clk) disable iff (!rst_n) out_valid == $past(in_valid, 10));
+
 endmodule

@@ -50,6 +50,7 @@ module pam_regs #(
   logic        error_ie;
   logic        status_error;
   logic        status_done;
+  logic        record_seen;
   logic [31:0] tiles;
   logic [15:0] cycles;
   logic [8:0]  window_index;
@@ -173,15 +174,18 @@ module pam_regs #(
       tiles        <= '0;
       cycles       <= '0;
       irq_level    <= 1'b0;
+      record_seen  <= 1'b0;
     end else begin
+      // res_ready arrives late in the cycle, so the count follows one edge after the transfer
+      record_seen <= record_taken;
       if (reg_write && is_ctrl) begin
         enable   <= host_wdata[0];
         done_ie  <= host_wdata[1];
         error_ie <= host_wdata[2];
       end
       status_error <= (status_error & ~(reg_write & is_status & host_wdata[1])) | (start & refused);
-      status_done  <= (status_done & ~(reg_write & is_status & host_wdata[2])) | record_taken;
-      if (record_taken) begin
+      status_done  <= (status_done & ~(reg_write & is_status & host_wdata[2])) | record_seen;
+      if (record_seen) begin
         tiles <= tiles + 32'd1;
       end
       if (search_cycles_valid) begin

@@ -8,8 +8,10 @@ module pam_reset_sync (
 );
 
   logic port_sync_n;
+  logic entry_q;
   logic block_q;
   logic core_q;
+  logic port_q;
 
   pam_sync #(
     .RESET_VALUE (1'b0)
@@ -20,15 +22,28 @@ module pam_reset_sync (
     .q     (port_sync_n)
   );
 
-  // the sequencing flops have no reset, so entry and release follow the port reset one edge apart each
+  // no reset on the sequencing flops: the entry is caught asynchronously above, so entry_q can go
+  // metastable and block_q resolves it; the core follows the memory block by one edge
   always_ff @(posedge clk) begin
-    block_q <= ~port_sync_n;
+    entry_q <= ~port_sync_n;
+    block_q <= entry_q;
     core_q  <= ~block_q;
   end
 
-  // scan mode bypass
-  assign port_rst_n = scan_mode ? arst_n : port_sync_n;
+  // the port handshake flops fall at once with the synchronizer and rise one edge after the core,
+  // so no port takes a transfer while the logic behind it is in reset
+  always_ff @(posedge clk or negedge port_sync_n) begin
+    if (!port_sync_n) begin
+      port_q <= 1'b0;
+    end else begin
+      port_q <= core_q & ~block_q & ~entry_q;
+    end
+  end
+
+  assign port_rst_n = scan_mode ? arst_n : port_q;
   assign mem_block  = scan_mode | block_q;
   assign core_rst_n = scan_mode ? arst_n : core_q;
+
+  memories_first: assert property (@(posedge clk) !scan_mode && $fell(core_q) |-> $past(block_q));
 
 endmodule

@@ -49,7 +49,7 @@ module pam_reset_sync_tb;
       errors++;
     end
 
-    // release: ports two edges, memories one later, core one after that
+    // release: synchronizer two edges, memories two later, core one after that and ports one later still
     @(negedge clk);
     arst_n = 1'b1;
     @(posedge clk);
@@ -57,19 +57,25 @@ module pam_reset_sync_tb;
     expect_outputs(3'b010, "one edge after release");
     @(posedge clk);
     #1;
-    expect_outputs(3'b110, "two edges after release");
+    expect_outputs(3'b010, "two edges after release");
     if (busy_q !== 1'b0) begin
       $error("synchronizer output not through after two edges");
       errors++;
     end
     @(posedge clk);
     #1;
-    expect_outputs(3'b100, "three edges after release");
+    expect_outputs(3'b010, "three edges after release");
     @(posedge clk);
     #1;
-    expect_outputs(3'b101, "four edges after release");
+    expect_outputs(3'b000, "four edges after release");
+    @(posedge clk);
+    #1;
+    expect_outputs(3'b001, "five edges after release");
+    @(posedge clk);
+    #1;
+    expect_outputs(3'b101, "six edges after release");
 
-    // short pulse between edges: ports at once, memories next edge, core one later
+    // short pulse between edges: ports at once, memories two edges later, core one after that, ports out last
     @(negedge clk);
     #1;
     arst_n = 1'b0;
@@ -78,16 +84,22 @@ module pam_reset_sync_tb;
     arst_n = 1'b1;
     @(posedge clk);
     #1;
-    expect_outputs(3'b011, "first edge after a short pulse");
+    expect_outputs(3'b001, "first edge after a short pulse");
     @(posedge clk);
     #1;
-    expect_outputs(3'b110, "second edge after a short pulse");
+    expect_outputs(3'b011, "second edge after a short pulse");
     @(posedge clk);
     #1;
-    expect_outputs(3'b100, "third edge after a short pulse");
+    expect_outputs(3'b010, "third edge after a short pulse");
     @(posedge clk);
     #1;
-    expect_outputs(3'b101, "fourth edge after a short pulse");
+    expect_outputs(3'b000, "fourth edge after a short pulse");
+    @(posedge clk);
+    #1;
+    expect_outputs(3'b001, "fifth edge after a short pulse");
+    @(posedge clk);
+    #1;
+    expect_outputs(3'b101, "sixth edge after a short pulse");
 
     // scan mode bypass
     @(negedge clk);

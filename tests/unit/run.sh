@@ -23,6 +23,11 @@ case $unit in
   pam_host)       rtl="pam_sync pam_reset_sync pam_ahb pam_regs"; models="" ;;
   pam_ingest)     rtl="pam_sync pam_reset_sync pam_ingest"; models="" ;;
   pam_pyramid)    rtl="pam_clock_gate pam_pyramid"; models=$cell_models ;;
+  pam_normalizer) rtl="pam_clock_gate pam_normalizer"; models=$cell_models ;;
+  pam_sorter)     rtl="pam_sorter"; models="" ;;
+  pam_refit)      rtl="pam_refit"; models="" ;;
+  pam_smoke)      rtl="$(python3 -c 'import json; print(" ".join(f[4:-3] for f in json.load(open("'"$root"'/design.json"))["files"]))')"
+                  models="$sram_models $cell_models" ;;
   *) echo "unknown unit $unit"; exit 2 ;;
 esac
 
