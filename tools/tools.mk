@@ -22,3 +22,6 @@ EQUIV_RUN = python3 tools/equiv.py --folder $(1) --netlist $(2) --top $(TOP) --l
 # openroad reads DEF only, for pictures and the floorplan check
 VIEW_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -exit -no_splash $(1)
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -exit -no_splash -gui $(1)
+
+# the static timer that reads the routed netlist for the balance report
+TIMER := sta
