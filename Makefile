@@ -21,16 +21,21 @@ TECH_LEF := $(PLATFORM)/lef/sg13g2_tech.lef
 CELL_LEFS := $(PLATFORM)/lef/sg13g2_stdcell.lef $(foreach m,$(MACROS),$(PDK_REF)/sg13g2_sram/lef/$(m).lef)
 SLOW_LIBS := $(PDK_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(foreach m,$(MACROS),$(PDK_REF)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
+# the SRAMs' fast view is characterized at -55 C
+FAST_LIBS := $(PDK_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	$(foreach m,$(MACROS),$(PDK_REF)/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib)
+CELL_GDS := $(PDK_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach m,$(MACROS),$(PDK_REF)/sg13g2_sram/gds/$(m).gds)
 SDC := constraints/func.sdc
 SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 SYNTH_OUT := $(FLOW)
+PYTHON_EXE ?= python3
 
 # synthesis and the equivalence reference read one copy of the sources, taken when synthesis starts
 SOURCE := $(FLOW)/source
 SOURCE_FILES := $(addprefix $(SOURCE)/,$(RTL_FILES))
 SOURCE_INCLUDES := $(addprefix $(SOURCE)/,$(RTL_INCLUDES))
 
-export TOP LANES THREADS SDC RTL_FILES RTL_INCLUDES TECH_LEF CELL_LEFS SLOW_LIBS SYNTH_OUT FLOW
+export TOP LANES THREADS SDC RTL_FILES RTL_INCLUDES TECH_LEF CELL_LEFS SLOW_LIBS FAST_LIBS SYNTH_OUT FLOW
 
 # a stage reruns when the hash of its inputs' contents changes, not their dates
 define input_hash
@@ -39,7 +44,8 @@ define input_hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(basename $(@F)) changed"; fi
 endef
 
-.PHONY: all synth floorplan scan grid place ci-flow equiv early check check-fault picture clean FORCE
+.PHONY: all synth floorplan scan grid place cts global_route route eco final gds \
+	ci-flow equiv early check check-fault picture clean FORCE
 FORCE:
 
 all: place
@@ -49,6 +55,12 @@ floorplan: $(FLOW)/1_floorplan.odb
 scan: $(FLOW)/2_scan.odb
 grid: $(FLOW)/3_grid.odb
 place: $(FLOW)/4_place.def
+cts: $(FLOW)/5_cts.odb
+global_route: $(FLOW)/6_global_route.odb
+route: $(FLOW)/6_route.odb
+eco: $(FLOW)/6_eco.odb
+final: $(FLOW)/$(TOP).def
+gds: $(FLOW)/$(TOP).gds
 
 # synthesis
 $(FLOW)/synth.hash: FORCE
@@ -89,6 +101,52 @@ $(FLOW)/4_place.def: $(FLOW)/place.hash
 	$(call LAYOUT_RUN,flow/place.tcl) > $(FLOW)/4_place.log 2>&1 || { tail -30 $(FLOW)/4_place.log; exit 1; }
 	head -4 $(FLOW)/4_place_timing.rpt
 	head -4 $(FLOW)/4_place_timing_shift.rpt
+
+# routing stages, on more threads
+ROUTE_THREADS ?= 8
+
+$(FLOW)/cts.hash: $(FLOW)/4_place.def FORCE
+	$(call input_hash,$(FLOW)/4_place.odb flow/cts.tcl $(LAYOUT_COMMON))
+
+$(FLOW)/5_cts.odb: $(FLOW)/cts.hash
+	THREADS=$(ROUTE_THREADS) $(call LAYOUT_RUN,flow/cts.tcl) > $(FLOW)/5_cts.log 2>&1 || { tail -30 $(FLOW)/5_cts.log; exit 1; }
+	head -4 $(FLOW)/5_cts_timing.rpt
+
+$(FLOW)/global_route.hash: $(FLOW)/5_cts.odb FORCE
+	$(call input_hash,$(FLOW)/5_cts.odb flow/global_route.tcl $(LAYOUT_COMMON))
+
+$(FLOW)/6_global_route.odb: $(FLOW)/global_route.hash
+	THREADS=$(ROUTE_THREADS) $(call LAYOUT_RUN,flow/global_route.tcl) > $(FLOW)/6_global_route.log 2>&1 || { tail -30 $(FLOW)/6_global_route.log; exit 1; }
+	head -4 $(FLOW)/6_global_route_timing.rpt
+
+$(FLOW)/route.hash: $(FLOW)/6_global_route.odb FORCE
+	$(call input_hash,$(FLOW)/6_global_route.odb flow/route.tcl $(LAYOUT_COMMON))
+
+$(FLOW)/6_route.odb: $(FLOW)/route.hash
+	THREADS=$(ROUTE_THREADS) $(call LAYOUT_RUN,flow/route.tcl) > $(FLOW)/6_route.log 2>&1 || { tail -30 $(FLOW)/6_route.log; exit 1; }
+
+# repair on extracted parasitics, and the routing of what it changed
+$(FLOW)/eco.hash: $(FLOW)/6_route.odb FORCE
+	$(call input_hash,$(FLOW)/6_route.odb flow/eco.tcl scripts/scale_spef.py $(LAYOUT_COMMON))
+
+$(FLOW)/6_eco.odb: $(FLOW)/eco.hash
+	THREADS=$(ROUTE_THREADS) $(call LAYOUT_RUN,flow/eco.tcl) > $(FLOW)/6_eco.log 2>&1 || { tail -30 $(FLOW)/6_eco.log; exit 1; }
+	cat $(FLOW)/6_eco_timing.rpt | head -10
+
+$(FLOW)/final.hash: $(FLOW)/6_eco.odb FORCE
+	$(call input_hash,$(FLOW)/6_eco.odb flow/finish.tcl scripts/scale_spef.py $(LAYOUT_COMMON))
+
+$(FLOW)/$(TOP).def: $(FLOW)/final.hash
+	THREADS=$(ROUTE_THREADS) $(call LAYOUT_RUN,flow/finish.tcl) > $(FLOW)/7_final.log 2>&1 || { tail -30 $(FLOW)/7_final.log; exit 1; }
+	head -5 $(FLOW)/7_final_timing.rpt
+
+# the cells' and SRAMs' own layouts in place of their LEF views
+$(FLOW)/$(TOP).gds: $(FLOW)/$(TOP).def scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py --def $< --tech $(PLATFORM)/sg13g2.lyt --lef $(TECH_LEF) $(CELL_LEFS) \
+	  --gds $(CELL_GDS) --top $(TOP) --allow-empty '^RM_IHPSG13_1P_BITKIT_' --out $@.part > $(FLOW)/gds.log 2>&1 \
+	  || { tail -20 $(FLOW)/gds.log; rm -f $@.part; exit 1; }
+	mv $@.part $@
+	tail -1 $(FLOW)/gds.log
 
 # checks
 equiv: $(FLOW)/4_place.def

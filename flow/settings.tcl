@@ -40,3 +40,93 @@ set halo 20.0
 
 # routing
 set signal_layers Metal1-Metal5
+
+# both corners and both modes, for the stages from the clock tree on
+proc load_scenes {name} {
+  read_lef $::env(TECH_LEF)
+  foreach lef $::env(CELL_LEFS) { read_lef $lef }
+  foreach lib [concat $::env(SLOW_LIBS) $::env(FAST_LIBS)] { read_liberty $lib }
+  read_db $::flow_dir/$name.odb
+  read_modes
+  foreach mode {func shift} {
+    define_scene ${mode}_slow -mode $mode -liberty $::env(SLOW_LIBS)
+    define_scene ${mode}_fast -mode $mode -liberty $::env(FAST_LIBS)
+  }
+  set_mode func
+}
+
+# after the tree the SRAM clock pins get extra hold uncertainty in the flow alone
+proc read_modes {} {
+  foreach mode {func shift} {
+    set_mode $mode
+    read_constraints constraints/$mode.sdc
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+      foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set_clock_uncertainty -hold [expr {$::clock_hold_uncertainty + $::sram_hold_margin}] [get_pins [$inst getName]/A_CLK]
+      }
+    }
+  }
+  set_mode func
+}
+
+proc slack_summary {} {
+  set lines {}
+  foreach scene [sta::scenes] {
+    set values {}
+    foreach side {max min} {
+      lappend values [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
+        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+    }
+    lappend lines [format "%-11s setup %7.3f ns  tns %9.3f ns  hold %7.3f ns  tns %9.3f ns" [$scene name] {*}$values]
+  }
+  join $lines \n
+}
+
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dlygate4sd1_1 sg13g2_antennanp}
+
+# clock tree
+# the cells' fanout limit of 8 holds on clock nets too
+set cluster_size 8
+set max_skew 0.15
+# hold into the SRAMs is repaired 0.1 ns beyond the constraints' hold uncertainty of 0.05 ns
+set clock_hold_uncertainty 0.05
+set sram_hold_margin 0.1
+
+# global route
+# the lower layers carry the cell pins and most short nets
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# setup slack at global route, in ns, that repair after detailed routing is expected to win back
+set setup_allowance 0.05
+
+# detailed route
+set route_iterations 64
+
+# finish
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+# resistance and capacitance of the slow and fast corners against the nominal extraction
+set rc_spread {slow 1.12 fast 0.88}
+
+# extracted parasitics of every scene, with their SPEF files under the given stem
+proc read_extraction {stem} {
+  extract_parasitics -ext_model_file $::extraction_rules
+  write_spef ${stem}_nominal.spef
+  foreach {corner scale} $::rc_spread {
+    exec python3 scripts/scale_spef.py $scale ${stem}_nominal.spef ${stem}_$corner.spef
+    foreach mode {func shift} { read_spef -corner ${mode}_$corner ${stem}_$corner.spef }
+  }
+}
+
+# cells and macros, fill left out, over the core
+proc utilization {} {
+  set block [ord::get_db_block]
+  set used 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match sg13g2_fill_* [$master getName]]} continue
+    set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+  }
+  set core [$block getCoreArea]
+  expr {100.0 * $used / (double([$core dx]) * [$core dy])}
+}

@@ -1,0 +1,103 @@
+source flow/settings.tcl
+load_scenes 4_place
+set_wire_values
+set_routing_layers -signal $signal_layers
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+
+# SRAM clock pins off the clock net
+# the tree builder would give the macros a tree of their own, clocked apart from the registers that
+# talk to them, so their pins join the register tree once it is built
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm A_CLK]
+  dict set sram_clocks [$inst getName] [[$pin getNet] getName]
+  $pin disconnect
+}
+
+clock_tree_synthesis -sink_clustering_size $cluster_size -max_skew $max_skew
+
+# SRAM clock pins onto the register tree
+# each pin takes the nearest buffered net of its own clock, ungated and not inverted, that has room under
+# the fanout limit
+proc tree_nets {root} {
+  set found {}
+  set queue [list $root 0]
+  while {[llength $queue]} {
+    set queue [lassign $queue net inverted]
+    if {!$inverted && $net ne $root} { lappend found $net }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      set name [$master getName]
+      if {![regexp {^sg13g2_(buf|inv)_} $name]} continue
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet] [expr {$inverted ^ [string match sg13g2_inv_* $name]}]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc sink_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] { if {![$iterm isOutputSignal]} { incr count } }
+  return $count
+}
+
+dict for {name root} $sram_clocks {
+  set pin [[$block findInst $name] findITerm A_CLK]
+  lassign [$pin getAvgXY] found x y
+  set best ""
+  set best_distance 0
+  foreach net [tree_nets [$block findNet $root]] {
+    if {[sink_count $net] >= $cluster_size} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      lassign [$iterm getAvgXY] found dx dy
+      set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq ""} { error "no net of the $root tree has room for $name" }
+  $pin connect $best
+  puts [format "%s clock on %s, driver %.1f um away" $name [$best getName] [ord::dbu_to_microns $best_distance]]
+}
+
+# constraints again, so port budgets count from the registers' mean clock arrival
+set ::clock_tree_built 1
+read_modes
+
+# repair at both corners and in both modes
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -skip_pin_swap
+detailed_placement
+check_placement -verbose
+
+# supplies of the new cells
+global_connect
+foreach net {VDD VSS} { check_power_grid -net $net }
+
+estimate_parasitics -placement
+set report $flow_dir/5_cts_timing.rpt
+set summary [open $report w]
+puts $summary [slack_summary]
+puts $summary [format "\nclk mean arrival %.3f ns at the slow corner" [mean_clock_arrival clk func_slow]]
+close $summary
+foreach name [dict keys $sram_clocks] {
+  puts "$name/A_CLK arrival"
+  report_arrival -scene func_slow $name/A_CLK
+}
+report_clock_skew >> $report
+report_checks -scenes func_slow -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 >> $report
+report_checks -scenes func_fast -path_delay min -group_path_count 5 -digits 3 >> $report
+
+write_db $flow_dir/5_cts.odb

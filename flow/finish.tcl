@@ -1,0 +1,40 @@
+source flow/settings.tcl
+load_scenes 6_eco
+set_wire_values
+set_routing_layers -signal $signal_layers
+set ::clock_tree_built 1
+read_modes
+set block [ord::get_db_block]
+
+# plain fill, since the decap cells break the Metal1 spacing rule M1.b
+filler_placement $fill_cells
+global_connect
+foreach net {VDD VSS} { check_power_grid -net $net }
+
+# checks
+check_placement -verbose
+set antennas [check_antennas -report_file $flow_dir/7_final_antenna.rpt]
+drt::check_drc -output_file $flow_dir/7_final_drc.rpt
+set markers [regexp -all {violation type} [read [open $flow_dir/7_final_drc.rpt]]]
+puts "final checks: $antennas antenna violations, $markers router markers"
+
+# the database and DEF are written ahead of extraction, which drops the router's patches
+write_db $flow_dir/7_final.odb
+write_def $flow_dir/$::env(TOP).def
+write_verilog $flow_dir/$::env(TOP).v
+
+# parasitics at nominal RC, scaled to the maximum for the slow corner and the minimum for the fast one
+read_extraction $flow_dir/$::env(TOP)
+
+set report $flow_dir/7_final_timing.rpt
+set summary [open $report w]
+puts $summary [slack_summary]
+puts $summary [format "utilization %.1f%%, %d antenna violations, %d router markers" [utilization] $antennas $markers]
+close $summary
+puts [slack_summary]
+report_checks -scenes func_slow -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 >> $report
+report_checks -scenes func_fast -path_delay min -group_path_count 5 -digits 3 >> $report
+report_checks -scenes shift_fast -path_delay min -group_path_count 5 -digits 3 >> $report
+report_check_types -violators -max_slew -max_capacitance -max_fanout >> $report
+
+if {$markers || $antennas} { error "the routed layout breaks $markers design rules and $antennas antenna rules" }

@@ -1,0 +1,14 @@
+source flow/settings.tcl
+load_scenes 6_global_route
+set_wire_values
+set_routing_layers -signal $signal_layers
+set_dont_use $dont_use_cells
+set ::clock_tree_built 1
+read_modes
+
+detailed_route -output_drc $flow_dir/6_route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
+  -droute_end_iter $route_iterations -verbose 1
+
+check_antennas -report_file $flow_dir/6_route_antenna.rpt
+
+write_db $flow_dir/6_route.odb
