@@ -44,7 +44,7 @@ define input_hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(basename $(@F)) changed"; fi
 endef
 
-.PHONY: all synth floorplan scan grid place cts global_route route eco final gds \
+.PHONY: all synth floorplan scan grid place cts global_route route eco final gds views balance balance-fault \
 	ci-flow equiv early check check-fault picture clean FORCE
 FORCE:
 
@@ -148,6 +148,61 @@ $(FLOW)/$(TOP).gds: $(FLOW)/$(TOP).def scripts/merge_gds.py
 	mv $@.part $@
 	tail -1 $(FLOW)/gds.log
 
+# hand-off views
+VIEWS := build/views
+VIEW_SDC := $(VIEWS)/model/func.sdc
+VIEW_FILES := $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_slow.lib $(VIEWS)/$(TOP)_fast.lib \
+	$(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_slow.spef $(VIEWS)/$(TOP)_fast.spef $(addprefix $(VIEWS)/sdc/,$(notdir $(SDC_FILES))) \
+	$(VIEWS)/$(TOP)_balance.rpt
+export VIEWS VIEW_SDC
+
+views: $(VIEW_FILES)
+	ls -l $(VIEW_FILES)
+
+$(VIEWS)/$(TOP).gds: $(FLOW)/$(TOP).gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_slow.spef $(VIEWS)/$(TOP)_fast.spef: $(VIEWS)/%: $(FLOW)/$(TOP).def
+	@mkdir -p $(@D)
+	cp $(FLOW)/$* $@
+
+$(VIEWS)/sdc/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/$(TOP).lef: $(FLOW)/$(TOP).def flow/abstract.tcl
+	@mkdir -p $(@D)
+	$(call LAYOUT_RUN,flow/abstract.tcl) > $(VIEWS)/abstract.log 2>&1 || { tail -20 $(VIEWS)/abstract.log; exit 1; }
+
+# the models' constraints leave out set_driving_cell
+$(VIEWS)/model/common.sdc: constraints/common.sdc
+	@mkdir -p $(@D)
+	sed '/^ *set_driving_cell /d' $< > $@
+
+$(VIEW_SDC): constraints/func.sdc $(VIEWS)/model/common.sdc
+	sed 's|constraints/common.sdc|$(VIEWS)/model/common.sdc|' $< > $@
+
+$(VIEWS)/$(TOP)_%.lib: $(FLOW)/$(TOP).def $(VIEW_SDC) flow/timing_model.tcl
+	VIEW_CORNER=$* $(call LAYOUT_RUN,flow/timing_model.tcl) > $(VIEWS)/model_$*.log 2>&1 || { tail -20 $(VIEWS)/model_$*.log; exit 1; }
+
+# normalizer balance on the routed netlist at the slow corner
+BALANCE_RUN = BALANCE_NETLIST=$(1) BALANCE_SPEF=$(2) BALANCE_REPORT=$(3) $(TIMER) -no_init -no_splash -exit scripts/balance.tcl
+
+balance: $(VIEWS)/$(TOP)_balance.rpt
+
+$(VIEWS)/$(TOP)_balance.rpt: $(FLOW)/$(TOP).def scripts/balance.tcl
+	@mkdir -p $(@D)
+	$(call BALANCE_RUN,$(FLOW)/$(TOP).v,$(FLOW)/$(TOP)_slow.spef,$@) > $(VIEWS)/balance.log 2>&1; \
+	  status=$$?; tail -12 $@ 2>/dev/null || tail -20 $(VIEWS)/balance.log; test $$status -eq 0
+
+# the report must fail on parasitics eight times too large
+balance-fault: $(FLOW)/$(TOP).def
+	mkdir -p $(FLOW)/fault
+	python3 scripts/scale_spef.py 8 $(FLOW)/$(TOP)_slow.spef $(FLOW)/fault/heavy.spef
+	$(call BALANCE_RUN,$(FLOW)/$(TOP).v,$(FLOW)/fault/heavy.spef,$(FLOW)/fault/balance.rpt) > $(FLOW)/fault/balance.log 2>&1; \
+	  status=$$?; cat $(FLOW)/fault/balance.rpt; test $$status -eq 1 && grep -q "^FAIL" $(FLOW)/fault/balance.rpt
+
 # checks
 equiv: $(FLOW)/4_place.def
 	$(call EQUIV_RUN,$(FLOW)/equiv,$(FLOW)/4_place.v)
@@ -173,8 +228,11 @@ check-fault: $(FLOW)/4_place.def
 # one make run, so every check reads the same placed layout
 ci-flow: equiv early check check-fault
 
-picture: $(FLOW)/4_place.def
-	$(call PICTURE_RUN,flow/picture.tcl)
+picture: $(FLOW)/$(TOP).png
+
+$(FLOW)/$(TOP).png: $(FLOW)/$(TOP).def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE=$@ PICTURE_WIDTH=900 $(call PICTURE_RUN,flow/picture.tcl) > $(FLOW)/picture.log 2>&1 \
+	  || { tail -20 $(FLOW)/picture.log; exit 1; }
 
 clean:
 	rm -rf $(FLOW)

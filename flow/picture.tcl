@@ -9,4 +9,5 @@ gui::set_display_controls "Nets/Ground" visible [expr {[info exists ::env(PICTUR
 gui::fit
 set box [[ord::get_db_block] getDieArea]
 set area [list 0 0 [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
-save_image -width 1600 -area $area $image
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}]
+save_image -width $width -area $area $image
