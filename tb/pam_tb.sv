@@ -1,0 +1,1668 @@
+`timescale 1ns/1ps
+
+module pam_tb;
+
+  localparam int TILE_BEATS = 1024;
+  localparam int TEMPLATE_WORDS = 336;
+  localparam int CASES = 29;
+  localparam int SETS = 2;
+
+  // tile numbers as listed in tests/cases/cases.txt
+  localparam int WORKLOAD_TILES = 12;
+  localparam int FLAT = 12;
+  localparam int SATURATED = 13;
+  localparam int PERFECT = 14;
+  localparam int EDGE_FIRST = 15;
+  localparam int EDGE_TILES = 6;
+  localparam int SUBPIXEL_FIRST = 21;
+  localparam int SUBPIXEL_TILES = 6;
+  localparam int ONE_SIDED = 27;
+  localparam int PERIODIC = 28;
+
+  localparam logic [11:0] ID = 12'h000;
+  localparam logic [11:0] CTRL = 12'h004;
+  localparam logic [11:0] STATUS = 12'h008;
+  localparam logic [11:0] TILES = 12'h00c;
+  localparam logic [11:0] CYCLES = 12'h010;
+  localparam logic [11:0] WINDOW = 12'h800;
+
+  localparam logic [31:0] ENABLE = 32'h1;
+  localparam logic [31:0] DONE_IE = 32'h2;
+  localparam logic [31:0] ERROR_IE = 32'h4;
+
+  localparam int OKAY = 0;
+  localparam int ERROR = 1;
+  localparam int ABANDONED = 2;
+  localparam int EITHER = 3;
+
+  localparam logic [1:0] IDLE = 2'b00;
+  localparam logic [1:0] BUSY = 2'b01;
+  localparam logic [1:0] NONSEQ = 2'b10;
+  localparam logic [1:0] SEQ = 2'b11;
+
+  localparam int TRANSFER_LIMIT = 120;
+  localparam real HCLK_HALF = 10.0;
+  localparam real HCLK_PHASE = 3.3;
+
+  // ports
+  logic clk = 1'b0;
+  logic rst_n = 1'b1;
+  logic pix_valid = 1'b0;
+  logic pix_ready;
+  logic [31:0] pix_data = '0;
+  logic res_valid;
+  logic res_ready = 1'b0;
+  logic [63:0] res_data;
+  logic hclk = 1'b0;
+  logic hresetn = 1'b1;
+  logic ahb_hsel = 1'b0;
+  logic [11:0] ahb_haddr = '0;
+  logic [1:0] ahb_htrans = IDLE;
+  logic ahb_hwrite = 1'b0;
+  logic [2:0] ahb_hsize = 3'd2;
+  logic [31:0] ahb_hwdata = '0;
+  logic ahb_hready;
+  logic ahb_hreadyout;
+  logic [31:0] ahb_hrdata;
+  logic ahb_hresp;
+  logic irq;
+  logic scan_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [7:0] scan_in = '0;
+  logic [7:0] scan_out;
+
+  pam dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .pix_valid(pix_valid),
+    .pix_ready(pix_ready),
+    .pix_data(pix_data),
+    .res_valid(res_valid),
+    .res_ready(res_ready),
+    .res_data(res_data),
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hready),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hrdata(ahb_hrdata),
+    .ahb_hresp(ahb_hresp),
+    .irq(irq),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // test data
+  logic [31:0] tile_words [CASES * TILE_BEATS];
+  logic [31:0] template_words [SETS * TEMPLATE_WORDS];
+  logic [63:0] model_records [CASES * SETS];
+
+  // run control
+  string test_name = "workload";
+  int seed = 1;
+  real period_ns = 7.0;
+  bit keep_going = 1'b0;
+  int errors = 0;
+  string first_error = "";
+  bit checks_on = 1'b0;
+  longint clk_cycles = 0;
+  longint hclk_cycles = 0;
+  int lanes = 0;
+  int schedule_total = 0;
+  int tile_bound = 0;
+
+  function automatic string now();
+    return $sformatf("%0.1f ns", $realtime);
+  endfunction
+
+  function automatic void fail(input string message);
+    errors++;
+    if (errors == 1)
+      first_error = message;
+    $display("ERROR at %s (clk cycle %0d): %s", now(), clk_cycles, message);
+    if (!keep_going) begin
+      $display("BENCH FAIL %s", first_error);
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(input string message);
+    $display("%s: %s", now(), message);
+  endfunction
+
+  // random streams, one per process so that their order is the same in every simulator
+  logic [31:0] source_state = 32'h1234_5678;
+  logic [31:0] sink_state = 32'h9abc_def1;
+  logic [31:0] bus_state = 32'h0fed_cba9;
+  logic [31:0] test_state = 32'h7654_3211;
+
+  function automatic logic [31:0] step(input logic [31:0] state);
+    logic [31:0] value;
+    value = state ^ (state << 13);
+    value ^= value >> 17;
+    value ^= value << 5;
+    return value;
+  endfunction
+
+  function automatic logic [31:0] random_word();
+    test_state = step(test_state);
+    return test_state;
+  endfunction
+
+  function automatic int pick(input int limit);
+    test_state = step(test_state);
+    return int'(test_state % limit);
+  endfunction
+
+  // clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    #(HCLK_PHASE);
+    forever begin
+      #(HCLK_HALF);
+      hclk = ~hclk;
+    end
+  end
+
+  always @(posedge clk)
+    clk_cycles <= clk_cycles + 1;
+
+  // scan inputs toggle freely in functional mode
+  logic [31:0] scan_state = 32'h2468_ace1;
+
+  always @(posedge clk) begin
+    logic [31:0] value;
+    scan_state = step(scan_state);
+    scan_in <= scan_state[31:24];
+  end
+
+  // clk domain state as the bench knows it
+  int reset_count = 0;
+  realtime reset_fall_time = 0;
+  realtime reset_rise_time = -1000.0;
+  int hreset_count = 0;
+  int partial = 0;
+  int tiles_received = 0;
+  int records_taken = 0;
+  int sequence_number = 0;
+  int expected_tiles [$];
+  int expected_sets [$];
+  int template_set = 0;
+  longint last_tile_cycle = 0;
+  longint release_cycle = 0;
+
+  logic [2:0] ctrl_value = '0;
+  bit ctrl_known = 1'b1;
+  int ctrl_writes = 0;
+  bit done_value = 1'b0;
+  bit done_known = 1'b1;
+  bit error_value = 1'b0;
+  bit error_known = 1'b1;
+  logic [31:0] template_shadow [TEMPLATE_WORDS];
+  bit template_known [TEMPLATE_WORDS];
+
+  // pixel source
+  int source_tiles [$];
+  int source_gap = 0;
+  bit source_hold = 1'b0;
+  int hold_at_beat = -1;
+
+  // result sink
+  int sink_mode = 0;
+  int sink_ready_pct = 100;
+  bit held_valid = 1'b0;
+  logic [63:0] held_data;
+  longint record_cycle [$];
+  int edge_records = 0;
+  int max_interval = 0;
+
+  function automatic void clk_reset_seen();
+    reset_count++;
+    partial = 0;
+    tiles_received = 0;
+    records_taken = 0;
+    sequence_number = 0;
+    expected_tiles.delete();
+    expected_sets.delete();
+    ctrl_value = '0;
+    ctrl_known = 1'b1;
+    done_value = 1'b0;
+    done_known = 1'b1;
+    error_value = 1'b0;
+    error_known = 1'b1;
+    held_valid = 1'b0;
+    record_cycle.delete();
+  endfunction
+
+  // source restarts its tile when the clk reset starts
+  always @(negedge rst_n) begin
+    reset_fall_time = $realtime;
+    if (checks_on)
+      clk_reset_seen();
+  end
+
+  always @(posedge clk) begin
+    int draw;
+    logic [31:0] garbage;
+    if (rst_n && checks_on) begin
+      if ($isunknown(pix_ready))
+        fail("pix_ready unknown");
+      if (pix_valid && pix_ready) begin
+        if (source_tiles.size() == 0)
+          fail("bench error: beat accepted with no tile queued");
+        partial++;
+        if (partial == TILE_BEATS) begin
+          partial = 0;
+          tiles_received++;
+          last_tile_cycle = clk_cycles;
+          expected_tiles.push_back(source_tiles[0]);
+          expected_sets.push_back(template_set);
+          void'(source_tiles.pop_front());
+        end
+      end
+    end
+
+    source_state = step(source_state);
+    draw = int'(source_state % 100);
+    source_state = step(source_state);
+    garbage = source_state;
+    if (rst_n && checks_on && source_tiles.size() > 0 && !source_hold
+        && partial != hold_at_beat && draw >= source_gap) begin
+      pix_valid <= 1'b1;
+      pix_data <= tile_words[source_tiles[0] * TILE_BEATS + partial];
+    end else begin
+      pix_valid <= 1'b0;
+      pix_data <= garbage;
+    end
+  end
+
+  // result sink and scoreboard
+  function automatic void take_record(input logic [63:0] data);
+    int tile;
+    int set;
+    logic [63:0] expected;
+    longint interval;
+    if (expected_tiles.size() == 0) begin
+      fail($sformatf("record %016h with no tile outstanding (records %0d, tiles %0d)",
+                     data, records_taken, tiles_received));
+      return;
+    end
+    tile = expected_tiles.pop_front();
+    set = expected_sets.pop_front();
+    expected = model_records[tile * SETS + set];
+    expected[23:16] = sequence_number[7:0];
+    if (data !== expected)
+      fail($sformatf("record %0d (case %0d, template set %0d): design %016h, model %016h",
+                     records_taken, tile, set, data, expected));
+    if (data[15] || data[14])
+      edge_records++;
+    if (record_cycle.size() > 0) begin
+      interval = clk_cycles - record_cycle[record_cycle.size() - 1];
+      if (interval > max_interval)
+        max_interval = int'(interval);
+    end
+    record_cycle.push_back(clk_cycles);
+    records_taken++;
+    sequence_number = (sequence_number + 1) % 256;
+    done_value = 1'b1;
+  endfunction
+
+  always @(posedge clk) begin
+    int draw;
+    if (rst_n && checks_on) begin
+      if ($isunknown(res_valid))
+        fail("res_valid unknown");
+      if (held_valid) begin
+        if (res_valid !== 1'b1)
+          fail("res_valid fell before its record was taken");
+        else if (res_data !== held_data)
+          fail($sformatf("res_data changed from %016h to %016h while res_ready was low",
+                         held_data, res_data));
+      end
+      if (res_valid === 1'b1 && $isunknown(res_data))
+        fail($sformatf("res_data unknown while res_valid: %016h", res_data));
+      if (res_valid && res_ready)
+        take_record(res_data);
+      held_valid = res_valid && !res_ready;
+      held_data = res_data;
+    end else begin
+      held_valid = 1'b0;
+    end
+
+    sink_state = step(sink_state);
+    draw = int'(sink_state % 100);
+    case (sink_mode)
+      0: res_ready <= 1'b1;
+      1: res_ready <= draw < sink_ready_pct;
+      default: res_ready <= 1'b0;
+    endcase
+  end
+
+  // port rules around the clk reset
+  int edges_since_release = 0;
+
+  always @(negedge rst_n) begin
+    #0.1;
+    if (checks_on && (pix_ready !== 1'b0 || res_valid !== 1'b0))
+      fail($sformatf("pix_ready %b and res_valid %b did not fall with rst_n", pix_ready, res_valid));
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      edges_since_release = 0;
+    else if (edges_since_release < 1000)
+      edges_since_release++;
+    if (checks_on && edges_since_release <= 2 && (pix_ready !== 1'b0 || res_valid !== 1'b0))
+      fail($sformatf("pix_ready %b or res_valid %b high during the clk reset or its release",
+                     pix_ready, res_valid));
+  end
+
+  // pix_ready against ENABLE: low once stopped at a boundary, high when idle and enabled
+  int ready_settle = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n || !checks_on || !ctrl_known || ctrl_writes != 0) begin
+      ready_settle = 0;
+    end else if (!ctrl_value[0]) begin
+      ready_settle = 0;
+      if (partial == 0 && pix_ready !== 1'b0)
+        fail($sformatf("pix_ready high with ENABLE clear at a tile boundary (%0d tiles received)",
+                       tiles_received));
+    end else if (partial == 0 && tiles_received == records_taken) begin
+      ready_settle++;
+      if (ready_settle > 8 && pix_ready !== 1'b1)
+        fail("pix_ready low with ENABLE set and every tile delivered");
+    end else begin
+      ready_settle = 0;
+    end
+  end
+
+  // AHB-Lite manager
+  typedef struct {
+    int id;
+    logic sel;
+    logic [1:0] trans;
+    logic [11:0] addr;
+    logic write;
+    logic [2:0] size;
+    logic [31:0] wdata;
+    int waits;
+  } transfer_t;
+
+  localparam int PHASE_NONE = 0;
+  localparam int PHASE_OURS = 1;
+  localparam int PHASE_OTHER = 2;
+
+  transfer_t bus_queue [$];
+  transfer_t address_item;
+  transfer_t phase_item;
+  bit address_busy = 1'b0;
+  int phase_kind = PHASE_NONE;
+  bit phase_error = 1'b0;
+  int phase_waits = 0;
+  int other_left = 0;
+  logic bus_other = 1'b0;
+  logic other_ready = 1'b1;
+  bit release_pending = 1'b0;
+  bit abandon_pending = 1'b0;
+  int issued = 0;
+  int completed = 0;
+  int result_resp [1024];
+  logic [31:0] result_data [1024];
+  realtime result_start [1024];
+  realtime result_end [1024];
+  int result_waits [1024];
+  int quiet_hclk = 0;
+
+  assign ahb_hready = bus_other ? other_ready : ahb_hreadyout;
+
+  function automatic void finish_item(input int id, input int resp, input logic [31:0] data);
+    if (id != completed)
+      fail($sformatf("bench error: transfer %0d completed out of order (%0d)", id, completed));
+    result_resp[id % 1024] = resp;
+    result_data[id % 1024] = data;
+    result_end[id % 1024] = $realtime;
+    result_waits[id % 1024] = phase_waits;
+    completed++;
+  endfunction
+
+  function automatic void drive_address(input transfer_t item);
+    ahb_hsel <= item.sel;
+    ahb_htrans <= item.trans;
+    ahb_haddr <= item.addr;
+    ahb_hwrite <= item.write;
+    ahb_hsize <= item.size;
+  endfunction
+
+  function automatic void drive_idle(input logic [31:0] noise);
+    transfer_t item;
+    item.sel = noise[1:0] == 2'b00;
+    item.trans = IDLE;
+    item.addr = noise[13:2];
+    item.write = noise[14];
+    item.size = noise[17:15];
+    drive_address(item);
+  endfunction
+
+  always @(negedge hresetn) begin
+    hreset_count++;
+    abandon_pending = 1'b1;
+    #0.1;
+    if (checks_on && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0 || irq !== 1'b0))
+      fail($sformatf("hresetn low: hreadyout %b hresp %b irq %b", ahb_hreadyout, ahb_hresp, irq));
+  end
+
+  always @(posedge hclk) begin
+    logic ready;
+    hclk_cycles++;
+
+    if (abandon_pending && phase_kind != PHASE_NONE) begin
+      finish_item(phase_item.id, ABANDONED, 'x);
+      phase_kind = PHASE_NONE;
+    end
+    abandon_pending = 1'b0;
+
+    if (!hresetn && !release_pending) begin
+      if (checks_on && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0 || irq !== 1'b0))
+        fail($sformatf("hresetn low: hreadyout %b hresp %b irq %b", ahb_hreadyout, ahb_hresp, irq));
+      if (address_busy) begin
+        finish_item(address_item.id, ABANDONED, 'x);
+        address_busy = 1'b0;
+      end
+      phase_kind = PHASE_NONE;
+      bus_other <= 1'b0;
+      other_ready <= 1'b1;
+      bus_state = step(bus_state);
+      drive_idle(bus_state);
+      quiet_hclk = 0;
+    end else begin
+      ready = hresetn ? ahb_hready : 1'b1;
+
+      if (hresetn && checks_on) begin
+        case (phase_kind)
+          PHASE_OURS: begin
+            if ($isunknown({ahb_hreadyout, ahb_hresp})) begin
+              fail($sformatf("hreadyout %b or hresp %b unknown", ahb_hreadyout, ahb_hresp));
+            end else if (ahb_hreadyout) begin
+              if (ahb_hresp != phase_error)
+                fail(ahb_hresp ? "ERROR response without its first cycle"
+                               : "OKAY after the first cycle of an ERROR response");
+              finish_item(phase_item.id, ahb_hresp ? ERROR : OKAY, ahb_hrdata);
+              phase_kind = PHASE_NONE;
+            end else begin
+              if (phase_error)
+                fail("ERROR response with hreadyout low in its second cycle");
+              if (ahb_hresp)
+                phase_error = 1'b1;
+              phase_waits++;
+              if (phase_waits > TRANSFER_LIMIT)
+                fail($sformatf("transfer to %03h hung: hreadyout low for %0d hclk cycles",
+                               phase_item.addr, phase_waits));
+            end
+          end
+          PHASE_OTHER: begin
+            if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+              fail("hreadyout low or hresp set during another subordinate's transfer");
+            if (other_ready) begin
+              finish_item(phase_item.id, OKAY, '0);
+              phase_kind = PHASE_NONE;
+            end else begin
+              other_left--;
+            end
+          end
+          default: begin
+            if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+              fail($sformatf("hreadyout %b hresp %b with no transfer in progress",
+                             ahb_hreadyout, ahb_hresp));
+          end
+        endcase
+      end
+
+      if (ready && phase_kind == PHASE_NONE) begin
+        if (address_busy) begin
+          phase_item = address_item;
+          phase_waits = 0;
+          phase_error = 1'b0;
+          result_start[phase_item.id % 1024] = $realtime;
+          if (phase_item.trans[1] && phase_item.sel) begin
+            phase_kind = PHASE_OURS;
+          end else if (phase_item.trans[1]) begin
+            phase_kind = PHASE_OTHER;
+            other_left = phase_item.waits;
+          end else begin
+            finish_item(phase_item.id, OKAY, '0);
+            phase_kind = PHASE_NONE;
+          end
+          bus_state = step(bus_state);
+          ahb_hwdata <= phase_item.write ? phase_item.wdata : bus_state;
+        end
+        if (bus_queue.size() > 0) begin
+          address_item = bus_queue.pop_front();
+          address_busy = 1'b1;
+          drive_address(address_item);
+        end else begin
+          address_busy = 1'b0;
+          bus_state = step(bus_state);
+      drive_idle(bus_state);
+        end
+      end
+
+      bus_other <= phase_kind == PHASE_OTHER;
+      other_ready <= phase_kind != PHASE_OTHER || other_left == 0;
+
+      if (address_busy || phase_kind != PHASE_NONE || bus_queue.size() > 0)
+        quiet_hclk = 0;
+      else if (quiet_hclk < 1000)
+        quiet_hclk++;
+    end
+  end
+
+  function automatic int issue(input logic [11:0] addr, input bit write, input logic [31:0] data,
+                               input logic [2:0] size = 3'd2, input logic [1:0] trans = NONSEQ,
+                               input bit sel = 1'b1, input int waits = 0);
+    transfer_t item;
+    item.id = issued;
+    item.sel = sel;
+    item.trans = trans;
+    item.addr = addr;
+    item.write = write;
+    item.size = size;
+    item.wdata = data;
+    item.waits = waits;
+    bus_queue.push_back(item);
+    issued++;
+    return item.id;
+  endfunction
+
+  task automatic wait_done(input int id);
+    wait (completed > id);
+  endtask
+
+  task automatic wait_data_phase(input int id);
+    wait (completed > id || (phase_kind == PHASE_OURS && phase_item.id == id));
+  endtask
+
+  // register and template model
+
+  function automatic bit idle_state_known(output bit idle);
+    if (!rst_n) begin
+      idle = 1'b0;
+      return 1'b0;
+    end
+    if (partial != 0 || (tiles_received > records_taken
+                         && clk_cycles - last_tile_cycle < longint'(schedule_total))) begin
+      idle = 1'b0;
+      return 1'b1;
+    end
+    if (tiles_received == records_taken && clk_cycles - release_cycle > 4) begin
+      idle = 1'b1;
+      return 1'b1;
+    end
+    idle = 1'b0;
+    return 1'b0;
+  endfunction
+
+  typedef struct {
+    int resets;
+    int hresets;
+    int records;
+    int tiles;
+    bit idle_known;
+    bit idle;
+    bit rst_low;
+    bit deep_reset;
+    bit near_release;
+    logic [2:0] ctrl;
+    bit ctrl_known;
+    bit done;
+    bit done_known;
+    bit error;
+    bit error_known;
+  } snapshot_t;
+
+  function automatic snapshot_t snap();
+    snapshot_t state;
+    bit idle;
+    state.idle_known = idle_state_known(idle);
+    state.idle = idle;
+    state.resets = reset_count;
+    state.hresets = hreset_count;
+    state.records = records_taken;
+    state.tiles = tiles_received;
+    state.rst_low = !rst_n;
+    state.deep_reset = !rst_n && $realtime - reset_fall_time > 100.0;
+    state.near_release = rst_n && $realtime - reset_rise_time < 120.0;
+    state.ctrl = ctrl_value;
+    state.ctrl_known = ctrl_known;
+    state.done = done_value;
+    state.done_known = done_known;
+    state.error = error_value;
+    state.error_known = error_known;
+    return state;
+  endfunction
+
+  function automatic bit mapped(input logic [11:0] addr);
+    return addr <= CYCLES || (addr >= WINDOW && addr < WINDOW + 4 * TEMPLATE_WORDS);
+  endfunction
+
+  function automatic bit legal(input logic [11:0] addr, input logic [2:0] size);
+    return size == 3'd2 && addr[1:0] == 2'b00 && mapped(addr);
+  endfunction
+
+  // an access that met a clk reset may go either way, and the outcome is checked against what it did
+  function automatic bit reset_met(input snapshot_t at_issue, input snapshot_t at_end);
+    return at_issue.resets != at_end.resets || at_issue.rst_low || at_end.rst_low
+           || at_issue.near_release;
+  endfunction
+
+  task automatic bus_write(input logic [11:0] addr, input logic [31:0] data, output int resp,
+                           input logic [2:0] size = 3'd2, input int expect_resp = -1);
+    snapshot_t at_issue;
+    snapshot_t at_end;
+    int id;
+    int expected;
+    int word;
+    at_issue = snap();
+    if (addr == CTRL)
+      ctrl_writes++;
+    id = issue(addr, 1'b1, data, size);
+    wait_done(id);
+    at_end = snap();
+    if (addr == CTRL)
+      ctrl_writes--;
+    resp = result_resp[id % 1024];
+
+    expected = legal(addr, size) ? OKAY : ERROR;
+    word = (addr - WINDOW) / 4;
+    if (expected == OKAY && addr >= WINDOW) begin
+      if ((at_issue.ctrl_known && at_issue.ctrl[0]) || (at_issue.idle_known && !at_issue.idle
+                                                     && at_end.idle_known && !at_end.idle))
+        expected = ERROR;
+      else if (!(at_issue.ctrl_known && !at_issue.ctrl[0] && at_issue.idle_known && at_issue.idle
+                 && at_end.idle_known && at_end.idle))
+        expected = EITHER;
+    end
+    if (expect_resp >= 0)
+      expected = expect_resp;
+    if (at_issue.hresets != at_end.hresets)
+      expected = ABANDONED;
+    else if (at_issue.deep_reset && at_issue.resets == at_end.resets)
+      expected = ERROR;
+    else if (reset_met(at_issue, at_end))
+      expected = at_issue.deep_reset && at_issue.resets == at_end.resets ? ERROR : EITHER;
+
+    if (resp == ABANDONED && expected != ABANDONED)
+      fail($sformatf("write of %03h abandoned with no hclk reset", addr));
+    else if (expected == ABANDONED && resp != ABANDONED)
+      fail($sformatf("bench error: write of %03h survived an hclk reset", addr));
+    else if (expected != EITHER && expected != ABANDONED && resp != expected)
+      fail($sformatf("write of %08h to %03h (size %0d): %s, expected %s", data, addr, size,
+                     resp == OKAY ? "OKAY" : "ERROR", expected == OKAY ? "OKAY" : "ERROR"));
+
+    // what the write did
+    if (resp == ABANDONED || (resp == OKAY && reset_met(at_issue, at_end))) begin
+      if (addr == CTRL)
+        ctrl_known = 1'b0;
+      if (addr == STATUS) begin
+        done_known = 1'b0;
+        error_known = 1'b0;
+      end
+    end
+    if (resp == ABANDONED) begin
+      if (addr >= WINDOW && mapped(addr))
+        template_known[word] = 1'b0;
+      error_known = 1'b0;
+    end else if (resp == ERROR) begin
+      if (reset_met(at_issue, at_end))
+        error_known = 1'b0;
+      else
+        error_value = 1'b1;
+    end else if (!reset_met(at_issue, at_end)) begin
+      if (addr == CTRL) begin
+        ctrl_value = data[2:0];
+        ctrl_known = 1'b1;
+      end
+      if (addr == STATUS) begin
+        if (data[1])
+          error_value = 1'b0;
+        if (data[2]) begin
+          done_value = 1'b0;
+          if (at_issue.records != at_end.records)
+            done_known = 1'b0;
+        end
+      end
+    end
+    if (resp == OKAY && addr >= WINDOW && mapped(addr)) begin
+      template_shadow[word] = data;
+      template_known[word] = 1'b1;
+    end
+  endtask
+
+  task automatic bus_read(input logic [11:0] addr, output int resp, output logic [31:0] data,
+                          input logic [2:0] size = 3'd2);
+    snapshot_t at_issue;
+    snapshot_t at_end;
+    int id;
+    int expected;
+    bit met;
+    logic [31:0] want;
+    logic [31:0] mask;
+    at_issue = snap();
+    id = issue(addr, 1'b0, random_word(), size);
+    wait_done(id);
+    at_end = snap();
+    resp = result_resp[id % 1024];
+    data = result_data[id % 1024];
+    met = reset_met(at_issue, at_end);
+
+    expected = legal(addr, size) ? OKAY : ERROR;
+    if (at_issue.hresets != at_end.hresets)
+      expected = ABANDONED;
+    else if (at_issue.deep_reset && at_issue.resets == at_end.resets)
+      expected = ERROR;
+    else if (met)
+      expected = at_issue.deep_reset && at_issue.resets == at_end.resets ? ERROR : EITHER;
+
+    if (resp == ABANDONED && expected != ABANDONED)
+      fail($sformatf("read of %03h abandoned with no hclk reset", addr));
+    else if (expected != EITHER && expected != ABANDONED && resp != expected)
+      fail($sformatf("read of %03h (size %0d): %s, expected %s", addr, size,
+                     resp == OKAY ? "OKAY" : "ERROR", expected == OKAY ? "OKAY" : "ERROR"));
+    if (resp == ERROR) begin
+      if (met)
+        error_known = 1'b0;
+      else
+        error_value = 1'b1;
+    end
+    if (resp != OKAY)
+      return;
+
+    if ($isunknown(data))
+      fail($sformatf("read of %03h returned unknown bits %08h", addr, data));
+    mask = '1;
+    want = '0;
+    case (addr)
+      ID: begin
+        want = {16'h5041, 8'(lanes), 8'd10};
+        if (lanes == 0)
+          mask = 32'hffff_00ff;
+      end
+      CTRL: begin
+        want = {29'd0, at_issue.ctrl};
+        if (!at_issue.ctrl_known || (met && data[2:0] != 3'd0))
+          mask = 32'hffff_fff8;
+        else if (met && data[2:0] == 3'd0)
+          want = '0;
+      end
+      STATUS: begin
+        want = {29'd0, at_issue.done, at_issue.error, at_issue.idle};
+        if (!(at_issue.idle_known && at_end.idle_known && at_issue.idle == at_end.idle))
+          mask[0] = 1'b0;
+        if (!(at_issue.error_known && at_end.error_known && at_issue.error == at_end.error) || met)
+          mask[1] = 1'b0;
+        if (!(at_issue.done_known && at_end.done_known && at_issue.done == at_end.done) || met)
+          mask[2] = 1'b0;
+      end
+      TILES: begin
+        if (!met && (data < at_issue.records || data > at_end.records))
+          fail($sformatf("TILES read %0d, records taken %0d to %0d", data, at_issue.records,
+                         at_end.records));
+        mask = '0;
+      end
+      CYCLES: begin
+        mask = '0;
+        if (!met && at_issue.records > 0
+            && (data < schedule_total || data > tile_bound))
+          fail($sformatf("CYCLES read %0d, outside %0d to %0d", data, schedule_total, tile_bound));
+        if (!met && at_end.tiles == 0 && data != 0)
+          fail($sformatf("CYCLES read %0d before any search", data));
+      end
+      default: begin
+        if (addr >= WINDOW && template_known[(addr - WINDOW) / 4])
+          want = template_shadow[(addr - WINDOW) / 4];
+        else
+          mask = '0;
+      end
+    endcase
+    if ((data & mask) !== (want & mask))
+      fail($sformatf("read of %03h: design %08h, expected %08h under mask %08h%s", addr, data,
+                     want, mask, met ? " (clk reset during the access)" : ""));
+    if (addr == ID && lanes == 0)
+      lanes = data[15:8];
+  endtask
+
+  task automatic write_okay(input logic [11:0] addr, input logic [31:0] data);
+    int resp;
+    bus_write(addr, data, resp, 3'd2, OKAY);
+  endtask
+
+  task automatic read_check(input logic [11:0] addr);
+    int resp;
+    logic [31:0] data;
+    bus_read(addr, resp, data);
+  endtask
+
+  task automatic read_value(input logic [11:0] addr, output logic [31:0] data);
+    int resp;
+    bus_read(addr, resp, data);
+  endtask
+
+  // irq follows STATUS and CTRL once both have been still for a while
+  int irq_settle = 0;
+  int last_reset_count = 0;
+  int last_records = 0;
+
+  always @(posedge hclk) begin
+    bit want;
+    if (!checks_on || !hresetn || !rst_n || reset_count != last_reset_count
+        || records_taken != last_records || quiet_hclk < 2 || !ctrl_known || !done_known
+        || !error_known || ctrl_writes != 0) begin
+      irq_settle = 0;
+    end else begin
+      irq_settle++;
+      want = (error_value && ctrl_value[2]) || (done_value && ctrl_value[1]);
+      if (irq_settle > 6 && irq !== want)
+        fail($sformatf("irq %b, expected %b (ERROR %b DONE %b CTRL %03b)", irq, want, error_value,
+                       done_value, ctrl_value));
+    end
+    last_reset_count = reset_count;
+    last_records = records_taken;
+  end
+
+  // resets
+  task automatic clk_reset(input real low_ns);
+    rst_n = 1'b0;
+    #(low_ns);
+    rst_n = 1'b1;
+    release_cycle = clk_cycles;
+    reset_rise_time = $realtime;
+  endtask
+
+  task automatic hclk_reset_release();
+    @(negedge hclk);
+    release_pending = 1'b1;
+    @(posedge hclk);
+    #1.0;
+    hresetn = 1'b1;
+    release_pending = 1'b0;
+  endtask
+
+  task automatic hclk_reset(input int cycles);
+    @(posedge hclk);
+    #2.0;
+    hresetn = 1'b0;
+    repeat (cycles) @(posedge hclk);
+    hclk_reset_release();
+  endtask
+
+  // waits
+  task automatic wait_clk(input int cycles);
+    repeat (cycles) @(posedge clk);
+  endtask
+
+  task automatic wait_hclk(input int cycles);
+    repeat (cycles) @(posedge hclk);
+  endtask
+
+  task automatic wait_records(input int count, input string what);
+    longint start;
+    longint limit;
+    start = clk_cycles;
+    limit = longint'(count - records_taken + 2) * longint'(tile_bound + 1200) + 4000;
+    while (records_taken < count) begin
+      @(posedge clk);
+      if (clk_cycles - start > limit) begin
+        fail($sformatf("%s: %0d of %0d records after %0d clk cycles (tiles received %0d)", what,
+                       records_taken, count, clk_cycles - start, tiles_received));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_idle(input string what);
+    bit idle;
+    longint start;
+    start = clk_cycles;
+    while (!(idle_state_known(idle) && idle && source_tiles.size() == 0)) begin
+      @(posedge clk);
+      if (clk_cycles - start > 8 * (tile_bound + 1200)) begin
+        fail($sformatf("%s: no idle after %0d clk cycles", what, clk_cycles - start));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_all(input string what);
+    longint start;
+    start = clk_cycles;
+    while (source_tiles.size() != 0 || partial != 0 || records_taken != tiles_received) begin
+      @(posedge clk);
+      if (clk_cycles - start > longint'(source_tiles.size() + tiles_received - records_taken + 2)
+                              * longint'(tile_bound + 1200) + 4000) begin
+        fail($sformatf("%s: %0d tiles to send, %0d received, %0d records", what,
+                       source_tiles.size(), tiles_received, records_taken));
+        return;
+      end
+    end
+  endtask
+
+  task automatic send(input int tile);
+    source_tiles.push_back(tile);
+  endtask
+
+  task automatic send_and_wait(input int first, input int count, input string what);
+    int target;
+    target = records_taken + count;
+    for (int k = 0; k < count; k++)
+      send(first + k);
+    wait_records(target, what);
+  endtask
+
+  // templates
+  task automatic load_templates(input int set, input bit burst);
+    int ids [$];
+    int draw;
+    snapshot_t at_issue;
+    logic [11:0] addr;
+    int resp;
+    if (!burst) begin
+      for (int w = 0; w < TEMPLATE_WORDS; w++)
+        bus_write(WINDOW + 12'(4 * w), template_words[set * TEMPLATE_WORDS + w], resp);
+    end else begin
+      // back-to-back NONSEQ and SEQ transfers, with a BUSY now and then
+      for (int w = 0; w < TEMPLATE_WORDS; w += 8) begin
+        at_issue = snap();
+        ids.delete();
+        for (int k = 0; k < 8; k++) begin
+          addr = WINDOW + 12'(4 * (w + k));
+          draw = pick(6);
+          if (k > 0 && draw == 0)
+            void'(issue(addr, 1'b1, '0, 3'd2, BUSY));
+          ids.push_back(issue(addr, 1'b1, template_words[set * TEMPLATE_WORDS + w + k], 3'd2,
+                              k == 0 ? NONSEQ : SEQ));
+        end
+        wait_done(ids[7]);
+        for (int k = 0; k < 8; k++) begin
+          resp = result_resp[ids[k] % 1024];
+          if (resp != OKAY && !reset_met(at_issue, snap()))
+            fail($sformatf("template burst write %0d: response %0d", w + k, resp));
+          if (resp == OKAY) begin
+            template_shadow[w + k] = template_words[set * TEMPLATE_WORDS + w + k];
+            template_known[w + k] = 1'b1;
+          end
+        end
+      end
+    end
+    template_set = set;
+  endtask
+
+  task automatic read_templates();
+    int ids [$];
+    logic [31:0] data;
+    int resp;
+    for (int w = 0; w < TEMPLATE_WORDS; w++) begin
+      if (w % 3 == 0)
+        read_value(WINDOW + 12'(4 * w), data);
+      else
+        ids.push_back(issue(WINDOW + 12'(4 * w), 1'b0, '0));
+      if (ids.size() > 0 && (w % 3 == 2 || w == TEMPLATE_WORDS - 1)) begin
+        wait_done(ids[ids.size() - 1]);
+        foreach (ids[k]) begin
+          int word;
+          word = w - (w % 3) + 1 + k;
+          resp = result_resp[ids[k] % 1024];
+          data = result_data[ids[k] % 1024];
+          if (resp != OKAY)
+            fail($sformatf("template read %0d: response %0d", word, resp));
+          else if (template_known[word] && data !== template_shadow[word])
+            fail($sformatf("template word %0d: design %08h, expected %08h", word, data,
+                           template_shadow[word]));
+        end
+        ids.delete();
+      end
+    end
+  endtask
+
+  function automatic bit templates_match(input int set);
+    for (int w = 0; w < TEMPLATE_WORDS; w++)
+      if (!template_known[w] || template_shadow[w] !== template_words[set * TEMPLATE_WORDS + w])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // start of every run
+  task automatic power_up();
+    rst_n = 1'b1;
+    hresetn = 1'b1;
+    #1.0;
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    wait_clk(6);
+    checks_on = 1'b1;
+    clk_reset_seen();
+    wait_clk(6);
+    #(1.3);
+    rst_n = 1'b1;
+    release_cycle = clk_cycles;
+    hclk_reset_release();
+    wait_hclk(2);
+  endtask
+
+  task automatic check_reset_values();
+    logic [31:0] data;
+    read_value(ID, data);
+    if (data[31:16] != 16'h5041 || data[7:0] != 8'd10 || data[15:8] < 3 || data[15:8] > 6)
+      fail($sformatf("ID reads %08h", data));
+    lanes = data[15:8];
+    schedule_total = lanes == 3 ? 3504 : lanes == 4 ? 2632 : lanes == 5 ? 2176 : 1752;
+    tile_bound = 200 + 10800 / lanes;
+    read_check(CTRL);
+    read_check(STATUS);
+    read_check(TILES);
+    read_check(CYCLES);
+  endtask
+
+  task automatic start(input int set, input logic [31:0] ctrl);
+    power_up();
+    check_reset_values();
+    load_templates(set, 1'b1);
+    write_okay(CTRL, ctrl);
+  endtask
+
+  // runs
+  task automatic run_workload();
+    longint start_cycle;
+    int target;
+    logic [31:0] data;
+    int resp;
+    start(0, ENABLE | DONE_IE | ERROR_IE);
+    $display("FIGURE lanes %0d", lanes);
+    target = 16;
+    for (int k = 0; k < target; k++)
+      send(k % WORKLOAD_TILES);
+    // host services each interrupt: read the count, clear DONE
+    start_cycle = clk_cycles;
+    while (records_taken < target) begin
+      @(posedge hclk);
+      if (irq === 1'b1) begin
+        read_check(STATUS);
+        read_check(TILES);
+        write_okay(STATUS, 32'h4);
+      end
+      if (clk_cycles - start_cycle > longint'(target + 2) * longint'(tile_bound + 1200)) begin
+        fail($sformatf("workload: %0d of %0d records", records_taken, target));
+        break;
+      end
+    end
+    read_check(CYCLES);
+    read_value(CYCLES, data);
+    $display("FIGURE search_cycles %0d", data);
+    $display("FIGURE tile_cycles %0d", max_interval);
+    $display("FIGURE edge_flag_pct %0d", records_taken > 0 ? 100 * edge_records / records_taken : 0);
+    if (max_interval > tile_bound)
+      fail($sformatf("largest interval between records %0d clk cycles, bound %0d", max_interval,
+                     tile_bound));
+    if (records_taken < target)
+      fail("workload incomplete");
+  endtask
+
+  task automatic run_stalls();
+    int target;
+    start(0, ENABLE | DONE_IE);
+    source_gap = 30;
+    sink_mode = 1;
+    sink_ready_pct = 50;
+    for (int k = 0; k < 6; k++)
+      send(pick(CASES));
+    target = records_taken + 6;
+    // background register and template reads while tiles are searched
+    while (records_taken < target - 1) begin
+      read_check(WINDOW + 12'(4 * pick(TEMPLATE_WORDS)));
+      read_check(TILES);
+      read_check(STATUS);
+      wait_hclk(pick(40));
+    end
+    wait_records(target, "stalls, random");
+
+    // records pile up behind a low res_ready, then leave back to back
+    sink_mode = 2;
+    source_gap = 0;
+    for (int k = 0; k < 4; k++)
+      send(pick(CASES));
+    wait_clk(4 * (tile_bound + 1100));
+    sink_mode = 0;
+    wait_records(target + 4, "stalls, back to back");
+    target += 4;
+
+    // short random gaps on both sides
+    source_gap = 70;
+    sink_mode = 1;
+    sink_ready_pct = 20;
+    for (int k = 0; k < 4; k++)
+      send(pick(CASES));
+    wait_records(target + 4, "stalls, sparse");
+    target += 4;
+    sink_mode = 1;
+    sink_ready_pct = 90;
+    source_gap = 5;
+    for (int k = 0; k < 3; k++)
+      send(pick(CASES));
+    wait_records(target + 3, "stalls, dense");
+    read_check(TILES);
+  endtask
+
+  task automatic run_long_stall();
+    int target;
+    int accepted;
+    start(0, ENABLE);
+    target = 12;
+    sink_mode = 2;
+    for (int k = 0; k < target; k++)
+      send((k * 5) % CASES);
+    wait_clk(7 * tile_bound);
+    accepted = tiles_received;
+    if (records_taken != 0)
+      fail("record taken while res_ready was low");
+    if (accepted > 8)
+      fail($sformatf("%0d tiles accepted with the result stream stalled", accepted));
+    read_check(TILES);
+    read_check(STATUS);
+    wait_clk(2 * tile_bound);
+    if (tiles_received != accepted)
+      fail($sformatf("tiles still accepted late in a result stall (%0d, then %0d)", accepted,
+                     tiles_received));
+    note($sformatf("%0d tiles held during the result stall", accepted));
+    sink_mode = 0;
+    wait_records(target, "long stall");
+    read_check(TILES);
+  endtask
+
+  task automatic run_clk_reset();
+    logic [31:0] data;
+    int resp;
+    int base;
+    start(0, ENABLE | DONE_IE);
+
+    // mid-tile, with a record waiting on a stalled result port
+    sink_mode = 2;
+    send(0);
+    send(1);
+    send(2);
+    wait (tiles_received == 2 && partial > 500);
+    wait_clk(1 + pick(2000));
+    @(posedge clk);
+    #(period_ns * 0.3);
+    clk_reset(3.0 * period_ns + 1.1);
+    sink_mode = 0;
+    // an access in the first hclk cycle after the release
+    @(posedge hclk);
+    bus_write(CTRL, ENABLE | DONE_IE, resp);
+    read_value(CTRL, data);
+    if (resp == OKAY && data[2:0] != 3'(ENABLE | DONE_IE))
+      fail($sformatf("CTRL write right after the clk reset got OKAY but reads %08h", data));
+    if (resp == ERROR && data[2:0] != 3'd0)
+      fail($sformatf("CTRL write right after the clk reset got ERROR but reads %08h", data));
+    if (resp == ERROR)
+      write_okay(CTRL, ENABLE | DONE_IE);
+    read_check(TILES);
+    read_check(CYCLES);
+    // the source restarts tile 2, and templates are kept
+    send(3);
+    send(4);
+    wait_all("after a mid-tile clk reset");
+
+    // reset while records are streaming back to back
+    wait_all("before the second clk reset");
+    base = tiles_received;
+    sink_mode = 2;
+    for (int k = 6; k < 10; k++)
+      send(k);
+    wait (tiles_received == base + 3);
+    wait_clk(tile_bound);
+    sink_mode = 0;
+    wait_clk(1 + pick(3));
+    #(period_ns * 0.6);
+    clk_reset(period_ns * 5.0);
+    read_check(STATUS);
+    write_okay(CTRL, ENABLE);
+    send(10);
+    send(11);
+    wait_all("after a clk reset among records");
+
+    // reset during template loading, then every word read back
+    write_okay(CTRL, 0);
+    wait_idle("before template loading");
+    fork
+      load_templates(1, 1'b0);
+      begin
+        wait_hclk(300 + pick(400));
+        #(pick(19) + 0.37);
+        clk_reset(2.0 * period_ns + 0.9);
+        wait_hclk(900 + pick(400));
+        #(pick(19) + 0.71);
+        clk_reset(4.0 * period_ns);
+      end
+    join
+    read_templates();
+    load_templates(1, 1'b1);
+    read_templates();
+    write_okay(CTRL, ENABLE);
+    send_and_wait(20, 3, "with the second template set");
+    read_check(TILES);
+  endtask
+
+  task automatic run_hclk_reset();
+    logic [31:0] data;
+    int resp;
+    int id;
+    int word;
+    start(0, ENABLE | DONE_IE);
+    for (int k = 0; k < 8; k++)
+      send(k);
+
+    // hclk reset alone while tiles flow and a transfer is under way
+    for (int k = 0; k < 4; k++) begin
+      wait (tiles_received >= k + 1);
+      wait_clk(pick(1500));
+      word = pick(TEMPLATE_WORDS);
+      id = issue(k % 2 == 0 ? WINDOW + 12'(4 * word) : TILES, 1'b0, '0);
+      wait_data_phase(id);
+      wait_hclk(pick(3));
+      #(pick(17) + 0.5);
+      hresetn = 1'b0;
+      wait_done(id);
+      if (result_resp[id % 1024] != ABANDONED)
+        fail("transfer under way at the hclk reset was not abandoned");
+      wait_hclk(pick(3));
+      // the first address phase after the release is taken
+      id = issue(CTRL, 1'b1, k % 2 == 0 ? ENABLE | ERROR_IE : ENABLE | DONE_IE);
+      ctrl_writes++;
+      hclk_reset_release();
+      wait_done(id);
+      ctrl_writes--;
+      if (result_resp[id % 1024] != OKAY)
+        fail("CTRL write at the hclk reset release not answered OKAY");
+      ctrl_value = k % 2 == 0 ? 3'(ENABLE | ERROR_IE) : 3'(ENABLE | DONE_IE);
+      ctrl_known = 1'b1;
+      read_check(CTRL);
+      read_check(TILES);
+    end
+
+    // short pulses during crossings, some while a template read waits for the search
+    for (int k = 0; k < 6; k++) begin
+      wait_clk(pick(400));
+      word = pick(TEMPLATE_WORDS);
+      id = issue(k % 3 == 2 ? ID : WINDOW + 12'(4 * word), 1'b0, '0);
+      wait_data_phase(id);
+      wait_hclk(k % 3);
+      #(pick(15) + 0.3);
+      hresetn = 1'b0;
+      #(5.0);
+      if (k % 2 == 1) begin
+        wait_hclk(1);
+        #1.0;
+      end
+      hresetn = 1'b1;
+      wait_done(id);
+      if (result_resp[id % 1024] != ABANDONED)
+        fail("transfer under way at a short hclk reset was not abandoned");
+      bus_write(CTRL, k % 2 == 0 ? ENABLE | DONE_IE : ENABLE | DONE_IE | ERROR_IE, resp);
+      read_check(CTRL);
+      read_check(STATUS);
+    end
+    wait_records(8, "through hclk resets");
+    read_check(TILES);
+  endtask
+
+  task automatic run_ahb_reset();
+    logic [31:0] data;
+    logic [11:0] addr;
+    int resp;
+    int id;
+    int okay_count;
+    int error_count;
+    int late_count;
+    int word;
+    real offset;
+    start(0, 0);
+    okay_count = 0;
+    error_count = 0;
+    late_count = 0;
+
+    // 3 ns rst_n pulses swept across crossing accesses
+    for (int k = 0; k < 48; k++) begin
+      logic [31:0] value;
+      bit write;
+      snapshot_t at_issue;
+      realtime pulse_time;
+      write = k % 2 == 0;
+      word = pick(TEMPLATE_WORDS);
+      addr = k % 4 == 1 ? ID : k % 4 == 3 ? CTRL : WINDOW + 12'(4 * word);
+      value = random_word();
+      at_issue = snap();
+      @(posedge hclk);
+      #1.0;
+      id = issue(addr, write, value);
+      if (write && addr == CTRL)
+        ctrl_writes++;
+      offset = 20.0 + real'(k) * 4.1 + real'(pick(40)) / 10.0;
+      #(offset);
+      pulse_time = $realtime;
+      clk_reset(3.0);
+      wait_done(id);
+      if (write && addr == CTRL)
+        ctrl_writes--;
+      resp = result_resp[id % 1024];
+      data = result_data[id % 1024];
+      if (resp == OKAY)
+        okay_count++;
+      else
+        error_count++;
+      // pulse in the last two hclk cycles of the transfer: already acknowledged
+      if (result_end[id % 1024] - pulse_time < 2.0 * 2.0 * HCLK_HALF && pulse_time > result_start[id % 1024]) begin
+        late_count++;
+        if (resp != OKAY)
+          fail($sformatf("access to %03h acknowledged before a clk reset answered ERROR", addr));
+      end
+      if (write && addr >= WINDOW) begin
+        if (resp == OKAY) begin
+          template_shadow[(addr - WINDOW) / 4] = value;
+          template_known[(addr - WINDOW) / 4] = 1'b1;
+        end
+        read_check(addr);
+      end else if (!write && resp == OKAY) begin
+        if (addr == ID && data !== {16'h5041, 8'(lanes), 8'd10})
+          fail($sformatf("ID read across a clk reset gave %08h", data));
+        if (addr >= WINDOW && template_known[(addr - WINDOW) / 4]
+            && data !== template_shadow[(addr - WINDOW) / 4])
+          fail($sformatf("template read across a clk reset gave %08h", data));
+      end
+      ctrl_known = 1'b0;
+      wait_hclk(3);
+      read_check(TILES);
+      read_value(CTRL, data);
+      if (write && addr == CTRL && resp == ERROR && data != 0)
+        fail($sformatf("CTRL write refused at a clk reset, CTRL reads %08h", data));
+      write_okay(CTRL, 0);
+      write_okay(STATUS, 32'h6);
+      read_check(STATUS);
+    end
+    note($sformatf("%0d accesses answered OKAY and %0d ERROR across short clk resets, %0d acknowledged first",
+                   okay_count, error_count, late_count));
+    if (okay_count == 0 || error_count == 0)
+      fail("short clk resets never met an access both before and after its acknowledge");
+
+    // accesses while the clk domain is held in reset get ERROR and set nothing
+    fork
+      clk_reset(1500.0);
+      begin
+        wait_hclk(4);
+        bus_write(CTRL, ENABLE, resp, 3'd2, ERROR);
+        bus_read(ID, resp, data);
+        bus_write(WINDOW + 12'h10, 32'h1234_5678, resp, 3'd2, ERROR);
+        bus_read(WINDOW, resp, data);
+      end
+    join
+    read_check(CTRL);
+    read_check(STATUS);
+    read_check(WINDOW + 12'h10);
+
+    // the engine still works
+    load_templates(0, 1'b1);
+    write_okay(CTRL, ENABLE);
+    send_and_wait(FLAT, 2, "after clk resets during accesses");
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] data;
+    int resp;
+    start(1, 0);
+    read_templates();
+
+    // access types
+    write_okay(ID, 32'hffff_ffff);
+    read_check(ID);
+    write_okay(TILES, 32'h1234_5678);
+    read_check(TILES);
+    write_okay(CYCLES, 32'hffff_ffff);
+    read_check(CYCLES);
+    for (int k = 0; k < 8; k++) begin
+      write_okay(CTRL, {29'h1fff_ffff, 3'(k)} & ~ENABLE);
+      read_check(CTRL);
+    end
+    write_okay(STATUS, 32'hffff_ffff);
+    read_check(STATUS);
+
+    // refused transfers change nothing
+    write_okay(CTRL, DONE_IE);
+    for (int size = 0; size < 8; size++)
+      if (size != 2) begin
+        bus_write(CTRL, 32'h7, resp, 3'(size));
+        bus_read(CTRL, resp, data, 3'(size));
+        bus_write(WINDOW + 12'h20, 32'hdead_beef, resp, 3'(size));
+      end
+    for (int offset = 1; offset < 4; offset++) begin
+      bus_write(CTRL + 12'(offset), 32'h7, resp);
+      bus_read(ID + 12'(offset), resp, data);
+      bus_write(WINDOW + 12'(offset), 32'hdead_beef, resp);
+    end
+    for (int k = 0; k < 7; k++) begin
+      logic [11:0] unmapped [7];
+      unmapped = '{12'h014, 12'h018, 12'h100, 12'h7fc, 12'hd40, 12'hd44, 12'hffc};
+      bus_write(unmapped[k], 32'h5, resp);
+      bus_read(unmapped[k], resp, data);
+    end
+    read_check(CTRL);
+    read_check(STATUS);
+
+    // W1C: clear one bit at a time
+    write_okay(STATUS, 32'h4);
+    read_check(STATUS);
+    write_okay(STATUS, 32'h2);
+    read_check(STATUS);
+
+    // irq from ERROR
+    write_okay(CTRL, ERROR_IE);
+    bus_read(12'h020, resp, data);
+    wait_hclk(10);
+    read_check(STATUS);
+    write_okay(CTRL, 0);
+    wait_hclk(10);
+    write_okay(CTRL, ERROR_IE | DONE_IE);
+    wait_hclk(10);
+    write_okay(STATUS, 32'h2);
+    wait_hclk(10);
+
+    // template writes refused while enabled, then while busy
+    write_okay(CTRL, ENABLE);
+    bus_write(WINDOW + 12'h40, 32'hcafe_f00d, resp, 3'd2, ERROR);
+    read_check(WINDOW + 12'h40);
+    hold_at_beat = 300;
+    send(PERFECT);
+    wait (partial == 300);
+    write_okay(CTRL, 0);
+    bus_write(WINDOW + 12'h44, 32'hcafe_f00d, resp, 3'd2, ERROR);
+    read_check(STATUS);
+    hold_at_beat = -1;
+    wait (partial == 0);
+    bus_write(WINDOW + 12'h48, 32'hcafe_f00d, resp, 3'd2, ERROR);
+    read_check(STATUS);
+    wait_records(1, "registers, tile");
+    wait_hclk(10);
+    read_check(STATUS);
+    read_check(TILES);
+    read_check(CYCLES);
+
+    // DONE and its interrupt
+    write_okay(CTRL, DONE_IE);
+    wait_hclk(10);
+    write_okay(STATUS, 32'h4);
+    wait_hclk(10);
+    write_okay(CTRL, ENABLE | DONE_IE | ERROR_IE);
+    send(SATURATED);
+    wait_records(2, "registers, second tile");
+    wait_hclk(10);
+    read_check(STATUS);
+
+    // every template word written and read back, then the first set restored
+    write_okay(CTRL, 0);
+    wait_idle("registers, before template writes");
+    for (int w = 0; w < TEMPLATE_WORDS; w++)
+      write_okay(WINDOW + 12'(4 * w), random_word());
+    read_templates();
+    load_templates(0, 1'b0);
+    read_templates();
+    write_okay(CTRL, ENABLE);
+    send_and_wait(PERFECT, 1, "registers, restored templates");
+    read_check(TILES);
+  endtask
+
+  task automatic run_enable();
+    int received;
+    start(0, ENABLE | DONE_IE);
+    source_gap = 10;
+    sink_mode = 1;
+    sink_ready_pct = 70;
+
+    // cleared mid-tile: that tile completes, everything is delivered, then nothing more
+    for (int k = 0; k < 10; k++)
+      send(k);
+    wait (tiles_received == 2 && partial > 200);
+    write_okay(CTRL, DONE_IE);
+    received = tiles_received + 1;
+    wait_clk(3 * tile_bound);
+    if (tiles_received != received)
+      fail($sformatf("%0d tiles received after ENABLE was cleared in tile %0d", tiles_received,
+                     received - 1));
+    wait_records(received, "enable cleared mid-tile");
+    wait_clk(200);
+    read_check(STATUS);
+
+    // set again
+    write_okay(CTRL, ENABLE | DONE_IE);
+    wait (tiles_received == received + 2);
+
+    // cleared at a boundary
+    hold_at_beat = 0;
+    wait (partial == 0);
+    wait_clk(20);
+    write_okay(CTRL, 0);
+    hold_at_beat = -1;
+    received = tiles_received;
+    wait_clk(2 * tile_bound);
+    if (tiles_received != received || partial != 0)
+      fail("beats accepted after ENABLE was cleared at a tile boundary");
+    wait_records(received, "enable cleared at a boundary");
+
+    // cleared and set again before the boundary: no stop
+    write_okay(CTRL, ENABLE);
+    wait (partial > 100);
+    write_okay(CTRL, 0);
+    write_okay(CTRL, ENABLE);
+    wait_records(10, "enable set again before the boundary");
+    read_check(TILES);
+  endtask
+
+  task automatic run_corners();
+    start(0, ENABLE | DONE_IE);
+    sink_mode = 1;
+    sink_ready_pct = 80;
+    send_and_wait(FLAT, 3, "flat, saturated and perfect tiles");
+    send_and_wait(EDGE_FIRST, EDGE_TILES, "edge winners");
+    send(PERIODIC);
+    send(FLAT);
+    wait_records(11, "periodic tile");
+    write_okay(CTRL, 0);
+    wait_idle("corners, before the second template set");
+    load_templates(1, 1'b1);
+    write_okay(CTRL, ENABLE | DONE_IE);
+    send_and_wait(FLAT, 3, "corner tiles, second set");
+    send_and_wait(EDGE_FIRST, EDGE_TILES, "edge tiles, second set");
+    read_check(TILES);
+  endtask
+
+  task automatic run_subpixel();
+    start(0, ENABLE);
+    source_gap = 3;
+    send_and_wait(SUBPIXEL_FIRST, SUBPIXEL_TILES + 1, "sub-pixel tiles");
+    send(ONE_SIDED);
+    send(PERFECT);
+    wait_records(SUBPIXEL_TILES + 3, "one-sided refit");
+    write_okay(CTRL, 0);
+    wait_idle("subpixel, before the second template set");
+    load_templates(1, 1'b0);
+    write_okay(CTRL, ENABLE);
+    send_and_wait(SUBPIXEL_FIRST, SUBPIXEL_TILES + 1, "sub-pixel tiles, second set");
+    read_check(TILES);
+  endtask
+
+  // watchdog
+  initial begin
+    real limit_us;
+    limit_us = 4000.0;
+    void'($value$plusargs("limit_us=%f", limit_us));
+    #(limit_us * 1000.0);
+    keep_going = 1'b0;
+    fail($sformatf("watchdog: run still going after %0.0f us", limit_us));
+  end
+
+  initial begin
+    $readmemh("tests/cases/tiles.hex", tile_words);
+    $readmemh("tests/cases/templates.hex", template_words);
+    $readmemh("tests/cases/records.hex", model_records);
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    keep_going = $test$plusargs("keep_going");
+    for (int k = 0; k < seed; k++) begin
+      source_state = step(source_state);
+      sink_state = step(sink_state);
+      bus_state = step(bus_state);
+      test_state = step(test_state);
+      scan_state = step(scan_state);
+    end
+    foreach (template_known[w])
+      template_known[w] = 1'b0;
+    if ($isunknown(model_records[CASES * SETS - 1]) || $isunknown(tile_words[CASES * TILE_BEATS - 1]))
+      fail("test cases missing: run from the project root");
+    $display("test %s, seed %0d, clk period %0.2f ns", test_name, seed, period_ns);
+
+    case (test_name)
+      "workload": run_workload();
+      "stalls": run_stalls();
+      "long_stall": run_long_stall();
+      "clk_reset": run_clk_reset();
+      "hclk_reset": run_hclk_reset();
+      "ahb_reset": run_ahb_reset();
+      "registers": run_registers();
+      "enable": run_enable();
+      "corners": run_corners();
+      "subpixel": run_subpixel();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    wait_clk(20);
+    if (expected_tiles.size() != 0)
+      fail($sformatf("%0d records never came", expected_tiles.size()));
+    $display("records %0d, clk cycles %0d", records_taken, clk_cycles);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %s", first_error);
+    $finish;
+  end
+
+endmodule
