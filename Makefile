@@ -236,3 +236,8 @@ $(FLOW)/$(TOP).png: $(FLOW)/$(TOP).def flow/picture.tcl
 
 clean:
 	rm -rf $(FLOW)
+
+# the landing checks; the last line counts passed and failed steps
+ci:
+	scripts/ci.sh
+.PHONY: ci

@@ -1,0 +1,43 @@
+#!/usr/bin/env bash
+# runs every check of a landing and closes with the count of passed and failed steps
+set -uo pipefail
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  local started=$SECONDS
+  if "$@" > "build/ci/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - started)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL $name ($((SECONDS - started)) s)"
+  fi
+  tail -n 25 "build/ci/$name.log"
+}
+
+# model and unit benches
+step model python3 tests/model/test_model.py
+for unit in $(ls tests/unit/*_tb.sv | sed 's|tests/unit/\(.*\)_tb.sv|\1|'); do
+  step "unit_$unit" tests/unit/run.sh "$unit"
+done
+
+# sign-off of the sources: lock, design, bench and mutants
+step signoff_function signoff run signoff/pam.toml --only lock,design,bench,mutants
+
+# the flow through placement, its equivalence proof, the early sign-off and the floorplan rules
+step flow make ci-flow
+
+echo "$passed passed, $failed failed"
+if [ "$failed" -ne 0 ]; then
+  echo "failed: ${failures[*]}"
+  exit 1
+fi
