@@ -15,7 +15,7 @@ puts [slack_summary]
 
 # repair on the extracted wires, then route what changed
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -skip_pin_swap
 detailed_placement

@@ -18,7 +18,7 @@ global_route -congestion_report_file $congestion -verbose
 # repair on the routed wires, which go round the macro rows where the placement estimate went across
 estimate_parasitics -global_routing
 puts [slack_summary]
-repair_design
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -skip_pin_swap
 detailed_placement

@@ -96,6 +96,9 @@ set sram_hold_margin 0.1
 # global route
 # the lower layers carry the cell pins and most short nets
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# percent of the slew and capacitance limits kept in hand, since sign-off's extraction reads long nets
+# a little heavier than the flow's
+set electrical_margin 10
 # setup slack at global route, in ns, that repair after detailed routing is expected to win back
 set setup_allowance 0.05
 
