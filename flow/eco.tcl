@@ -14,17 +14,19 @@ close $summary
 puts [slack_summary]
 
 # repair on the extracted wires, then route what changed
-global_route -start_incremental
-repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
-repair_timing -setup -skip_pin_swap
-repair_timing -hold -skip_pin_swap
-detailed_placement
-check_placement -verbose
-global_connect
-global_route -end_incremental
-detailed_route -output_drc $flow_dir/6_eco_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
-  -droute_end_iter $route_iterations -verbose 1
-check_antennas -report_file $flow_dir/6_eco_antenna.rpt
+if {[failing_checks]} {
+  global_route -start_incremental
+  repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+  repair_timing -setup -skip_pin_swap
+  repair_timing -hold -skip_pin_swap
+  detailed_placement
+  check_placement -verbose
+  global_connect
+  global_route -end_incremental
+  detailed_route -output_drc $flow_dir/6_eco_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
+    -droute_end_iter $route_iterations -verbose 1
+  check_antennas -report_file $flow_dir/6_eco_antenna.rpt
+}
 
 write_db $flow_dir/6_eco.odb
 

@@ -15,17 +15,20 @@ foreach {layer share} $layer_adjustments {
 set congestion $flow_dir/6_global_route_congestion.rpt
 global_route -congestion_report_file $congestion -verbose
 
-# repair on the routed wires, which go round the macro rows where the placement estimate went across
+# repair on the routed wires where timing needs it, since they go round the macro rows where the placement
+# estimate went across
 estimate_parasitics -global_routing
 puts [slack_summary]
-repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
-repair_timing -setup -skip_pin_swap
-repair_timing -hold -skip_pin_swap
-detailed_placement
-check_placement -verbose
-global_connect
-global_route -start_incremental
-global_route -end_incremental
+if {[failing_checks]} {
+  repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+  repair_timing -setup -skip_pin_swap
+  repair_timing -hold -skip_pin_swap
+  detailed_placement
+  check_placement -verbose
+  global_connect
+  global_route -start_incremental
+  global_route -end_incremental
+}
 
 # antennas on the global routes
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30

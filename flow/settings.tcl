@@ -83,6 +83,15 @@ proc slack_summary {} {
   join $lines \n
 }
 
+# scenes that miss setup or hold, and pins over a slew, capacitance or fanout limit
+proc failing_checks {} {
+  set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+  foreach scene [sta::scenes] {
+    foreach side {max min} { if {[sta::worst_slack_scene $scene $side] < 0} { incr count } }
+  }
+  return $count
+}
+
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dlygate4sd1_1 sg13g2_antennanp}
 
 # clock tree
