@@ -109,6 +109,7 @@ module pam_tb;
   int seed = 1;
   real period_ns = 7.0;
   bit keep_going = 1'b0;
+  bit trace = 1'b0;
   int errors = 0;
   string first_error = "";
   bit checks_on = 1'b0;
@@ -192,6 +193,7 @@ module pam_tb;
 
   // clk domain state as the bench knows it
   int reset_count = 0;
+  bit held_for_search = 1'b0;
   realtime reset_fall_time = 0;
   realtime reset_rise_time = -1000.0;
   int hreset_count = 0;
@@ -214,6 +216,26 @@ module pam_tb;
   bit error_known = 1'b1;
   logic [31:0] template_shadow [TEMPLATE_WORDS];
   bit template_known [TEMPLATE_WORDS];
+
+  // pix_ready against ENABLE: low once stopped at a boundary, high when idle and enabled
+  int ready_settle = 0;
+
+  function automatic void check_ready();
+    if (!ctrl_known || ctrl_writes != 0) begin
+      ready_settle = 0;
+    end else if (!ctrl_value[0]) begin
+      ready_settle = 0;
+      if (partial == 0 && pix_ready !== 1'b0)
+        fail($sformatf("pix_ready high with ENABLE clear at a tile boundary (%0d tiles received)",
+                       tiles_received));
+    end else if (partial == 0 && tiles_received == records_taken) begin
+      ready_settle++;
+      if (ready_settle > 8 && pix_ready !== 1'b1)
+        fail("pix_ready low with ENABLE set and every tile delivered");
+    end else begin
+      ready_settle = 0;
+    end
+  endfunction
 
   // pixel source
   int source_tiles [$];
@@ -261,6 +283,7 @@ module pam_tb;
     if (rst_n && checks_on) begin
       if ($isunknown(pix_ready))
         fail("pix_ready unknown");
+      check_ready();
       if (pix_valid && pix_ready) begin
         if (source_tiles.size() == 0)
           fail("bench error: beat accepted with no tile queued");
@@ -371,26 +394,6 @@ module pam_tb;
                      pix_ready, res_valid));
   end
 
-  // pix_ready against ENABLE: low once stopped at a boundary, high when idle and enabled
-  int ready_settle = 0;
-
-  always @(posedge clk) begin
-    if (!rst_n || !checks_on || !ctrl_known || ctrl_writes != 0) begin
-      ready_settle = 0;
-    end else if (!ctrl_value[0]) begin
-      ready_settle = 0;
-      if (partial == 0 && pix_ready !== 1'b0)
-        fail($sformatf("pix_ready high with ENABLE clear at a tile boundary (%0d tiles received)",
-                       tiles_received));
-    end else if (partial == 0 && tiles_received == records_taken) begin
-      ready_settle++;
-      if (ready_settle > 8 && pix_ready !== 1'b1)
-        fail("pix_ready low with ENABLE set and every tile delivered");
-    end else begin
-      ready_settle = 0;
-    end
-  end
-
   // AHB-Lite manager
   typedef struct {
     int id;
@@ -426,11 +429,17 @@ module pam_tb;
   realtime result_start [1024];
   realtime result_end [1024];
   int result_waits [1024];
+  logic [11:0] result_addr [1024];
+  bit result_write [1024];
   int quiet_hclk = 0;
 
   assign ahb_hready = bus_other ? other_ready : ahb_hreadyout;
 
   function automatic void finish_item(input int id, input int resp, input logic [31:0] data);
+    if (trace)
+      $display("%s: transfer %0d %s %03h response %0d data %08h, started %0.1f ns after rst_n rose",
+               now(), id, result_write[id % 1024] ? "write" : "read", result_addr[id % 1024], resp, data,
+               result_start[id % 1024] - reset_rise_time);
     if (id != completed)
       fail($sformatf("bench error: transfer %0d completed out of order (%0d)", id, completed));
     result_resp[id % 1024] = resp;
@@ -583,6 +592,8 @@ module pam_tb;
     item.size = size;
     item.wdata = data;
     item.waits = waits;
+    result_addr[item.id % 1024] = addr;
+    result_write[item.id % 1024] = write;
     bus_queue.push_back(item);
     issued++;
     return item.id;
@@ -603,7 +614,7 @@ module pam_tb;
       idle = 1'b0;
       return 1'b0;
     end
-    if (partial != 0 || (tiles_received > records_taken
+    if (partial != 0 || held_for_search || (tiles_received > records_taken
                          && clk_cycles - last_tile_cycle < longint'(schedule_total))) begin
       idle = 1'b0;
       return 1'b1;
@@ -645,7 +656,8 @@ module pam_tb;
     state.tiles = tiles_received;
     state.rst_low = !rst_n;
     state.deep_reset = !rst_n && $realtime - reset_fall_time > 100.0;
-    state.near_release = rst_n && $realtime - reset_rise_time < 120.0;
+    // the domain leaves reset a few clk edges after rst_n rises, and after that no access may be refused for it
+    state.near_release = rst_n && $realtime - reset_rise_time < 5.0 * period_ns;
     state.ctrl = ctrl_value;
     state.ctrl_known = ctrl_known;
     state.done = done_value;
@@ -843,6 +855,22 @@ module pam_tb;
                      want, mask, met ? " (clk reset during the access)" : ""));
     if (addr == ID && lanes == 0)
       lanes = data[15:8];
+  endtask
+
+  // another subordinate's transfer with wait states, and one of ours right behind it
+  task automatic behind_other(input logic [11:0] addr, input bit write, input logic [31:0] data);
+    int resp;
+    logic [31:0] read;
+    void'(issue(random_word(), pick(2), random_word(), 3'd2, NONSEQ, 1'b0, 1 + pick(3)));
+    if (write) begin
+      if (addr == CTRL)
+        ctrl_writes++;
+      bus_write(addr, data, resp);
+      if (addr == CTRL)
+        ctrl_writes--;
+    end else begin
+      bus_read(addr, resp, read);
+    end
   endtask
 
   task automatic write_okay(input logic [11:0] addr, input logic [31:0] data);
@@ -1133,7 +1161,7 @@ module pam_tb;
     while (records_taken < target - 1) begin
       read_check(WINDOW + 12'(4 * pick(TEMPLATE_WORDS)));
       read_check(TILES);
-      read_check(STATUS);
+      behind_other(STATUS, 1'b0, '0);
       wait_hclk(pick(40));
     end
     wait_records(target, "stalls, random");
@@ -1175,6 +1203,15 @@ module pam_tb;
       send((k * 5) % CASES);
     wait_clk(7 * tile_bound);
     accepted = tiles_received;
+    // with ENABLE set, pix_ready stays low at a tile boundary only while both buffers are held for search
+    held_for_search = partial == 0 && tiles_received > 0;
+    for (int k = 0; k < 100; k++) begin
+      @(posedge clk);
+      if (pix_ready !== 1'b0)
+        held_for_search = 1'b0;
+    end
+    if (!held_for_search && partial == 0)
+      fail("pix_ready not held low at a tile boundary during a long result stall");
     if (records_taken != 0)
       fail("record taken while res_ready was low");
     if (accepted > 8)
@@ -1182,6 +1219,8 @@ module pam_tb;
     read_check(TILES);
     read_check(STATUS);
     wait_clk(2 * tile_bound);
+    read_check(STATUS);
+    held_for_search = 1'b0;
     if (tiles_received != accepted)
       fail($sformatf("tiles still accepted late in a result stall (%0d, then %0d)", accepted,
                      tiles_received));
@@ -1237,6 +1276,7 @@ module pam_tb;
     wait_clk(1 + pick(3));
     #(period_ns * 0.6);
     clk_reset(period_ns * 5.0);
+    wait_hclk(2);
     read_check(STATUS);
     write_okay(CTRL, ENABLE);
     send(10);
@@ -1324,6 +1364,40 @@ module pam_tb;
       read_check(CTRL);
       read_check(STATUS);
     end
+    // pulses around an hclk edge with the next transfer's address phase at the release
+    for (int k = 0; k < 48; k++) begin
+      logic [31:0] value;
+      int next;
+      word = pick(TEMPLATE_WORDS);
+      id = issue(WINDOW + 12'(4 * word), 1'b0, '0);
+      wait_data_phase(id);
+      wait_hclk(k % 7);
+      #(2.0 * HCLK_HALF - 3.0);
+      hresetn = 1'b0;
+      release_pending = 1'b1;
+      value = k % 4 == 1 ? ENABLE | DONE_IE | ERROR_IE : ENABLE | DONE_IE;
+      if (k % 2 == 0)
+        next = issue(ID, 1'b0, '0);
+      else
+        next = issue(CTRL, 1'b1, value);
+      ctrl_writes++;
+      @(posedge hclk);
+      #2.0;
+      hresetn = 1'b1;
+      release_pending = 1'b0;
+      wait_done(next);
+      ctrl_writes--;
+      if (result_resp[next % 1024] != OKAY)
+        fail($sformatf("transfer at the release of an hclk reset answered %0d", result_resp[next % 1024]));
+      else if (k % 2 == 0 && result_data[next % 1024] !== {16'h5041, 8'(lanes), 8'd10})
+        fail($sformatf("ID read at the release of an hclk reset gave %08h", result_data[next % 1024]));
+      if (k % 2 == 1) begin
+        ctrl_value = value[2:0];
+        ctrl_known = 1'b1;
+        read_check(CTRL);
+      end
+      wait_hclk(pick(4));
+    end
     wait_records(8, "through hclk resets");
     read_check(TILES);
   endtask
@@ -1336,12 +1410,16 @@ module pam_tb;
     int okay_count;
     int error_count;
     int late_count;
+    int late_reads;
+    int late_writes;
     int word;
     real offset;
     start(0, 0);
     okay_count = 0;
     error_count = 0;
     late_count = 0;
+    late_reads = 0;
+    late_writes = 0;
 
     // 3 ns rst_n pulses swept across crossing accesses
     for (int k = 0; k < 48; k++) begin
@@ -1375,6 +1453,10 @@ module pam_tb;
       // pulse in the last two hclk cycles of the transfer: already acknowledged
       if (result_end[id % 1024] - pulse_time < 2.0 * 2.0 * HCLK_HALF && pulse_time > result_start[id % 1024]) begin
         late_count++;
+        if (write && addr >= WINDOW)
+          late_writes++;
+        if (!write)
+          late_reads++;
         if (resp != OKAY)
           fail($sformatf("access to %03h acknowledged before a clk reset answered ERROR", addr));
       end
@@ -1405,6 +1487,25 @@ module pam_tb;
                    okay_count, error_count, late_count));
     if (okay_count == 0 || error_count == 0)
       fail("short clk resets never met an access both before and after its acknowledge");
+    if (late_reads == 0 || late_writes == 0)
+      fail($sformatf("no clk reset landed after the acknowledge of a read (%0d) and of a template write (%0d)",
+                     late_reads, late_writes));
+
+    // accesses from the release on, one every few ns: refused only while the domain can still be in reset
+    for (int k = 0; k < 24; k++) begin
+      @(posedge hclk);
+      #(real'(pick(20)) + 0.5);
+      clk_reset(k < 8 ? 3.0 : 4.0 * period_ns + 1.0);
+      #(real'(k % 16) * 5.0);
+      if (k % 2 == 0) begin
+        read_check(ID);
+      end else begin
+        bus_write(CTRL, ERROR_IE, resp);
+        read_check(CTRL);
+        write_okay(CTRL, 0);
+      end
+      write_okay(STATUS, 32'h6);
+    end
 
     // accesses while the clk domain is held in reset get ERROR and set nothing
     fork
@@ -1446,6 +1547,14 @@ module pam_tb;
     end
     write_okay(STATUS, 32'hffff_ffff);
     read_check(STATUS);
+
+    // transfers behind another subordinate's wait states
+    for (int k = 0; k < 6; k++) begin
+      behind_other(CTRL, 1'b1, k % 2 == 0 ? ERROR_IE : DONE_IE | ERROR_IE);
+      behind_other(CTRL, 1'b0, '0);
+      behind_other(ID, 1'b0, '0);
+      behind_other(WINDOW + 12'(4 * k), 1'b0, '0);
+    end
 
     // refused transfers change nothing
     write_okay(CTRL, DONE_IE);
@@ -1613,7 +1722,7 @@ module pam_tb;
   // watchdog
   initial begin
     real limit_us;
-    limit_us = 4000.0;
+    limit_us = 1500.0;
     void'($value$plusargs("limit_us=%f", limit_us));
     #(limit_us * 1000.0);
     keep_going = 1'b0;
@@ -1627,6 +1736,7 @@ module pam_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     keep_going = $test$plusargs("keep_going");
+    trace = $test$plusargs("trace");
     for (int k = 0; k < seed; k++) begin
       source_state = step(source_state);
       sink_state = step(sink_state);
