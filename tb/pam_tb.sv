@@ -114,7 +114,6 @@ module pam_tb;
   string first_error = "";
   bit checks_on = 1'b0;
   longint clk_cycles = 0;
-  longint hclk_cycles = 0;
   int lanes = 0;
   int schedule_total = 0;
   int tile_bound = 0;
@@ -240,7 +239,6 @@ module pam_tb;
   // pixel source
   int source_tiles [$];
   int source_gap = 0;
-  bit source_hold = 1'b0;
   int hold_at_beat = -1;
 
   // result sink
@@ -303,8 +301,7 @@ module pam_tb;
     draw = int'(source_state % 100);
     source_state = step(source_state);
     garbage = source_state;
-    if (rst_n && checks_on && source_tiles.size() > 0 && !source_hold
-        && partial != hold_at_beat && draw >= source_gap) begin
+    if (rst_n && checks_on && source_tiles.size() > 0 && partial != hold_at_beat && draw >= source_gap) begin
       pix_valid <= 1'b1;
       pix_data <= tile_words[source_tiles[0] * TILE_BEATS + partial];
     end else begin
@@ -428,7 +425,6 @@ module pam_tb;
   logic [31:0] result_data [1024];
   realtime result_start [1024];
   realtime result_end [1024];
-  int result_waits [1024];
   logic [11:0] result_addr [1024];
   bit result_write [1024];
   int quiet_hclk = 0;
@@ -445,7 +441,6 @@ module pam_tb;
     result_resp[id % 1024] = resp;
     result_data[id % 1024] = data;
     result_end[id % 1024] = $realtime;
-    result_waits[id % 1024] = phase_waits;
     completed++;
   endfunction
 
@@ -477,7 +472,6 @@ module pam_tb;
 
   always @(posedge hclk) begin
     logic ready;
-    hclk_cycles++;
 
     if (abandon_pending && phase_kind != PHASE_NONE) begin
       finish_item(phase_item.id, ABANDONED, 'x);
@@ -861,16 +855,13 @@ module pam_tb;
   task automatic behind_other(input logic [11:0] addr, input bit write, input logic [31:0] data);
     int resp;
     logic [31:0] read;
-    void'(issue(random_word(), pick(2), random_word(), 3'd2, NONSEQ, 1'b0, 1 + pick(3)));
-    if (write) begin
-      if (addr == CTRL)
-        ctrl_writes++;
+    logic [31:0] other_addr;
+    other_addr = random_word();
+    void'(issue(other_addr[11:0], pick(2) == 1, random_word(), 3'd2, NONSEQ, 1'b0, 1 + pick(3)));
+    if (write)
       bus_write(addr, data, resp);
-      if (addr == CTRL)
-        ctrl_writes--;
-    end else begin
+    else
       bus_read(addr, resp, read);
-    end
   endtask
 
   task automatic write_okay(input logic [11:0] addr, input logic [31:0] data);
