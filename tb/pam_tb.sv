@@ -249,6 +249,7 @@ module pam_tb;
   longint record_cycle [$];
   int edge_records = 0;
   int max_interval = 0;
+  int back_to_back = 0;
 
   function automatic void clk_reset_seen();
     reset_count++;
@@ -332,6 +333,8 @@ module pam_tb;
       edge_records++;
     if (record_cycle.size() > 0) begin
       interval = clk_cycles - record_cycle[record_cycle.size() - 1];
+      if (interval == 1)
+        back_to_back++;
       if (interval > max_interval)
         max_interval = int'(interval);
     end
@@ -1182,6 +1185,9 @@ module pam_tb;
       send(pick(CASES));
     wait_records(target + 3, "stalls, dense");
     read_check(TILES);
+    note($sformatf("%0d records taken in the cycle after the one before", back_to_back));
+    if (back_to_back == 0)
+      fail("no records left back to back");
   endtask
 
   task automatic run_long_stall();
