@@ -4,6 +4,7 @@ set_wire_values
 set_routing_layers -signal $signal_layers
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
+proc microns {value} { ord::dbu_to_microns $value }
 
 # SRAM clock pins off the clock net
 # the tree builder would give the macros a tree of their own, clocked apart from the registers that
@@ -15,6 +16,35 @@ foreach inst [$block getInsts] {
   dict set sram_clocks [$inst getName] [[$pin getNet] getName]
   $pin disconnect
 }
+
+# clk trunk up the west column
+# the SRAM rows R2 and R3 block every vertical layer, but the tree builder would draw its branches straight
+# across them. Band A's clock pins therefore hang on one trunk buffer and band B's on another, both in the
+# west column, and the tree is built below each.
+proc macro_box {name} {
+  foreach inst [$::block getInsts] {
+    if {[string match "${name}*" [$inst getName]] && [[$inst getMaster] isBlock]} { return [$inst getBBox] }
+  }
+  error "no SRAM macro under $name"
+}
+set row_top [microns [[macro_box u_full_mem2] yMax]]
+set row_bottom [microns [[macro_box u_mid_mem] yMin]]
+set trunk_x [expr {[microns [[macro_box u_mid_mem] xMin]] - $halo - 30.0}]
+set trunk_y [dict create north [expr {$row_top + 60.0}] south [expr {$row_bottom - 60.0}]]
+
+set trunk_pins {north {} south {}}
+foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+  if {[$iterm isOutputSignal]} continue
+  lassign [$iterm getAvgXY] found x y
+  set side [expr {[microns $y] > ($row_top + $row_bottom) / 2 ? "north" : "south"}]
+  dict lappend trunk_pins $side [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+dict for {side pins} $trunk_pins {
+  insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins -location [list $trunk_x [dict get $trunk_y $side]] \
+    -buffer_name clk_trunk_$side -net_name clk_$side
+  puts "clk trunk $side: [llength $pins] clock pins"
+}
+set_dont_touch [get_cells clk_trunk_*]
 
 clock_tree_synthesis -sink_clustering_size $cluster_size -max_skew $max_skew
 

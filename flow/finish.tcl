@@ -4,7 +4,6 @@ set_wire_values
 set_routing_layers -signal $signal_layers
 set ::clock_tree_built 1
 read_modes
-set block [ord::get_db_block]
 
 # plain fill, since the decap cells break the Metal1 spacing rule M1.b
 filler_placement $fill_cells
@@ -15,7 +14,9 @@ foreach net {VDD VSS} { check_power_grid -net $net }
 check_placement -verbose
 set antennas [check_antennas -report_file $flow_dir/7_final_antenna.rpt]
 drt::check_drc -output_file $flow_dir/7_final_drc.rpt
-set markers [regexp -all {violation type} [read [open $flow_dir/7_final_drc.rpt]]]
+set drc_text [read [open $flow_dir/7_final_drc.rpt]]
+set markers [regexp -all {violation type} $drc_text]
+if {!$markers && [string trim $drc_text] ne ""} { error "the router's DRC report holds lines that are not violations" }
 puts "final checks: $antennas antenna violations, $markers router markers"
 
 # the database and DEF are written ahead of extraction, which drops the router's patches

@@ -5,7 +5,6 @@ set_routing_layers -signal $signal_layers
 set_dont_use $dont_use_cells
 set ::clock_tree_built 1
 read_modes
-set block [ord::get_db_block]
 
 # capacity kept back on the crowded lower layers
 foreach {layer share} $layer_adjustments {
