@@ -25,3 +25,10 @@ PICTURE_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -exit -no_splash -gui $(1)
 
 # the static timer that reads the routed netlist for the balance report
 TIMER := sta
+
+# four-state simulation from X: the SRAM models run in their functional form, and a gate netlist
+# runs without the cells' specify blocks, so with zero delay
+SIM_TOOL := poppy
+RTL_SIM = $(SIM_TOOL) sim --threads $(THREADS) --timescale 1ns/1ps -DFUNCTIONAL
+GATE_SIM = $(SIM_TOOL) sim --threads $(THREADS) --timescale 1ns/1ps -DFUNCTIONAL -nospecify
+export RTL_SIM GATE_SIM
