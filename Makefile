@@ -241,3 +241,25 @@ clean:
 ci:
 	scripts/ci.sh
 .PHONY: ci
+
+# own checks: scan shift through the final netlist, reset from X, and the whole sign-off
+OWN := build/own
+CELL_MODELS := $(PDK_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(PDK_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v
+SRAM_MODELS := $(foreach m,$(MACROS),$(PDK_REF)/sg13g2_sram/verilog/$(m).v) \
+	$(PDK_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+export CELL_MODELS SRAM_MODELS
+
+scan-sim: $(FLOW)/$(TOP).def
+	scripts/scan_sim.sh $(FLOW)/$(TOP).v $(FLOW)/4_place.log $(OWN)/scan
+
+# the check must reject a netlist with chain 3 cut in the middle
+scan-sim-fault: $(FLOW)/$(TOP).def
+	mkdir -p $(OWN)/scan-fault
+	python3 scripts/scan_chains.py $(FLOW)/$(TOP).v --stitch-log $(FLOW)/4_place.log --plusargs /dev/null \
+	  --order $(OWN)/scan-fault/good.order --report $(OWN)/scan-fault/good.rpt > /dev/null || true
+	python3 scripts/break_chain.py $(FLOW)/$(TOP).v $(OWN)/scan-fault/good.order 3 $(OWN)/scan-fault/cut.v
+	scripts/scan_sim.sh $(OWN)/scan-fault/cut.v $(FLOW)/4_place.log $(OWN)/scan-fault > $(OWN)/scan-fault/check.log 2>&1; \
+	  status=$$?; grep -E "FAIL|chain 3" $(OWN)/scan-fault/check.log; test $$status -eq 1 \
+	  && grep -q "^FAIL chain 3" $(OWN)/scan-fault/chains.rpt && grep -q "chain 3: .* bits wrong" $(OWN)/scan-fault/sim.log
+
+.PHONY: scan-sim scan-sim-fault

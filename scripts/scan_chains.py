@@ -1,0 +1,262 @@
+#!/usr/bin/env python3
+"""Traces the scan chains of a gate netlist and checks them against the stitching log."""
+import argparse
+import collections
+import re
+import sys
+
+CHAINS = 8
+HCLK_CHAIN = 7
+BALANCE = 0.10
+
+parser = argparse.ArgumentParser()
+parser.add_argument("netlist")
+parser.add_argument("--stitch-log", required=True)
+parser.add_argument("--plusargs", required=True)
+parser.add_argument("--order", required=True)
+parser.add_argument("--report", required=True)
+args = parser.parse_args()
+
+# netlist
+text = open(args.netlist).read()
+text = re.sub(r"//.*", "", text)
+text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
+token = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bdh][0-9a-fA-FxXzZ_]+|\d+|\S")
+tokens = token.findall(text)
+
+
+def bit_name(parts):
+    return "".join(parts).lstrip("\\")
+
+
+cells = {}
+ports = {}
+position = 0
+while position < len(tokens):
+    word = tokens[position]
+    if word in ("input", "output"):
+        position += 1
+        width = None
+        if tokens[position] == "[":
+            width = (int(tokens[position + 1]), int(tokens[position + 3]))
+            position += 5
+        name = tokens[position].lstrip("\\")
+        if width:
+            for index in range(min(width), max(width) + 1):
+                ports["%s[%d]" % (name, index)] = word
+        else:
+            ports[name] = word
+        position += 1
+        continue
+    if word.startswith("sg13g2_") or word.startswith("RM_IHPSG13_"):
+        kind = word
+        name = tokens[position + 1].lstrip("\\")
+        position += 3
+        pins = {}
+        while tokens[position] == ".":
+            pin = tokens[position + 1]
+            position += 3
+            parts = []
+            depth = 1
+            while True:
+                piece = tokens[position]
+                if piece == "(" or piece == "{":
+                    depth += 1
+                elif piece == ")" or piece == "}":
+                    depth -= 1
+                    if depth == 0:
+                        break
+                parts.append(piece)
+                position += 1
+            position += 1
+            if tokens[position] == ",":
+                position += 1
+            if "{" not in parts and parts:
+                pins[pin] = bit_name(parts)
+        cells[name] = (kind, pins)
+        continue
+    position += 1
+
+if not cells:
+    sys.exit("no cells found in " + args.netlist)
+
+OUTPUTS = {"Q", "Q_N", "X", "Y", "GCLK", "L_HI", "L_LO"}
+loads = collections.defaultdict(list)
+driver = {}
+for name, (kind, pins) in cells.items():
+    for pin, net in pins.items():
+        if pin in OUTPUTS or pin.startswith("A_DOUT"):
+            driver[net] = (name, pin)
+        else:
+            loads[net].append((name, pin))
+
+
+def is_flop(kind):
+    return kind.startswith("sg13g2_sdf")
+
+
+def passes(kind):
+    """output pin and inversion of a one-input cell that a scan path may pass"""
+    if re.match(r"sg13g2_(buf|dlygate)", kind):
+        return "X", 0
+    if kind.startswith("sg13g2_inv"):
+        return "Y", 1
+    return None
+
+
+def next_elements(net):
+    """scan inputs and scan_out ports reached from a net through buffers and inverters"""
+    found = []
+    seen = set()
+    pending = [(net, 0)]
+    while pending:
+        current, inverted = pending.pop()
+        if current in seen:
+            continue
+        seen.add(current)
+        if current.startswith("scan_out[") and ports.get(current) == "output":
+            found.append(("port", current, inverted))
+        for name, pin in loads.get(current, []):
+            kind, pins = cells[name]
+            if is_flop(kind) and pin == "SCD":
+                found.append(("flop", name, inverted))
+                continue
+            step = passes(kind)
+            if step and pin == "A" and step[0] in pins:
+                pending.append((pins[step[0]], inverted ^ step[1]))
+    return found
+
+
+def clock_root(net):
+    for depth in range(64):
+        if ports.get(net) == "input":
+            return net
+        if net not in driver:
+            return "undriven " + net
+        name, pin = driver[net]
+        kind, pins = cells[name]
+        if kind.startswith("sg13g2_slgcp") or kind.startswith("sg13g2_lgcp"):
+            net = pins.get("CLK")
+        elif passes(kind):
+            net = pins.get("A")
+        else:
+            return "%s (%s)" % (name, kind)
+    return "too deep"
+
+
+# chains
+problems = []
+chains = []
+on_chain = set()
+for k in range(CHAINS):
+    flops = []
+    inverted = 0
+    net = "scan_in[%d]" % k
+    while True:
+        found = next_elements(net)
+        if len(found) != 1:
+            reached = " (%s)" % ", ".join(item[1] for item in found[:4]) if found else ""
+            problems.append("chain %d: after %d flip-flops the path from %s reaches %d scan inputs or ports%s"
+                            % (k, len(flops), net, len(found), reached))
+            break
+        what, name, parity = found[0]
+        inverted ^= parity
+        if what == "port":
+            if name != "scan_out[%d]" % k:
+                problems.append("chain %d ends at %s" % (k, name))
+            break
+        if name in on_chain:
+            problems.append("chain %d: %s is reached twice" % (k, name))
+            break
+        flops.append(name)
+        on_chain.add(name)
+        net = cells[name][1].get("Q")
+        if net is None:
+            problems.append("chain %d: %s has no Q net" % (k, name))
+            break
+    domains = collections.Counter(clock_root(cells[flop][1].get("CLK", "")) for flop in flops)
+    chains.append((flops, inverted, domains))
+
+all_flops = [name for name, (kind, pins) in cells.items() if is_flop(kind)]
+missing = [name for name in all_flops if name not in on_chain]
+if missing:
+    problems.append("%d scan flip-flops are on no chain, such as %s" % (len(missing), ", ".join(missing[:3])))
+
+# an asynchronous reset taken from another flip-flop follows the shifted data
+def reset_source(net):
+    for depth in range(64):
+        if net not in driver:
+            return None
+        name, pin = driver[net]
+        kind, pins = cells[name]
+        if is_flop(kind):
+            return name
+        if not passes(kind):
+            return None
+        net = pins.get("A")
+    return None
+
+
+held = []
+for name in all_flops:
+    source = reset_source(cells[name][1].get("RESET_B", ""))
+    if source:
+        held.append((name, source))
+for name, source in held[:5]:
+    problems.append("%s is reset from flip-flop %s, which shift data drives" % (name, source))
+if len(held) > 5:
+    problems.append("%d more flip-flops are reset from a flip-flop" % (len(held) - 5))
+
+# clocks and balance
+for k, (flops, inverted, domains) in enumerate(chains):
+    wanted = "hclk" if k == HCLK_CHAIN else "clk"
+    others = {domain: count for domain, count in domains.items() if domain != wanted}
+    if others:
+        problems.append("chain %d holds flip-flops clocked from %s, not only %s" % (k, others, wanted))
+clk_lengths = [len(chains[k][0]) for k in range(CHAINS) if k != HCLK_CHAIN]
+spread = max(clk_lengths) / min(clk_lengths) - 1 if min(clk_lengths) else float("inf")
+if spread > BALANCE:
+    problems.append("clk chains differ by %.1f%%, more than %.0f%%" % (100 * spread, 100 * BALANCE))
+
+# stitching log
+stitched = {}
+line_format = re.compile(r"^scan chain (\d+): (\d+) (\w+) flip-flops, ends at (\S+)")
+for line in open(args.stitch_log):
+    match = line_format.match(line)
+    if match:
+        stitched[int(match.group(1))] = (int(match.group(2)), match.group(3), match.group(4).replace("\\", ""))
+for k, (flops, inverted, domains) in enumerate(chains):
+    if k not in stitched:
+        problems.append("chain %d is missing from %s" % (k, args.stitch_log))
+        continue
+    length, domain, last = stitched[k]
+    if length != len(flops):
+        problems.append("chain %d has %d flip-flops in the netlist and %d in the stitching log" % (k, len(flops), length))
+    if flops and last != flops[-1]:
+        problems.append("chain %d ends at %s in the netlist and at %s in the stitching log" % (k, flops[-1], last))
+
+with open(args.report, "w") as report:
+    report.write("| chain | flip-flops | stitched | clock | inverted | last flip-flop |\n")
+    report.write("|---|---|---|---|---|---|\n")
+    for k, (flops, inverted, domains) in enumerate(chains):
+        report.write("| %d | %d | %s | %s | %d | %s |\n" % (
+            k, len(flops), stitched.get(k, ("-",))[0], " ".join(sorted(domains)) or "-", inverted,
+            flops[-1] if flops else "-"))
+    report.write("\nclk chains: %d to %d flip-flops, spread %.1f%% (limit %.0f%%)\n"
+                 % (min(clk_lengths), max(clk_lengths), 100 * spread, 100 * BALANCE))
+    report.write("scan flip-flops: %d, on chains: %d\n" % (len(all_flops), len(on_chain)))
+    for problem in problems:
+        report.write("FAIL %s\n" % problem)
+    report.write("FAIL structure\n" if problems else "PASS structure\n")
+
+with open(args.plusargs, "w") as plusargs:
+    for k, (flops, inverted, domains) in enumerate(chains):
+        plusargs.write("+length%d=%d +inverted%d=%d\n" % (k, len(flops), k, inverted))
+
+with open(args.order, "w") as order:
+    for k, (flops, inverted, domains) in enumerate(chains):
+        for index, flop in enumerate(flops):
+            order.write("%d %d %s\n" % (k, index, flop))
+
+print(open(args.report).read(), end="")
+sys.exit(1 if problems else 0)
