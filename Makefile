@@ -263,3 +263,19 @@ scan-sim-fault: $(FLOW)/$(TOP).def
 	  && grep -q "^FAIL chain 3" $(OWN)/scan-fault/chains.rpt && grep -q "chain 3: .* bits wrong" $(OWN)/scan-fault/sim.log
 
 .PHONY: scan-sim scan-sim-fault
+
+xcheck: $(FLOW)/$(TOP).def
+	status=0; \
+	scripts/xcheck.sh rtl $(OWN)/xcheck/rtl $(RTL_FILES) || status=1; \
+	scripts/xcheck.sh gate $(OWN)/xcheck/netlist $(FLOW)/$(TOP).v || status=1; \
+	exit $$status
+
+# the check must reject RTL whose result buffer count has no reset
+xcheck-fault:
+	rm -rf $(OWN)/xcheck-fault
+	python3 scripts/drop_reset.py --out $(OWN)/xcheck-fault/rtl --file rtl/pam_result.sv --line "count <= '0;" $(RTL_FILES)
+	scripts/xcheck.sh rtl $(OWN)/xcheck-fault $$(cat $(OWN)/xcheck-fault/rtl/sources.f) > $(OWN)/xcheck-fault/check.log 2>&1; \
+	  status=$$?; grep -m 3 -E "FAIL|res_valid is" $(OWN)/xcheck-fault/check.log; test $$status -eq 1 \
+	  && grep -q "res_valid is x" $(OWN)/xcheck-fault/sim.log
+
+.PHONY: xcheck xcheck-fault
