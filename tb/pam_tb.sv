@@ -4,7 +4,7 @@ module pam_tb;
 
   localparam int TILE_BEATS = 1024;
   localparam int TEMPLATE_WORDS = 336;
-  localparam int CASES = 29;
+  localparam int CASES = 33;
   localparam int SETS = 2;
 
   // tile numbers as listed in tests/cases/cases.txt
@@ -18,6 +18,8 @@ module pam_tb;
   localparam int SUBPIXEL_TILES = 6;
   localparam int ONE_SIDED = 27;
   localparam int PERIODIC = 28;
+  localparam int WEAK_FIRST = 29;
+  localparam int WEAK_TILES = 4;
 
   localparam logic [11:0] ID = 12'h000;
   localparam logic [11:0] CTRL = 12'h004;
@@ -250,6 +252,7 @@ module pam_tb;
   int edge_records = 0;
   int max_interval = 0;
   int back_to_back = 0;
+  int sink_high = 0;
 
   function automatic void clk_reset_seen();
     reset_count++;
@@ -366,6 +369,10 @@ module pam_tb;
       held_valid = 1'b0;
     end
 
+    if (res_ready === 1'b1 && rst_n)
+      sink_high++;
+    else
+      sink_high = 0;
     sink_state = step(sink_state);
     draw = int'(sink_state % 100);
     case (sink_mode)
@@ -634,6 +641,7 @@ module pam_tb;
     bit rst_low;
     bit deep_reset;
     bit near_release;
+    bit searching;
     logic [2:0] ctrl;
     bit ctrl_known;
     bit done;
@@ -655,6 +663,8 @@ module pam_tb;
     state.deep_reset = !rst_n && $realtime - reset_fall_time > 100.0;
     // the domain leaves reset a few clk edges after rst_n rises, and after that no access may be refused for it
     state.near_release = rst_n && $realtime - reset_rise_time < 5.0 * period_ns;
+    // a record that the refit has passed on is taken within a few cycles while res_ready stays high
+    state.searching = tiles_received > records_taken && sink_high > 10;
     state.ctrl = ctrl_value;
     state.ctrl_known = ctrl_known;
     state.done = done_value;
@@ -821,6 +831,10 @@ module pam_tb;
         want = {29'd0, at_issue.done, at_issue.error, at_issue.idle};
         if (!(at_issue.idle_known && at_end.idle_known && at_issue.idle == at_end.idle))
           mask[0] = 1'b0;
+        if (at_issue.searching && at_end.searching && at_issue.records == at_end.records) begin
+          want[0] = 1'b0;
+          mask[0] = 1'b1;
+        end
         if (!(at_issue.error_known && at_end.error_known && at_issue.error == at_end.error) || met)
           mask[1] = 1'b0;
         if (!(at_issue.done_known && at_end.done_known && at_issue.done == at_end.done) || met)
@@ -1620,6 +1634,9 @@ module pam_tb;
     wait_hclk(10);
     write_okay(CTRL, ENABLE | DONE_IE | ERROR_IE);
     send(SATURATED);
+    // STATUS polled through the search and the refit
+    while (records_taken < 2)
+      read_check(STATUS);
     wait_records(2, "registers, second tile");
     wait_hclk(10);
     read_check(STATUS);
@@ -1684,6 +1701,7 @@ module pam_tb;
   endtask
 
   task automatic run_corners();
+    int target;
     start(0, ENABLE | DONE_IE);
     sink_mode = 1;
     sink_ready_pct = 80;
@@ -1692,12 +1710,19 @@ module pam_tb;
     send(PERIODIC);
     send(FLAT);
     wait_records(11, "periodic tile");
+    send_and_wait(WEAK_FIRST, WEAK_TILES, "weak matches");
     write_okay(CTRL, 0);
     wait_idle("corners, before the second template set");
     load_templates(1, 1'b1);
     write_okay(CTRL, ENABLE | DONE_IE);
     send_and_wait(FLAT, 3, "corner tiles, second set");
     send_and_wait(EDGE_FIRST, EDGE_TILES, "edge tiles, second set");
+    sink_mode = 0;
+    send(WEAK_FIRST);
+    target = records_taken + 1;
+    while (records_taken < target)
+      read_check(STATUS);
+    send_and_wait(WEAK_FIRST + 1, WEAK_TILES - 1, "weak matches, second set");
     read_check(TILES);
   endtask
 

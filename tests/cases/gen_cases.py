@@ -83,7 +83,7 @@ def anchor_of(tex):
     return shifted_tile(tex, 0, 0, 0, None)
 
 
-def build_cases(tex_a):
+def build_cases(tex_a, tex_b):
     rng = random.Random(2024)
     cases = []
 
@@ -124,6 +124,17 @@ def build_cases(tex_a):
     # periodic columns give equal scores at offsets 16 apart
     periodic = anchor_of(tex_a)
     add("periodic", [[row[16 + (x - 16) % 16] for x in range(64)] for row in periodic])
+
+    # weak matches, whose rankings turn on the last bit of every score
+    for k in range(2):
+        noise = random.Random(300 + k)
+        add(f"noise{k}", [[noise.randrange(256) for _ in range(64)] for _ in range(64)])
+    faint = shifted_tile(tex_a, -4.6, 7.3, 0, None)
+    add("low_contrast", [[min(max(128 + (p - 128) // 12 + round(rng.gauss(0.0, 3.0)), 0), 255)
+                          for p in row] for row in faint], (-4.6, 7.3))
+    other = shifted_tile(tex_b, 3.2, -2.7, 0, None)
+    add("blend", [[(p + q + 1) // 2 for p, q in zip(row_a, row_b)]
+                  for row_a, row_b in zip(shifted_tile(tex_a, 3.2, -2.7, 2.0, rng), other)], (3.2, -2.7))
     return cases
 
 
@@ -145,7 +156,7 @@ def main():
     tex_a = texture(11)
     tex_b = texture(12)
     template_sets = [model.templates_from_anchor(anchor_of(tex)) for tex in (tex_a, tex_b)]
-    cases = build_cases(tex_a)
+    cases = build_cases(tex_a, tex_b)
 
     beats = []
     records = []
