@@ -279,3 +279,18 @@ xcheck-fault:
 	  && grep -q "res_valid is x" $(OWN)/xcheck-fault/sim.log
 
 .PHONY: xcheck xcheck-fault
+
+# every step runs, whatever the one before it gave, and the last line fails if any did
+SIGNOFF_STEPS := $(OWN)/signoff_steps.txt
+
+signoff:
+	@mkdir -p $(OWN) && rm -f $(SIGNOFF_STEPS)
+	$(MAKE) gds views; echo "layout $$?" >> $(SIGNOFF_STEPS)
+	signoff run $(SIGNOFF_CONFIG); echo "signoff $$?" >> $(SIGNOFF_STEPS)
+	$(MAKE) scan-sim; echo "scan-sim $$?" >> $(SIGNOFF_STEPS)
+	$(MAKE) xcheck; echo "xcheck $$?" >> $(SIGNOFF_STEPS)
+	$(MAKE) balance; echo "balance $$?" >> $(SIGNOFF_STEPS)
+	$(MAKE) check; echo "check $$?" >> $(SIGNOFF_STEPS)
+	@awk '{ print ($$2 == 0 ? "PASS " : "FAIL ") $$1 } $$2 != 0 { failed++ } END { exit (NR != 6 || failed > 0) }' $(SIGNOFF_STEPS)
+
+.PHONY: signoff
