@@ -408,6 +408,6 @@ module pam_normalizer #(
   remainder_below_divisor : assert property (@(posedge clk) stage4_valid && !stage4_clear |-> stage4_remainder < stage4_divisor);
 
   // the sequencer writes and inserts scores in lockstep, so the latency must be exactly ten
-  fixed_latency : assert property (@(posedge clk) disable iff (!rst_n) out_valid == $past(in_valid, 10));
+  fixed_latency : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) out_valid == $past(in_valid, 10));
 
 endmodule

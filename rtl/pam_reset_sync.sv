@@ -12,6 +12,7 @@ module pam_reset_sync (
   logic block_q;
   logic core_q;
   logic port_q;
+  logic port_clear_n;
 
   pam_sync #(
     .RESET_VALUE (1'b0)
@@ -32,8 +33,11 @@ module pam_reset_sync (
 
   // the port handshake flops fall at once with the synchronizer and rise one edge after the core,
   // so no port takes a transfer while the logic behind it is in reset
-  always_ff @(posedge clk or negedge port_sync_n) begin
-    if (!port_sync_n) begin
+  // in scan mode the pin resets this flop too, since port_sync_n is then just another scan cell
+  assign port_clear_n = scan_mode ? arst_n : port_sync_n;
+
+  always_ff @(posedge clk or negedge port_clear_n) begin
+    if (!port_clear_n) begin
       port_q <= 1'b0;
     end else begin
       port_q <= core_q & ~block_q & ~entry_q;
