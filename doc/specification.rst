@@ -401,3 +401,99 @@ pyramid builder when they have no work, with the test enable on
 ``scan_en``. There are eight scan chains. Chain 7 holds only hclk
 flip-flops and chains 0 to 6 hold the clk flip-flops, balanced to within
 10%, so no chain changes clock.
+
+Floorplan
+---------
+
+The block is a rectangle 1.6 wide by 1 tall. The core is sized for a
+starting utilization of 53%, counting standard cells after the scan swap
+and the eight macros over the core area:
+
+.. math::
+
+   A_{core} = \frac{A_{cells} + A_{macros}}{0.53}, \qquad
+   W = \sqrt{1.6\, A_{core}}, \qquad H = W / 1.6
+
+At three lanes the cells take 1,006,694 um² after the scan swap and the
+macros 659,061 um², so the core is about 3.14 mm², 2,253 x 1,395 um once
+snapped to rows and sites, inside a die of 2,273 x 1,418 um. The floorplan
+script computes these figures from the netlist each time.
+
+.. code-block:: text
+
+    north  +---------------------------------------------------+
+           |          | R1  full 0 | full 1      pins down     |
+           |  west    |--------------------------------------- |
+           |  column  |   band A: lanes, window, sequencer     |
+    pixel  |  ingest  |--------------------------------------- |
+    port ->|  pyramid | R2  full 2 | full 3      pins up       |
+           |          | R3  mid    | tmpl        pins down     | <- result
+           |          |--------------------------------------- |    port
+           |          |   band B: normalizer, sorter, refit,   |
+           |          |   registers, AHB front end             |
+           |  AHB, clock, scan pins | R4 coarse | cand  pins up |
+    south  +---------------------------------------------------+
+
+The macros sit flush with the north, south and east core edges in four
+rows, with every pin edge facing a logic band. R2 and R3 stand back to
+back, so no channel runs between two macro rows. SRAM obstructions reach
+Metal4 and Metal5 runs horizontally, so no signal crosses a macro row,
+and traffic between the bands goes round the west end through the west
+column. The west column is the core width less a row of two 256x64
+macros (1,569 um). The two bands share the height left by the macro
+rows in proportion to their logic, which gave band A 710 um and band B
+208 um at three lanes. Each macro has a 20 um halo that the placer may
+not use.
+
+Power grid and clock trees
+--------------------------
+
+Cells get Metal1 rails. The core grid uses horizontal Metal5 straps and
+vertical TopMetal1 straps, with the block's supply pins on TopMetal1.
+Close Metal5 straps cross each SRAM's Metal4 supply pins (``VDD!``,
+``VDDARRAY!``, ``VSS!``). TopMetal2 is left to the chip. The static drop
+limit is 3% of the supply on each rail.
+
+The clk pin sits on the south edge below the west column. Its tree runs
+up the west column and branches into both bands, with the SRAM clock
+pins on the same tree as the flip-flops. The hclk tree serves only the
+AHB front end in band B.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - outside
+     - inside, after 0.21 ns uncertainty
+     - consequence
+   * - pixel inputs and ``pix_ready``
+     - 4.55 ns
+     - 2.24 ns
+     - a register right at the west edge, both ways
+   * - ``res_ready``
+     - 3.15 ns
+     - 3.64 ns
+     - drives only the output registers' load enable and the pop
+   * - ``res_valid``, ``res_data``
+     - 3.15 ns
+     - 3.64 ns
+     - straight from registers
+   * - AHB-Lite, 20 ns hclk
+     - 10 ns
+     - 9.4 ns after 0.6 ns uncertainty
+     - no constraint on the front end's logic depth
+   * - SRAM read, 5.1 to 5.5 ns access
+     -
+     - about 1.2 ns
+     - the capture register sits at the macro's pins, and reads from
+       macros facing band B pass one transport register
+
+The normalizer's ten stages each hold between 55% and 100% of the period
+on the routed layout. Its work splits into the two 18-bit products, the
+37-bit subtractions with the leading-one detection and normalizing
+shifts, the 16-bit products with their one-bit renormalization, and the
+17 steps of the quotient (three, then two a stage) with the final shift
+and limit.
