@@ -100,6 +100,32 @@ dict for {name root} $sram_clocks {
   puts [format "%s clock on %s, driver %.1f um away" $name [$best getName] [ord::dbu_to_microns $best_distance]]
 }
 
+# clock nets over the fanout limit
+# the tree builder can leave a root, such as the hclk port's, with more leaves than the limit, so their
+# loads are shared out among buffers placed at each group's centre
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set loads [lsort -command {apply {{a b} {expr {[lindex [$a getAvgXY] 1] - [lindex [$b getAvgXY] 1]}}}} \
+    [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]]
+  if {[llength $loads] <= $cluster_size} continue
+  set groups [expr {([llength $loads] + $cluster_size - 1) / $cluster_size}]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set group [lrange $loads $first [expr {$first + $size - 1}]]
+    set x 0.0
+    set y 0.0
+    foreach iterm $group {
+      lassign [$iterm getAvgXY] found dx dy
+      set x [expr {$x + [microns $dx] / [llength $group]}]
+      set y [expr {$y + [microns $dy] / [llength $group]}]
+    }
+    set pins [lmap iterm $group { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
+    set name [$net getName]_split
+    set_dont_touch [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location [list $x $y] -buffer_name $name -net_name $name]
+  }
+  puts "[$net getName]: [llength $loads] loads shared among $groups buffers"
+}
+
 # constraints again, so port budgets count from the registers' mean clock arrival
 set ::clock_tree_built 1
 read_modes
