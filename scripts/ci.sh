@@ -30,8 +30,8 @@ for unit in $(ls tests/unit/*_tb.sv | sed 's|tests/unit/\(.*\)_tb.sv|\1|'); do
   step "unit_$unit" tests/unit/run.sh "$unit"
 done
 
-# sign-off of the sources: lock, design, bench and mutants
-step signoff_function signoff run signoff/pam.toml --only lock,design,bench,mutants
+# sign-off of the sources: lock, design, bench, coverage and mutants
+step signoff_function signoff run signoff/pam.toml --only lock,design,bench,coverage,mutants
 
 # the flow through placement, its equivalence proof, the early sign-off and the floorplan rules
 step flow make ci-flow
