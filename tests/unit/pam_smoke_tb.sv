@@ -2,7 +2,7 @@
 
 module pam_smoke_tb;
 
-  localparam int TILES_STORED = 29;
+  localparam int TILES_ROOM = 128;
 
   logic        clk = 1'b0;
   logic        hclk = 1'b0;
@@ -57,9 +57,10 @@ module pam_smoke_tb;
     .scan_out      (scan_out)
   );
 
-  logic [31:0] tiles [TILES_STORED * 1024];
+  logic [31:0] tiles [TILES_ROOM * 1024];
+  int          tiles_stored;
   logic [31:0] templates [2 * 336];
-  logic [63:0] records [TILES_STORED * 2];
+  logic [63:0] records [TILES_ROOM * 2];
 
   int tile_count = 3;
   int stall = 0;
@@ -100,6 +101,11 @@ module pam_smoke_tb;
     $readmemh("tests/cases/tiles.hex", tiles);
     $readmemh("tests/cases/templates.hex", templates);
     $readmemh("tests/cases/records.hex", records);
+    // the case file sets the number of tiles; a record is never zero, since a zero score sets its flag
+    tiles_stored = 0;
+    while (tiles_stored < TILES_ROOM && !$isunknown(records[2 * tiles_stored]) && records[2 * tiles_stored] != 64'd0) begin
+      tiles_stored++;
+    end
     if ($value$plusargs("tiles=%d", tile_count)) begin
     end
     if ($value$plusargs("stall=%d", stall)) begin
@@ -135,7 +141,7 @@ module pam_smoke_tb;
     for (int t = 0; t < tile_count; t++) begin
       for (int b = 0; b < 1024; b++) begin
         pix_valid = 1'b1;
-        pix_data  = tiles[(t % TILES_STORED) * 1024 + b];
+        pix_data  = tiles[(t % tiles_stored) * 1024 + b];
         @(posedge clk);
         while (!pix_ready) @(posedge clk);
         #1;
@@ -157,7 +163,7 @@ module pam_smoke_tb;
   always @(posedge clk) begin
     if (res_valid && res_ready) begin
       logic [63:0] expected;
-      expected = records[2 * (received % TILES_STORED)];
+      expected = records[2 * (received % tiles_stored)];
       expected[23:16] = 8'(received);
       if (res_data !== expected) begin
         $display("ERROR record %0d: %h, model %h", received, res_data, expected);
