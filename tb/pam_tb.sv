@@ -4,7 +4,7 @@ module pam_tb;
 
   localparam int TILE_BEATS = 1024;
   localparam int TEMPLATE_WORDS = 336;
-  localparam int CASES = 33;
+  localparam int CASES = 37;
   localparam int SETS = 2;
 
   // tile numbers as listed in tests/cases/cases.txt
@@ -20,6 +20,9 @@ module pam_tb;
   localparam int PERIODIC = 28;
   localparam int WEAK_FIRST = 29;
   localparam int WEAK_TILES = 4;
+  localparam int QUOTIENT_TAIL = 33;
+  localparam int EIGHTH_FIRST = 34;
+  localparam int MIDDLE_ROUNDING = 36;
 
   localparam logic [11:0] ID = 12'h000;
   localparam logic [11:0] CTRL = 12'h004;
@@ -1711,6 +1714,9 @@ module pam_tb;
     send(FLAT);
     wait_records(11, "periodic tile");
     send_and_wait(WEAK_FIRST, WEAK_TILES, "weak matches");
+    send_and_wait(QUOTIENT_TAIL, 1, "close last quotient bit");
+    send_and_wait(EIGHTH_FIRST, 2, "eighth coarse candidate");
+    send_and_wait(MIDDLE_ROUNDING, 1, "middle level rounding");
     write_okay(CTRL, 0);
     wait_idle("corners, before the second template set");
     load_templates(1, 1'b1);

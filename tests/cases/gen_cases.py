@@ -135,7 +135,103 @@ def build_cases(tex_a, tex_b):
     other = shifted_tile(tex_b, 3.2, -2.7, 0, None)
     add("blend", [[(p + q + 1) // 2 for p, q in zip(row_a, row_b)]
                   for row_a, row_b in zip(shifted_tile(tex_a, 3.2, -2.7, 2.0, rng), other)], (3.2, -2.7))
+
+    # the winner's last quotient bit turns on a remainder below 256
+    templates = model.templates_from_anchor(anchor_of(tex_a))
+    add("quotient_tail", quotient_tail(shifted_tile(tex_a, 2.6, -5.3, 1.0, random.Random(77)), templates),
+        (2.6, -5.3))
+
+    # noise tiles whose eighth coarse candidate decides the winner, with the seeds chosen so that it happens
+    for name, seed, arrival in (("eighth0", 861, None), ("eighth1", 518, "moved")):
+        tile = noise_tile(seed)
+        detail = model.match_tile_detail(tile, templates)
+        if not eighth_decides(detail) or (arrival and last_arrival(detail) != arrival):
+            raise SystemExit(f"noise seed {seed} no longer makes the eighth coarse candidate decide")
+        add(name, tile)
+
+    # a noise tile whose record turns on the rounding of single middle pixels
+    add("middle_rounding", noise_tile(2024))
     return cases
+
+
+def noise_tile(seed):
+    noise = random.Random(seed)
+    return [[noise.randrange(256) for _ in range(64)] for _ in range(64)]
+
+
+def quotient_parts(s_i, s_ii, s_it, s_t, s_tt):
+    # p, d and sh of the full level's score, as the specification's normalizer forms them
+    cov = (s_it << 10) - s_i * s_t
+    var_i = (s_ii << 10) - s_i * s_i
+    var_t = (s_tt << 10) - s_t * s_t
+    if cov <= 0 or var_i == 0 or var_t == 0:
+        return None
+    a, e_a = model._normalize(cov)
+    b, e_b = model._normalize(var_i)
+    t, e_t = model._normalize(var_t)
+    p, e_pp = model._normalize(a * a)
+    d, e_dd = model._normalize(b * t)
+    return p, d, 2 * e_a + e_pp - e_b - e_t - e_dd
+
+
+def close_tail(parts):
+    # score below the limit with sh = 0, its two low bits set, the remainder after bit 1 holding bit 7
+    # and the final remainder below 256, so that bit 7 alone decides bit 0
+    if parts is None or parts[2] != 0:
+        return False
+    p, d, _ = parts
+    quotient = (p << 16) // d
+    return (quotient < model.SCORE_MAX and quotient & 3 == 3 and (p << 15) % d & 0x80 != 0
+            and (p << 16) % d < 256)
+
+
+def quotient_tail(tile, templates):
+    # nudge one pixel under the winner's full template until its score ends in such a close division
+    detail = model.match_tile_detail(tile, templates)
+    wx, wy = detail["winner"]
+    template = templates[2]
+    s_t, s_tt = model.template_sums(template)
+    s_i, s_ii, s_it = model.offset_sums(tile, template, wx, wy)
+    for v in range(32):
+        for u in range(32):
+            old = tile[wy + v][wx + u]
+            for new in range(max(old - 12, 0), min(old + 12, 255) + 1):
+                parts = quotient_parts(s_i + new - old, s_ii + new * new - old * old,
+                                       s_it + (new - old) * template[v][u], s_t, s_tt)
+                if not close_tail(parts):
+                    continue
+                trial = [row[:] for row in tile]
+                trial[wy + v][wx + u] = new
+                if model.match_tile_detail(trial, templates)["winner"] == (wx, wy):
+                    return trial
+    raise SystemExit("no single pixel gives the winner a close last quotient bit")
+
+
+def eighth_decides(detail):
+    # the winner lies only in the full window of a middle entry that only the eighth middle window holds
+    middle_windows = detail["windows"][1]
+    full_windows = detail["windows"][2]
+    for k, (_, offset) in enumerate(detail["lists"][1][:2]):
+        if offset in middle_windows[7] and not any(offset in w for w in middle_windows[:7]):
+            if detail["winner"] in full_windows[k] and all(
+                    detail["winner"] not in full_windows[j] for j in range(len(full_windows)) if j != k):
+                return True
+    return False
+
+
+def last_arrival(detail):
+    # whether the coarse list's last entry was inserted there or moved there by a later insert
+    items = []
+    places = {}
+    for offset, value in detail["scores"][0]:
+        place = 0
+        while place < len(items) and items[place][0] >= value:
+            place += 1
+        if place < model.SORTER_ENTRIES:
+            items.insert(place, (value, offset))
+            del items[model.SORTER_ENTRIES:]
+            places[offset] = place
+    return "direct" if places[items[-1][1]] == model.SORTER_ENTRIES - 1 else "moved"
 
 
 def hex_lines(values, digits):
