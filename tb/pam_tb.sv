@@ -8,6 +8,7 @@ module pam_tb;
   localparam int SETS = 2;
 
   // tile numbers as listed in tests/cases/cases.txt
+  localparam int WORKLOAD_FIRST = 0;
   localparam int WORKLOAD_TILES = 12;
   localparam int FLAT = 12;
   localparam int SATURATED = 13;
@@ -1242,6 +1243,38 @@ module pam_tb;
     sink_mode = 0;
     wait_records(target, "long stall");
     read_check(TILES);
+    scan_mode_blocks_writes(WORKLOAD_FIRST, WORKLOAD_FIRST + 5);
+  endtask
+
+  // memories take no write in scan mode: a tile received then leaves its set as the tile before
+  task automatic scan_mode_blocks_writes(input int kept, input int lost);
+    int base;
+    wait_all("before the scan mode tile");
+    if (tiles_received % 2 == 1)
+      send_and_wait(FLAT, 1, "set 0 filler");
+
+    // three records wait on a held port, so the next search cannot start
+    sink_mode = 2;
+    base = tiles_received;
+    send(FLAT);
+    send(kept);
+    send(SATURATED);
+    wait (tiles_received == base + 3);
+    wait_clk(3 * tile_bound);
+
+    @(negedge clk);
+    scan_mode = 1'b1;
+    send(lost);
+    wait (tiles_received == base + 4);
+    wait_clk(300);
+    @(negedge clk);
+    scan_mode = 1'b0;
+
+    // the lost tile is searched in the words of the kept one
+    expected_tiles[expected_tiles.size() - 1] = kept;
+    sink_mode = 0;
+    wait_records(base + 4, "scan mode tile");
+    send_and_wait(lost, 1, "after scan mode");
   endtask
 
   task automatic run_clk_reset();
