@@ -1246,6 +1246,54 @@ module pam_tb;
     scan_mode_blocks_writes(WORKLOAD_FIRST, WORKLOAD_FIRST + 5);
   endtask
 
+  // STATUS.IDLE is polled on a held result port until the refit hands its record on
+  realtime valid_rise_time = 0;
+
+  always @(posedge res_valid)
+    valid_rise_time = $realtime;
+
+  task automatic idle_through_refit(input int tile, input int count);
+    int resp;
+    int late_reads;
+    logic [31:0] data;
+    realtime done_time;
+    realtime margin;
+    wait_all("before the refit probe");
+    late_reads = 0;
+    for (int k = 0; k < count; k++) begin
+      sink_mode = 2;
+      wait_clk(4);
+      if (res_valid !== 1'b0)
+        fail("bench error: output register not empty before the refit probe");
+      send(tile);
+      wait (tiles_received == records_taken + 1 && partial == 0);
+      // the read phase steps by one clk cycle a tile, so some read samples every cycle of the hand-over
+      wait_clk(schedule_total - 300 + k);
+      done_time = 0;
+      while (res_valid !== 1'b1) begin
+        bus_read(STATUS, resp, data);
+        if (res_valid !== 1'b1) begin
+          if (resp != OKAY)
+            fail($sformatf("STATUS read during the refit probe answered %0d", resp));
+          else if (data[0] !== 1'b0)
+            fail($sformatf("STATUS.IDLE %b before the record of tile %0d reached the result port",
+                           data[0], tile));
+          done_time = $realtime;
+        end
+      end
+      margin = valid_rise_time - done_time;
+      // the refit takes about 40 clk cycles, so a read that ends this close to the record saw it busy
+      if (done_time > 0 && margin < 40.0 * period_ns)
+        late_reads++;
+      sink_mode = 0;
+      wait_records(records_taken + 1, "refit probe");
+    end
+    note($sformatf("%0d of %0d tiles had a STATUS read end within 40 clk cycles before the record",
+                   late_reads, count));
+    if (late_reads == 0)
+      fail("no STATUS read landed in the refit");
+  endtask
+
   // memories take no write in scan mode: a tile received then leaves its set as the tile before
   task automatic scan_mode_blocks_writes(input int kept, input int lost);
     int base;
@@ -1275,6 +1323,11 @@ module pam_tb;
     sink_mode = 0;
     wait_records(base + 4, "scan mode tile");
     send_and_wait(lost, 1, "after scan mode");
+  endtask
+
+  task automatic run_refit_idle();
+    start(0, ENABLE);
+    idle_through_refit(PERFECT, 24);
   endtask
 
   task automatic run_clk_reset();
@@ -1815,6 +1868,7 @@ module pam_tb;
       "workload": run_workload();
       "stalls": run_stalls();
       "long_stall": run_long_stall();
+      "refit_idle": run_refit_idle();
       "clk_reset": run_clk_reset();
       "hclk_reset": run_hclk_reset();
       "ahb_reset": run_ahb_reset();
