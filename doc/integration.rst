@@ -81,3 +81,45 @@ Power
 The static IR-drop limit of 3% per rail applies to the block's own grid,
 fed at its TopMetal1 pins. The chip's grid above must keep its own drop
 within what is left of the chip's budget, because the two drops add.
+
+Timing exceptions
+-----------------
+
+Every exception stands in ``constraints/common.sdc`` or
+``constraints/func.sdc`` with its reason beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - exception
+     - modes
+     - reason
+   * - ``set_max_delay`` of one clk period, with ``set_false_path -hold``,
+       between hclk and clk both ways
+     - func, shift
+     - the AHB crossing. Request and acknowledge pass two-flop
+       synchronizers, and the address, data and response words are held
+       from before their flag rises until after it is seen, so only their
+       skew matters and one clk period bounds it
+   * - ``set_max_delay`` of one clk period from ``rst_n``, with
+       ``set_false_path -hold``
+     - func, shift
+     - ``rst_n`` is asynchronous. It reaches the reset synchronizer and,
+       in scan mode, the flip-flops' reset pins
+   * - ``set_multicycle_path 2`` for setup (hold at the launching edge)
+       from ``scan_in[0..6]`` and to ``scan_out[0..6]``
+     - func
+     - the specification's 10 ns port budget is longer than the 7 ns clk
+       period. These ports carry scan data only in shift mode
+
+The multicycle paths are proved harmless in func mode as follows. With
+``scan_en`` held at 0 by case analysis, no scan flip-flop selects its
+scan data input, so ``scan_in`` reaches no register's next state. The
+equivalence proof of the placed netlist and sign-off's equivalence and
+RTL checks of the final netlist compare the netlist, with ``scan_en`` at
+0, against the RTL, in which ``scan_in`` is read by nothing, and they
+pass, so no functional register depends on ``scan_in``. ``scan_out`` is
+the last flip-flop of a chain and has no meaning in functional operation,
+as the interface specification states, so no functional value is lost
+when it is read a cycle later. In shift mode the paths are timed at the
+full 40 ns with no exception.

@@ -108,7 +108,8 @@ Ports
      - 8
      -
      - south
-     - scan chains
+     - scan chains. In functional operation ``scan_in`` is ignored and
+       ``scan_out`` has no meaning
 
 Pixel stream
 ------------
