@@ -68,7 +68,8 @@
       "+test=registers",
       "+test=enable",
       "+test=corners",
-      "+test=subpixel"
+      "+test=subpixel",
+      "+test=refit_idle"
     ]
   },
   "spec": "doc/specification.rst",

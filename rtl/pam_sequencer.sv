@@ -309,7 +309,7 @@ module pam_sequencer #(
     end
   end
 
-  assign busy = state != ISSUE_IDLE | tiles_open != 2'd0;
+  assign busy = state != ISSUE_IDLE | tiles_open != 2'd0 | winner_held;
 
   // scores of a tile in search order
   always_comb begin
