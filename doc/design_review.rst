@@ -102,8 +102,10 @@ test or run that covers each case, and its state.
        enable at the next clk edge, and the rest of the clk logic is
        reset one edge later, so the reset's arrival is timed like data.
      - RTL assertion in the reset synchronizer that the core reset
-       follows the memory block; testbench run ``clk_reset`` resets
-       during template loading and reads every template word back
+       follows the memory block, with its unit bench; testbench run
+       ``clk_reset`` resets during template loading and reads every
+       template word back. RTL simulation cannot show the original
+       hazard, which lies in the delays
    * - R-2
      - ``hresetn`` is released after hclk edge 0 and passes a two-stage
        synchronizer, so the front end leaves reset only after edge 2,
@@ -140,8 +142,10 @@ test or run that covers each case, and its state.
        until a synchronized clk-side busy flag, which covers request
        seen to acknowledge withdrawn, reads low. Its synchronizer resets
        to busy.
-     - testbench run ``hclk_reset``: short ``hresetn`` pulse during a
-       crossing that waits for the search, then a write read back
+     - host unit bench, which fails with the busy synchronizer reset to
+       0; testbench run ``hclk_reset`` sweeps short ``hresetn`` pulses
+       over a crossing and passes, but template reads of this RTL wait
+       too little for the sweep alone to show the hazard
 
 Checked and found sound
 -----------------------
