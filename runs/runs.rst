@@ -45,7 +45,17 @@ placed or routed layout, macros aside.
      - +0.225
      - 0
      - +0.064 (fast)
-     - 0 after rerouting
+     - 0 edges short of tracks
      - 0 (router and deck)
      - 1,135,571
      - ``signoff-1.rst``
+   * - whole sign-off 2
+     - 3b336e6
+     - GDS, whole sign-off, own checks
+     - +0.267
+     - 0
+     - +0.094
+     - 0 edges short of tracks
+     - 0 (router and deck)
+     - 1,121,320
+     - ``signoff-2.rst``
