@@ -59,3 +59,13 @@ placed or routed layout, macros aside.
      - 0 (router and deck)
      - 1,121,320
      - ``signoff-2.rst``
+   * - whole sign-off 3
+     - 3b336e6 (layout), 6b75d3b (configuration)
+     - SIGNOFF PASS
+     - +0.267
+     - 0
+     - +0.094
+     - 0 edges short of tracks
+     - 0 (router and deck)
+     - 1,121,317
+     - ``signoff-3.rst``
