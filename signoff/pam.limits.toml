@@ -2,7 +2,7 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# planned size about 32,000 cells; the ceiling is twice that
+# planned size about 32,000 cells, the ceiling twice that; three lanes gave about 49,000 at the first synthesis
 cells = 64000
 
 [limits]
@@ -82,3 +82,9 @@ load_ff = 20
 figure = "tile_cycles_headroom"
 value = "200 + 10800 / bench_lanes - bench_tile_cycles"
 min = 0
+
+# outline from rtl freeze: 1.6 wide by 1 tall at 53% starting utilization, die 2272.32 x 1417.50 um
+
+[[goal]]
+figure = "die_area_um2"
+max = 3221100
