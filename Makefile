@@ -127,14 +127,14 @@ $(FLOW)/6_route.odb: $(FLOW)/route.hash
 
 # repair on extracted parasitics, and the routing of what it changed
 $(FLOW)/eco.hash: $(FLOW)/6_route.odb FORCE
-	$(call input_hash,$(FLOW)/6_route.odb flow/eco.tcl scripts/scale_spef.py $(LAYOUT_COMMON))
+	$(call input_hash,$(FLOW)/6_route.odb flow/eco.tcl $(LAYOUT_COMMON))
 
 $(FLOW)/6_eco.odb: $(FLOW)/eco.hash
 	THREADS=$(ROUTE_THREADS) $(call LAYOUT_RUN,flow/eco.tcl) > $(FLOW)/6_eco.log 2>&1 || { tail -30 $(FLOW)/6_eco.log; exit 1; }
 	cat $(FLOW)/6_eco_timing.rpt | head -10
 
 $(FLOW)/final.hash: $(FLOW)/6_eco.odb FORCE
-	$(call input_hash,$(FLOW)/6_eco.odb flow/finish.tcl scripts/scale_spef.py $(LAYOUT_COMMON))
+	$(call input_hash,$(FLOW)/6_eco.odb flow/finish.tcl $(LAYOUT_COMMON))
 
 $(FLOW)/$(TOP).def: $(FLOW)/final.hash
 	THREADS=$(ROUTE_THREADS) $(call LAYOUT_RUN,flow/finish.tcl) > $(FLOW)/7_final.log 2>&1 || { tail -30 $(FLOW)/7_final.log; exit 1; }
@@ -196,10 +196,10 @@ $(VIEWS)/$(TOP)_balance.rpt: $(FLOW)/$(TOP).def scripts/balance.tcl
 	$(call BALANCE_RUN,$(FLOW)/$(TOP).v,$(FLOW)/$(TOP)_slow.spef,$@) > $(VIEWS)/balance.log 2>&1; \
 	  status=$$?; tail -12 $@ 2>/dev/null || tail -20 $(VIEWS)/balance.log; test $$status -eq 0
 
-# the report must fail on parasitics eight times too large
+# the report must fail with 0.3 pF on each divisor output of stage 5, which pushes stage 6 past the period
 balance-fault: $(FLOW)/$(TOP).def
 	mkdir -p $(FLOW)/fault
-	python3 scripts/scale_spef.py 8 $(FLOW)/$(TOP)_slow.spef $(FLOW)/fault/heavy.spef
+	python3 scripts/load_nets.py $(FLOW)/$(TOP)_slow.spef 'u_normalizer\.stage5_divisor' 0.3 $(FLOW)/fault/heavy.spef
 	$(call BALANCE_RUN,$(FLOW)/$(TOP).v,$(FLOW)/fault/heavy.spef,$(FLOW)/fault/balance.rpt) > $(FLOW)/fault/balance.log 2>&1; \
 	  status=$$?; cat $(FLOW)/fault/balance.rpt; test $$status -eq 1 && grep -q "^FAIL" $(FLOW)/fault/balance.rpt
 

@@ -416,8 +416,13 @@ and the eight macros over the core area:
 
 At three lanes the cells take 1,006,694 um² after the scan swap and the
 macros 659,061 um², so the core is about 3.14 mm², 2,253 x 1,395 um once
-snapped to rows and sites, inside a die of 2,273 x 1,418 um. The floorplan
-script computes these figures from the netlist each time.
+snapped to rows and sites, inside a die of 2,273 x 1,418 um. These
+figures come from the netlist at RTL freeze, and the outline is fixed at
+them from then on, because the chip places the macro by it: die
+2,272.32 x 1,417.50 um, core 2,252.16 x 1,394.82 um, inset 10.08 um at
+the west and east edges and 11.34 um at the south and north edges. The
+floorplan script reports the starting utilization that each netlist
+gives inside this outline.
 
 .. code-block:: text
 

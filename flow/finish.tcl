@@ -24,7 +24,6 @@ write_db $flow_dir/7_final.odb
 write_def $flow_dir/$::env(TOP).def
 write_verilog $flow_dir/$::env(TOP).v
 
-# parasitics at nominal RC, scaled to the maximum for the slow corner and the minimum for the fast one
 read_extraction $flow_dir/$::env(TOP)
 
 set report $flow_dir/7_final_timing.rpt

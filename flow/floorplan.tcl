@@ -28,20 +28,15 @@ foreach inst [$block getInsts] {
   }
 }
 
-# core at the starting utilization, die 1.6 wide by 1 tall
-set aspect 1.6
+# outline fixed at RTL freeze, since the chip places the macro by it
+set die_width 2272.32
+set die_height 1417.50
 set margin_x 10.08
 set margin_y 11.34
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set a $aspect
-set b [expr {2.0 * ($aspect * $margin_y - $margin_x)}]
-set core_height [expr {(-$b + sqrt($b * $b + 4.0 * $a * $core_area)) / (2.0 * $a)}]
-set core_height [snap $core_height 3.78]
-set core_width [snap [expr {$core_area / $core_height}] 0.48]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-puts [format "cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um (%.3f), utilization %.2f%%" \
-  $cell_area $macro_area $core_width $core_height $die_width $die_height [expr {$die_width / $die_height}] \
+set core_width [expr {$die_width - 2 * $margin_x}]
+set core_height [expr {$die_height - 2 * $margin_y}]
+puts [format "cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, starting utilization %.2f%%" \
+  $cell_area $macro_area $core_width $core_height $die_width $die_height \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site CoreSite -die_area [list 0 0 $die_width $die_height] \

@@ -116,16 +116,26 @@ set route_iterations 64
 
 # finish
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# the kit's extraction rules calibrated against a reference extractor, as sign-off reads them; its
+# min, nom and max rule sets come from open tools and give about 2.8 times the wire capacitance
 set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-# resistance and capacitance of the slow and fast corners against the nominal extraction
-set rc_spread {slow 1.12 fast 0.88}
 
-# extracted parasitics of every scene, with their SPEF files under the given stem
+# wire capacitance of the slow and fast corners against the rules' nominal, as sign-off defines its
+# corners; it goes into each SPEF's capacitance unit, so the values stay those of the extraction
+set capacitance_unit {slow 1.12 fast 0.88}
+
+# one extraction, written as SPEF for each corner under the given stem and read into that corner's scenes
 proc read_extraction {stem} {
   extract_parasitics -ext_model_file $::extraction_rules
-  write_spef ${stem}_nominal.spef
-  foreach {corner scale} $::rc_spread {
-    exec python3 scripts/scale_spef.py $scale ${stem}_nominal.spef ${stem}_$corner.spef
+  write_spef ${stem}_typical.spef
+  set file [open ${stem}_typical.spef]
+  set text [read $file]
+  close $file
+  if {[regsub {\n\*C_UNIT 1 PF\n} $text "\n*C_UNIT @ PF\n" text] != 1} { error "${stem}_typical.spef has no capacitance unit of 1 PF" }
+  dict for {corner unit} $::capacitance_unit {
+    set file [open ${stem}_$corner.spef w]
+    puts -nonewline $file [string map [list "*C_UNIT @ PF" "*C_UNIT $unit PF"] $text]
+    close $file
     foreach mode {func shift} { read_spef -corner ${mode}_$corner ${stem}_$corner.spef }
   }
 }
