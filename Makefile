@@ -234,6 +234,26 @@ $(FLOW)/$(TOP).png: $(FLOW)/$(TOP).def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE=$@ PICTURE_WIDTH=900 $(call PICTURE_RUN,flow/picture.tcl) > $(FLOW)/picture.log 2>&1 \
 	  || { tail -20 $(FLOW)/picture.log; exit 1; }
 
+# placement with cells coloured by unit, the colours those of the viewer's highlight groups 0 to 7
+UNIT_KEYS := '\#00ff00=lanes' '\#ffff00=window' '\#00ffff=sequencer' '\#ff00ff=pyramid and ingest' \
+	'\#ff0000=normalizer' '\#008000=sorter' '\#800080=refit' '\#0000ff=host side'
+
+picture-units: $(FLOW)/$(TOP)_units.png
+
+$(FLOW)/$(TOP)_units.png: $(FLOW)/4_place.def flow/units_picture.tcl scripts/legend.sh
+	PICTURE_DEF=$< PICTURE=$(FLOW)/units_plain.png PICTURE_WIDTH=900 $(call PICTURE_RUN,flow/units_picture.tcl) \
+	  > $(FLOW)/units_picture.log 2>&1 || { tail -20 $(FLOW)/units_picture.log; exit 1; }
+	scripts/legend.sh $(FLOW)/units_plain.png $@ $(UNIT_KEYS)
+
+# read data of the memories that face band B, and the template row to the lanes, on the routed layout
+measure: $(FLOW)/broadcast.rpt
+
+$(FLOW)/broadcast.rpt: $(FLOW)/$(TOP).def flow/broadcast.tcl
+	MEASURE_STAGE=7_final MEASURE_REPORT=$@ $(call LAYOUT_RUN,flow/broadcast.tcl) > $(FLOW)/broadcast.log 2>&1 \
+	  || { tail -20 $(FLOW)/broadcast.log; rm -f $@; exit 1; }
+
+.PHONY: picture-units measure
+
 clean:
 	rm -rf $(FLOW)
 

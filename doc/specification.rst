@@ -440,7 +440,12 @@ gives inside this outline.
     south  +---------------------------------------------------+
 
 The macros sit flush with the north, south and east core edges in four
-rows, with every pin edge facing a logic band. R2 and R3 stand back to
+rows, with every pin edge facing a logic band. The four full-resolution
+memories face band A, where the window reads them, because each SRAM's
+read data into its wrapper register is the tightest path of its kind
+(the access takes 5.5 ns of the 7.0 ns period at the slow corner). The
+template and middle memories face band B; their data has over 4 ns of
+slack on the way to the lanes. R2 and R3 stand back to
 back, so no channel runs between two macro rows. SRAM obstructions reach
 Metal4 and Metal5 runs horizontally, so no signal crosses a macro row,
 and traffic between the bands goes round the west end through the west

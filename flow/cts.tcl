@@ -27,8 +27,9 @@ proc macro_box {name} {
   }
   error "no SRAM macro under $name"
 }
-set row_top [microns [[macro_box u_full_mem2] yMax]]
-set row_bottom [microns [[macro_box u_mid_mem] yMin]]
+set middle_rows {u_full_mem2 u_mid_mem}
+set row_top [tcl::mathfunc::max {*}[lmap name $middle_rows { microns [[macro_box $name] yMax] }]]
+set row_bottom [tcl::mathfunc::min {*}[lmap name $middle_rows { microns [[macro_box $name] yMin] }]]
 set trunk_x [expr {[microns [[macro_box u_mid_mem] xMin]] - $halo - 30.0}]
 set trunk_y [dict create north [expr {$row_top + 60.0}] south [expr {$row_bottom - 60.0}]]
 
