@@ -252,7 +252,13 @@ $(FLOW)/broadcast.rpt: $(FLOW)/$(TOP).def flow/broadcast.tcl
 	MEASURE_STAGE=7_final MEASURE_REPORT=$@ $(call LAYOUT_RUN,flow/broadcast.tcl) > $(FLOW)/broadcast.log 2>&1 \
 	  || { tail -20 $(FLOW)/broadcast.log; rm -f $@; exit 1; }
 
-.PHONY: picture-units measure
+# the ten worst setup paths at the slow corner and five worst hold paths at the fast one, with their units
+paths: $(FLOW)/paths.rpt
+
+$(FLOW)/paths.rpt: $(FLOW)/$(TOP).def flow/paths.tcl
+	PATHS_REPORT=$@ $(call LAYOUT_RUN,flow/paths.tcl) > $(FLOW)/paths.log 2>&1 || { tail -20 $(FLOW)/paths.log; rm -f $@; exit 1; }
+
+.PHONY: picture-units measure paths
 
 clean:
 	rm -rf $(FLOW)
