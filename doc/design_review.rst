@@ -5,9 +5,12 @@ The plan was reviewed before design work by reviewers who had no part in
 it and had only the requirements and the plan. They worked concrete cases
 through it for ordinary operation, for limits, errors and mode changes,
 and for the budgets. A second review of the plan, by reading alone,
-brought four more cases (R-1 to R-4). Every case below held for the plan
-as it then stood, and the plan was corrected. The last column names the
-test or run that covers each case, and its state.
+brought four more cases (R-1 to R-4). Every case up to R-4 held for the
+plan as it then stood, and the plan was corrected. A further reading of
+the parts that those fixes changed (the clk reset sequencing, the AHB
+front end's reset and busy flag, and the refit's one-sided fit) brought
+R-5 to R-9, and each was worked through the RTL. The last column names
+the test or run that covers each case, and its state.
 
 .. list-table::
    :header-rows: 1
@@ -146,6 +149,81 @@ test or run that covers each case, and its state.
        0; testbench run ``hclk_reset`` sweeps short ``hresetn`` pulses
        over a crossing and passes, but template reads of this RTL wait
        too little for the sweep alone to show the hazard
+   * - R-5
+     - A template read is acknowledged at clk edge C0 and ``rst_n``
+       pulses for 2 ns. If the core reset cleared the acknowledge at C3
+       while the front end was still dropping its request, the clk side
+       would find the request high out of reset and answer it with an
+       error, which the idle front end would take for its next transfer.
+       A template write taken at C1 and acknowledged for only 14 ns could
+       likewise be missed by hclk and answered ERROR although written.
+     - serious as the specification read
+     - No RTL change. The acknowledge, its error flag, the read data and
+       the request synchronizer have no reset, and a template write is
+       issued only in a cycle in which the memories are not blocked and
+       acknowledged in the cycle it is written, so no reset timing gives
+       OKAY unwritten or ERROR written. The interface specification now
+       describes the handshake through a clk reset as built and states
+       that OKAY means performed, ERROR nothing performed, and every
+       transfer is answered once.
+     - testbench run ``clk_reset_sweep``: ``rst_n`` pulses of several
+       widths over every clk phase of a template write, a template read
+       and a register access, back-to-back transfers, each response
+       checked against the memory contents; host unit bench for a short
+       pulse during a pending write and a reset one cycle after an
+       acknowledge
+   * - R-6
+     - ``rst_n`` is held low for 1 ms. The specification answered a
+       transfer only in the first clk cycle out of reset, so
+       ``ahb_hreadyout`` would stay low for 1 ms, and for ever if
+       ``rst_n`` came from a register on the same bus.
+     - serious as the specification read
+     - No RTL change. The front end synchronizes the clk domain's up flag
+       and answers ERROR itself. The interface specification gives the
+       figures from the RTL: a data phase of exactly 10 hclk cycles once
+       the reset is under way, and a bound for a transfer that meets the
+       fall of ``rst_n``.
+     - testbench run ``clk_reset_long``: ``rst_n`` low for many tile
+       times, every transfer answered ERROR with the stated data phase
+   * - R-7
+     - The specification bypassed only the synchronizer in scan mode, so
+       the core reset would still come from the sequencing flip-flops,
+       which are on the chains, and a shifted 0 would reset the core in
+       mid-shift.
+     - serious as the specification read
+     - No RTL change. ``scan_mode`` multiplexers sit on the port, memory
+       block and core reset outputs, and the port release flip-flop is
+       cleared from ``rst_n``. The specification now says so.
+     - scan shift simulation through every chain
+   * - R-8
+     - The winner is at wx = 0 with s- unscored, so g = +1, and s0 =
+       40,000, s1 = s2 = 20,000. D = 20,000 > 0 and
+       f = trunc(8 x 60,000 / 20,000) = 24, limited to +8, half a pixel
+       toward offsets that score half as much. The result also jumps
+       from -8 to 0 to +8 as s2 passes the value that makes D = 0.
+     - serious
+     - A one-sided fit with D >= 0 gives -8 g when s1 < s0, 0 when
+       s0 = s1 = s2 and +8 g otherwise, the limit of the fits with
+       D < 0. Changed in the specification, the model and the refit RTL,
+       with the refit's cycle count unchanged. Seven expected records of
+       the existing tiles change (``edge_x32`` and ``low_contrast`` with
+       template set 1, ``periodic``, ``noise1`` and ``eighth1`` with set
+       0, ``middle_rounding`` with both).
+     - model self-test, including the case above and a sweep of s2
+       through D = 0 on both signs of g; refit unit vectors with D > 0,
+       D = 0, D = -1 and the limit's edges on both axes and both signs
+       of g; testbench run ``refit_convex``
+   * - R-9
+     - After an hclk reset withdraws a request at time t, the clk side
+       can still see it until about t + 7 ns. The hold-back of R-4 is
+       safe only if busy is set within one clk edge of the request being
+       seen, and the specification did not say so.
+     - minor
+     - The specification states the rule and its timing. RTL assertions
+       in the register block (``busy_when_seen``, ``busy_while_open``)
+       hold it.
+     - the assertions in every RTL run; the host unit bench fails them
+       when busy is taken one edge later or drops the pending access
 
 Checked and found sound
 -----------------------
@@ -160,6 +238,6 @@ register at the macro, the port budgets after uncertainty and derates,
 the normalizer's fit in its stages, scan shift timing, and static IR drop
 with the supply pins on TopMetal1.
 
-The fixes for R-1 to R-4 change the plan's reset scheme and refit. They
-were checked against the cases above, but have not had a second review
-by reviewers outside the design.
+The fixes for R-1 to R-4 changed the plan's reset scheme and refit, and
+R-5 to R-9 come from a reading of those parts. The rule that R-8 gives
+the one-sided refit has not been read again.

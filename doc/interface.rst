@@ -165,16 +165,20 @@ Record layout (see the specification for the fields' arithmetic):
 AHB-Lite
 --------
 
-The block is an AHB-Lite subordinate selected by ``ahb_hsel``. A transfer
-starts when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high at
-an hclk edge. IDLE and BUSY transfers get a zero-wait OKAY. Every other
-transfer crosses to clk over a four-phase request and acknowledge
-handshake, during which ``ahb_hreadyout`` is low and the address, the
-write data and the control are held in registers. The response is
-OKAY, or ERROR with the usual two cycles. Read data is valid in the last
-cycle of an OKAY read. A transfer takes about eight hclk cycles when the
-engine is idle, and can take a few clk cycles more while a search holds
-the template memory.
+The block is an AHB-Lite subordinate selected by ``ahb_hsel``. A
+transfer starts when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]``
+are high at an hclk edge. IDLE and BUSY transfers get a zero-wait OKAY.
+Every other transfer crosses to clk over a four-phase request and
+acknowledge handshake, during which ``ahb_hreadyout`` is low and the
+address, the write data and the control are held in registers. Once it sees
+the clk domain in reset, the front end answers without the handshake,
+as described under Resets. The response is OKAY, or ERROR with the usual
+two cycles. Read data is valid in the last cycle of an OKAY read. OKAY
+means that the transfer was performed and ERROR that nothing was
+performed, and every transfer is answered exactly once, whatever the
+timing and length of a clk reset. A transfer takes about eight hclk
+cycles when the engine is idle, and can take a few clk cycles more while
+a search holds the template memory.
 
 Only aligned word transfers (``ahb_hsize`` = 2, ``ahb_haddr[1:0]`` = 0)
 are supported. These get ERROR and change nothing:
@@ -274,22 +278,43 @@ reaches the whole domain.
 
 An hclk reset (``hresetn`` low) alone abandons the AHB transfer in
 progress, with no response, and leaves the engine running and the
-registers as they were. While ``hresetn`` is low the front end ignores
-the bus and drives ``ahb_hreadyout`` high, ``ahb_hresp`` OKAY and ``irq``
-low. ``hresetn`` must be released synchronously to hclk, as AHB-Lite
+registers as they were. The abandoned transfer may or may not have been
+performed. While ``hresetn`` is low the front end ignores the bus and
+drives ``ahb_hreadyout`` high, ``ahb_hresp`` OKAY and ``irq`` low.
+``hresetn`` must be released synchronously to hclk, as AHB-Lite
 requires, and the transfer whose address phase ends at the first hclk
 edge after the release is taken. The first transfer after an hclk reset
 waits until the clk side has finished any handshake that was under way
 before the reset, so an acknowledge from before the reset can never
 complete a later transfer.
 
-While the clk domain is in reset, an AHB transfer gets ERROR. In its
-first cycle out of reset the clk side answers a request that is already
-pending with an error acknowledge and performs nothing, so no transfer is
-performed twice and a clk reset shorter than an hclk period cannot hang
-the bus. The request and response holding registers have no reset, and a
-transfer that the clk side acknowledged before a clk reset completes with
-OKAY and the data it was acknowledged with.
+While the clk domain is in reset, every AHB transfer gets ERROR and
+nothing is performed, and the response does not wait for the reset to
+end. The front end passes the clk domain's up flag through a
+synchronizer and answers a transfer that finds the domain down with
+ERROR itself, without a request to the clk side. A transfer whose
+address phase begins 40 ns or more after ``rst_n`` fell, with ``rst_n``
+low until its response, has a data phase of exactly 10 hclk cycles:
+``ahb_hreadyout`` is low in the first 9 and ``ahb_hresp`` is ERROR in
+the last 2. A transfer that is under way when ``rst_n`` falls, or begins
+less than 40 ns after, ends no later than 10 hclk cycles after its
+address phase or 13 hclk cycles after the first hclk edge that follows
+the fall, whichever is later. No clk reset can hold the bus, however
+long it lasts, so ``rst_n`` may come from a register on the same bus.
+
+The clk side's acknowledge, its error flag, its read data and its
+request synchronizer have no reset. A clk reset therefore never
+withdraws an acknowledge that was given, however briefly, and never
+loses sight of a request. A transfer that the clk side acknowledged
+before the reset completes with OKAY and the data it was acknowledged
+with. While the domain is in reset, and in its first clk cycle after the
+release, the clk side answers a request that it has not acknowledged
+with an error acknowledge and performs nothing. A template write is
+written in the clk cycle in which it is acknowledged, and never in a
+cycle in which the reset has blocked the memories, so a template write
+that the reset catches before it is written gets ERROR and leaves the
+template unchanged. A register write acknowledged before the reset is
+performed, and the reset then clears the register.
 
 Requests that meet
 ------------------
@@ -319,11 +344,11 @@ Requests that meet
      - the order is free. The read returns the count before or after
        that record
    * - AHB transfer while the clk domain is in reset
-     - ERROR, nothing performed
+     - ERROR, nothing performed, in exactly 10 hclk cycles once the
+       reset is under way, as in Resets
    * - AHB transfer while ``hresetn`` is low
      - ignored, as AHB-Lite defines
    * - transfer acknowledged just before a clk reset
-     - completes with OKAY and its data
+     - completes with OKAY and its data. A template write was written
    * - clk reset during a pending transfer, before its acknowledge
-     - ERROR, nothing performed, at the latest at the first clk cycle
-       out of reset
+     - ERROR, nothing performed, within the bound given in Resets

@@ -250,12 +250,23 @@ resolution window scored it. For the x axis, s- and s+ are the scores at
   is missing, -1 when s+ is missing), are taken from the winner's own
   window, which always holds them. With s1 and s2 their scores and
   D = s0 - 2 s1 + s2, the offset is
-  f = g · trunc(8 (3 s0 - 4 s1 + s2) / D), and 0 when D = 0. The edge
-  flag of the axis is set.
+  f = g · trunc(8 (3 s0 - 4 s1 + s2) / D) when D < 0. When D >= 0 the
+  parabola has no maximum, and the offset is -8 g when s1 < s0, 0 when
+  s0 = s1 = s2, and +8 g otherwise. The edge flag of the axis is set.
 
 trunc rounds toward zero. Either result is then limited to -8 to +8.
 A window is three offsets wide and holds the winner, so at least one
 neighbour is always scored.
+
+In the one-sided fit three equal scores carry no direction and give 0.
+Otherwise the result for D >= 0 is the limit that the fits with D < 0 reach
+as s2 rises to D = 0 with s0 and s1 held. With s1 < s0 such a fit gives
+-8 g once -D <= s0 - s1, and with s1 >= s0 it gives +8 g throughout, so
+the result never jumps as s2 passes the value that makes D = 0. Scores
+that fall off convexly from the winner (D > 0, s1 < s0) put the peak on
+the unscored side, which -8 g points to. The winner scores at least as
+much as s1 and s2, so for it D >= 0 gives either -8 g or three equal
+scores, and +8 g only keeps the refit defined for other inputs.
 
 The record's x offset is 16 (wx - 16) + f_x sixteenths of a pixel from the
 centred position, and likewise for y, each a 12-bit two's complement
@@ -385,22 +396,43 @@ The release passes the same synchronizer and then the same two
 flip-flops, so the memories are unblocked one edge before the logic
 leaves reset, and the port handshake flip-flops are released one edge
 after it. A reset of any length, however short, is carried through the
-whole sequence.
+whole sequence. A template write from the host is issued only in a cycle
+in which the memories are not blocked, and the registers acknowledge it
+in the cycle it is written, so the reset never leaves one written but
+refused or refused but written.
 
 ``hresetn`` resets the AHB front end directly, because AHB-Lite releases
 it synchronously to hclk. The front end's flip-flops leave reset at the
 hclk edge that the bus sees as the first one out of reset, so the first
 address phase after the reset is taken.
 
-The modes are ``func`` (``scan_mode`` = 0, ``scan_en`` = 0) and ``shift``
-(``scan_mode`` = 1, ``scan_en`` = 1, both clocks at 40 ns). In
-``scan_mode`` the clk reset synchronizer is bypassed so that ``rst_n``
-reaches the flip-flops directly. Clock gates (``pam_clock_gate`` on
-``sg13g2_slgcp_1``) stop the lanes, the window, the normalizer and the
-pyramid builder when they have no work, with the test enable on
-``scan_en``. There are eight scan chains. Chain 7 holds only hclk
-flip-flops and chains 0 to 6 hold the clk flip-flops, balanced to within
-10%, so no chain changes clock.
+After an hclk reset the front end holds back its first request until the
+clk side's busy flag, passed through a synchronizer that resets to busy,
+reads low, so that no acknowledge or pending template access from before
+the reset can complete a later transfer. The clk side sets busy at the
+clk edge after its request synchronizer first shows a request, and keeps
+it set while the acknowledge is high or a template access is pending.
+That edge is what makes the hold-back safe. An hclk reset that withdraws
+a request at time t can still let the synchronizer show it for the first
+time up to one clk period (7 ns) after t, so busy is set by t + 14 ns.
+The front end first samples busy at the first hclk edge after the
+release, which comes at least one hclk period after t because
+``hresetn`` is released at an hclk edge. RTL assertions in the register
+block hold both rules.
+
+The modes are ``func`` (``scan_mode`` = 0, ``scan_en`` = 0) and
+``shift`` (``scan_mode`` = 1, ``scan_en`` = 1, both clocks at 40 ns). In
+``scan_mode``, multiplexers at the three outputs of the clk reset
+sequencing take ``rst_n`` straight to the port handshake flip-flops and
+to the rest of the clk logic, and hold the SRAM enables blocked. The
+port release flip-flop is cleared from ``rst_n`` as well. The
+synchronizer and the sequencing flip-flops are on the scan chains, and
+no value shifted through them reaches a reset. Clock gates
+(``pam_clock_gate`` on ``sg13g2_slgcp_1``) stop the lanes, the window,
+the normalizer and the pyramid builder when they have no work, with the
+test enable on ``scan_en``. There are eight scan chains. Chain 7 holds
+only hclk flip-flops and chains 0 to 6 hold the clk flip-flops, balanced
+to within 10%, so no chain changes clock.
 
 Floorplan
 ---------

@@ -195,4 +195,10 @@ module pam_regs #(
     end
   end
 
+  // an hclk reset can withdraw a request that the synchronizer still shows one clk period later, and the
+  // front end first samples busy one hclk period after the reset, so busy must follow the request by one edge.
+  // clk_up is low in reset and in the cycle after it, so it takes the place of a disable on the reset
+  busy_when_seen: assert property (@(posedge clk) clk_up && $past(req_seen) |-> host_busy);
+  busy_while_open: assert property (@(posedge clk) clk_up && (host_ack || pending) |-> host_busy);
+
 endmodule

@@ -83,9 +83,49 @@ def test_refit_sub_pixel():
     assert model.refit_axis(59640, 59840, 58040) == (-6, 0)
     assert model.refit_axis(100, 100, 100) == (0, 0)
     assert model.refit_axis(59840, 59840, 0) == (-8, 0)
-    # one-sided fits are limited to 8 sixteenths: D = 1, 8 (3 s0 - 4 s1 + s2) = 24
-    assert model.refit_axis(None, 100, 0, far=(99, 99)) == (8, 1)
-    assert model.refit_axis(0, 100, None, far=(99, 99)) == (-8, 1)
+    # one-sided fits are limited to 8 sixteenths, here D = -1 and 8 (3 s0 - 4 s1 + s2) = 152
+    assert model.refit_axis(None, 100, 0, far=(90, 79)) == (-8, 1)
+    assert model.refit_axis(0, 100, None, far=(90, 79)) == (8, 1)
+
+
+def test_refit_one_sided_no_peak():
+    # D = 20,000 > 0, so the scores fall off convexly and the peak lies on the unscored side
+    assert model.refit_axis(None, 40000, 0, far=(20000, 20000)) == (-8, 1)
+    assert model.refit_axis(0, 40000, None, far=(20000, 20000)) == (8, 1)
+    # D = 0 with s1 < s0
+    assert model.refit_axis(None, 40000, 0, far=(30000, 20000)) == (-8, 1)
+    assert model.refit_axis(0, 40000, None, far=(30000, 20000)) == (8, 1)
+    # D = -1 gives 8 (3 s0 - 4 s1 + s2) / D = -159,992, limited
+    assert model.refit_axis(None, 40000, 0, far=(30000, 19999)) == (-8, 1)
+    assert model.refit_axis(0, 40000, None, far=(30000, 19999)) == (8, 1)
+    # D = -20,000 gives trunc(8 x 10,000 / -20,000) = -4, and a tie s1 = s0 puts the peak half way
+    assert model.refit_axis(None, 60000, 0, far=(45000, 10000)) == (-4, 1)
+    assert model.refit_axis(0, 60000, None, far=(45000, 10000)) == (4, 1)
+    assert model.refit_axis(None, 40000, 0, far=(40000, 30000)) == (8, 1)
+    # three equal scores, as on a flat tile
+    assert model.refit_axis(None, 500, 0, far=(500, 500)) == (0, 1)
+    assert model.refit_axis(0, 500, None, far=(500, 500)) == (0, 1)
+    # s1 >= s0, which a winner meets only in a tie, gives +8 g unless all three are equal
+    assert model.refit_axis(None, 500, 0, far=(500, 501)) == (8, 1)
+    assert model.refit_axis(0, 500, None, far=(600, 700)) == (-8, 1)
+
+
+def test_refit_one_sided_steps():
+    # with s0 and s1 held, the fit moves one way only as s2 rises through D = 0
+    for g in (1, -1):
+        for s0, s1 in ((40000, 30000), (65535, 65534), (900, 0), (20000, 20000), (100, 300)):
+            last = None
+            for s2 in range(0, 65536, 7):
+                side = (None, s0, 0) if g == 1 else (0, s0, None)
+                f, edge = model.refit_axis(*side, far=(s1, s2))
+                assert edge == 1
+                if s0 == s1 == s2:
+                    assert f == 0
+                    continue
+                if last is not None:
+                    assert g * f <= g * last or s1 >= s0, (g, s0, s1, s2, f, last)
+                    assert g * f >= g * last or s1 < s0, (g, s0, s1, s2, f, last)
+                last = f
 
 
 def test_refit_one_sided():
