@@ -13,10 +13,25 @@ puts $summary "before\n[slack_summary]"
 close $summary
 puts [slack_summary]
 
+# scan_en is held constant in both modes, so the timer gives its buffer tree no slew, and sign-off's slew
+# check would find it over the limit at the far flip-flops; the tree is freed for the electrical repair only
+proc scan_enable_free {free} {
+  foreach {mode value} {func 0 shift 1} {
+    set_mode $mode
+    if {$free} { unset_case_analysis [get_ports scan_en] } else { set_case_analysis $value [get_ports scan_en] }
+  }
+  set_mode func
+}
+scan_enable_free 1
+set scan_enable_limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+scan_enable_free 0
+
 # repair on the extracted wires, then route what changed
-if {[failing_checks]} {
+if {[failing_checks] || $scan_enable_limits} {
   global_route -start_incremental
+  scan_enable_free 1
   repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+  scan_enable_free 0
   repair_timing -setup -skip_pin_swap
   repair_timing -hold -skip_pin_swap
   detailed_placement

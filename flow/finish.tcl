@@ -23,6 +23,7 @@ puts "final checks: $antennas antenna violations, $markers router markers"
 write_db $flow_dir/7_final.odb
 write_def $flow_dir/$::env(TOP).def
 write_verilog $flow_dir/$::env(TOP).v
+write_verilog -include_pwr_gnd $flow_dir/$::env(TOP)_supply.v
 
 read_extraction $flow_dir/$::env(TOP)
 
