@@ -58,3 +58,72 @@ reason = "held in hclk registers from before the request rises until its acknowl
 scheme = "qualified"
 from = ["u_regs.host_error", "u_regs.host_rdata"]
 reason = "held in clk registers from before the acknowledge rises until the request falls, and taken in hclk only after the synchronized acknowledge"
+
+[[rebuilt]]
+committed = "views/pam.lef"
+built = "build/views/pam.lef"
+
+[[rebuilt]]
+committed = "views/pam_slow.lib"
+built = "build/views/pam_slow.lib"
+
+[[rebuilt]]
+committed = "views/pam_fast.lib"
+built = "build/views/pam_fast.lib"
+
+[[rebuilt]]
+committed = "views/sdc/*.sdc"
+built = "build/views/sdc/*.sdc"
+
+[[rebuilt]]
+committed = "views/pam_balance.rpt"
+built = "build/views/pam_balance.rpt"
+
+[[fault]]
+name = "cut_scan_chain"
+build = "make -o build/flow/pam.def plant-cut-chain"
+command = "make -o build/flow/pam.def scan-sim"
+says = "FAIL chain 3"
+release = true
+
+[[fault]]
+name = "result_count_without_reset"
+patch = "tests/faults/result_count_reset.patch"
+command = "make -o build/flow/pam.def xcheck"
+says = "res_valid is x"
+release = true
+
+[[fault]]
+name = "heavy_divisor_nets"
+build = "python3 scripts/load_nets.py build/flow/pam_slow.spef 'u_normalizer\\.stage5_divisor' 0.3 build/flow/heavy.spef && mv build/flow/heavy.spef build/flow/pam_slow.spef"
+command = "make balance-check"
+says = "FAIL 1 of 10 stages"
+release = true
+
+[[fault]]
+name = "turned_macro"
+build = "python3 scripts/turn_macro.py build/flow/4_place.def build/flow/turned.def && mv build/flow/turned.def build/flow/4_place.def"
+command = "make -o build/flow/4_place.def check"
+says = "FAIL macro u_full_mem0 orientation"
+release = true
+
+[[fault]]
+name = "moved_lef_pin"
+build = "python3 scripts/move_lef_pin.py build/views/pam.lef build/views/moved.lef pix_valid --dy 0.84 && mv build/views/moved.lef build/views/pam.lef"
+command = "make -o build/flow/pam.def -o build/views/pam.lef check-lef"
+says = "FAIL pin pix_valid shapes differ"
+release = true
+
+[[fault]]
+name = "skewed_liberty_arc"
+build = "python3 scripts/skew_liberty_arc.py build/views/pam_slow.lib build/views/skewed.lib pix_valid setup_rising 0.02 && mv build/views/skewed.lib build/views/pam_slow.lib"
+command = "make -o build/flow/pam.def -o build/views/pam.v -o build/views/pam_slow.spef -o build/views/pam_fast.spef -o build/views/pam_slow.lib -o build/views/pam_fast.lib check-liberty"
+says = "FAIL slow input pix_valid setup"
+release = true
+
+[[fault]]
+name = "heavy_worst_net"
+build = "python3 scripts/scale_spef_net.py --report build/flow/7_final_timing.rpt --scene func_slow --factor 2 build/views/pam_slow.spef build/views/heavy.spef && mv build/views/heavy.spef build/views/pam_slow.spef"
+command = "make -o build/flow/pam.def -o build/views/pam.v -o build/views/pam_slow.spef -o build/views/pam_fast.spef check-slack"
+says = "FAIL func_slow setup"
+release = true
