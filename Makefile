@@ -425,6 +425,12 @@ plant-cut-chain:
 
 .PHONY: scan-sim scan-sim-fault plant-cut-chain
 
+# the top-level testbench at four, five and six lanes, every record compared with the model
+lanes:
+	status=0; for count in 4 5 6; do tests/lanes/run.sh $$count || status=1; done; exit $$status
+
+.PHONY: lanes
+
 xcheck: $(FLOW)/$(TOP).def
 	status=0; \
 	scripts/xcheck.sh rtl $(OWN)/xcheck/rtl $(RTL_FILES) || status=1; \

@@ -64,12 +64,13 @@
       "+test=long_stall",
       "+test=clk_reset",
       "+test=hclk_reset",
-      "+test=ahb_reset",
+      "+test=ahb_reset,clk_reset_sweep,clk_reset_long",
       "+test=registers",
       "+test=enable",
       "+test=corners",
       "+test=subpixel",
-      "+test=refit_idle"
+      "+test=refit_idle",
+      "+test=refit_convex"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,10 +1,13 @@
 `timescale 1ns/1ps
 
-module pam_tb;
+module pam_tb #(
+  // the lane count that the block reports, or 0 to take any of 3 to 6
+  parameter int LANES = 0
+);
 
   localparam int TILE_BEATS = 1024;
   localparam int TEMPLATE_WORDS = 336;
-  localparam int CASES = 37;
+  localparam int CASES = 39;
   localparam int SETS = 2;
 
   // tile numbers as listed in tests/cases/cases.txt
@@ -24,6 +27,8 @@ module pam_tb;
   localparam int QUOTIENT_TAIL = 33;
   localparam int EIGHTH_FIRST = 34;
   localparam int MIDDLE_ROUNDING = 36;
+  localparam int CONVEX_FIRST = 37;
+  localparam int CONVEX_TILES = 2;
 
   localparam logic [11:0] ID = 12'h000;
   localparam logic [11:0] CTRL = 12'h004;
@@ -47,6 +52,7 @@ module pam_tb;
   localparam logic [1:0] SEQ = 2'b11;
 
   localparam int TRANSFER_LIMIT = 120;
+  localparam int NORMALIZER_LATENCY = 10;
   localparam real HCLK_HALF = 10.0;
   localparam real HCLK_PHASE = 3.3;
 
@@ -112,6 +118,7 @@ module pam_tb;
 
   // run control
   string test_name = "workload";
+  string current_test = "";
   int seed = 1;
   real period_ns = 7.0;
   bit keep_going = 1'b0;
@@ -128,7 +135,9 @@ module pam_tb;
     return $sformatf("%0.1f ns", $realtime);
   endfunction
 
-  function automatic void fail(input string message);
+  function automatic void fail(input string what);
+    string message;
+    message = current_test == "" ? what : {current_test, ": ", what};
     errors++;
     if (errors == 1)
       first_error = message;
@@ -199,6 +208,7 @@ module pam_tb;
   // clk domain state as the bench knows it
   int reset_count = 0;
   bit held_for_search = 1'b0;
+  bit stall_hold = 1'b0;
   realtime reset_fall_time = 0;
   realtime reset_rise_time = -1000.0;
   int hreset_count = 0;
@@ -820,7 +830,7 @@ module pam_tb;
     want = '0;
     case (addr)
       ID: begin
-        want = {16'h5041, 8'(lanes), 8'd10};
+        want = {16'h5041, 8'(lanes), 8'(NORMALIZER_LATENCY)};
         if (lanes == 0)
           mask = 32'hffff_00ff;
       end
@@ -852,9 +862,11 @@ module pam_tb;
       end
       CYCLES: begin
         mask = '0;
+        // the last full-resolution score leaves the normalizer at least its latency after the work lists
         if (!met && at_issue.records > 0
-            && (data < schedule_total || data > tile_bound))
-          fail($sformatf("CYCLES read %0d, outside %0d to %0d", data, schedule_total, tile_bound));
+            && (data < schedule_total + NORMALIZER_LATENCY || data > tile_bound))
+          fail($sformatf("CYCLES read %0d, outside %0d to %0d", data, schedule_total + NORMALIZER_LATENCY,
+                         tile_bound));
         if (!met && at_end.tiles == 0 && data != 0)
           fail($sformatf("CYCLES read %0d before any search", data));
       end
@@ -1084,8 +1096,19 @@ module pam_tb;
     return 1'b1;
   endfunction
 
-  // start of every run
+  // start of every run, which may follow another in the same simulation
   task automatic power_up();
+    source_tiles.delete();
+    source_gap = 0;
+    hold_at_beat = -1;
+    sink_mode = 0;
+    sink_ready_pct = 100;
+    held_for_search = 1'b0;
+    stall_hold = 1'b0;
+    edge_records = 0;
+    max_interval = 0;
+    back_to_back = 0;
+    scan_mode = 1'b0;
     rst_n = 1'b1;
     hresetn = 1'b1;
     #1.0;
@@ -1105,8 +1128,9 @@ module pam_tb;
   task automatic check_reset_values();
     logic [31:0] data;
     read_value(ID, data);
-    if (data[31:16] != 16'h5041 || data[7:0] != 8'd10 || data[15:8] < 3 || data[15:8] > 6)
-      fail($sformatf("ID reads %08h", data));
+    if (data[31:16] !== 16'h5041 || data[7:0] !== 8'(NORMALIZER_LATENCY) || data[15:8] < 3 || data[15:8] > 6
+        || (LANES != 0 && data[15:8] != LANES))
+      fail($sformatf("ID reads %08h%s", data, LANES != 0 ? $sformatf(" with %0d lanes", LANES) : ""));
     lanes = data[15:8];
     schedule_total = lanes == 3 ? 3504 : lanes == 4 ? 2632 : lanes == 5 ? 2176 : 1752;
     tile_bound = 200 + 10800 / lanes;
@@ -1141,6 +1165,7 @@ module pam_tb;
       if (irq === 1'b1) begin
         read_check(STATUS);
         read_check(TILES);
+        read_check(CYCLES);
         write_okay(STATUS, 32'h4);
       end
       if (clk_cycles - start_cycle > longint'(target + 2) * longint'(tile_bound + 1200)) begin
@@ -1208,9 +1233,15 @@ module pam_tb;
       fail("no records left back to back");
   endtask
 
+  always @(posedge clk)
+    if (checks_on && stall_hold && rst_n && pix_ready !== 1'b0)
+      fail("pix_ready rose during a long result stall with both tile buffers held");
+
   task automatic run_long_stall();
     int target;
     int accepted;
+    int ready_records;
+    longint release_at;
     start(0, ENABLE);
     target = 12;
     sink_mode = 2;
@@ -1218,15 +1249,13 @@ module pam_tb;
       send((k * 5) % CASES);
     wait_clk(7 * tile_bound);
     accepted = tiles_received;
-    // with ENABLE set, pix_ready stays low at a tile boundary only while both buffers are held for search
-    held_for_search = partial == 0 && tiles_received > 0;
-    for (int k = 0; k < 100; k++) begin
-      @(posedge clk);
-      if (pix_ready !== 1'b0)
-        held_for_search = 1'b0;
-    end
-    if (!held_for_search && partial == 0)
-      fail("pix_ready not held low at a tile boundary during a long result stall");
+    // the source offers a beat in every cycle, so a tile boundary reached long ago means pix_ready has been
+    // low since, and with ENABLE set it stays low only while both buffers are held for search
+    if (partial != 0 || clk_cycles - last_tile_cycle < 2 * tile_bound)
+      fail($sformatf("pix_ready not held low during a long result stall (%0d tiles, beat %0d)", accepted,
+                     partial));
+    held_for_search = 1'b1;
+    stall_hold = 1'b1;
     if (records_taken != 0)
       fail("record taken while res_ready was low");
     if (accepted > 8)
@@ -1235,12 +1264,30 @@ module pam_tb;
     read_check(STATUS);
     wait_clk(2 * tile_bound);
     read_check(STATUS);
-    held_for_search = 1'b0;
     if (tiles_received != accepted)
       fail($sformatf("tiles still accepted late in a result stall (%0d, then %0d)", accepted,
                      tiles_received));
-    note($sformatf("%0d tiles held during the result stall", accepted));
+
+    // the records that were ready leave at once, and the held tiles' searches only start now
+    @(posedge clk);
+    stall_hold = 1'b0;
+    held_for_search = 1'b0;
     sink_mode = 0;
+    release_at = clk_cycles;
+    wait_records(accepted, "long stall, held tiles");
+    ready_records = 0;
+    foreach (record_cycle[k])
+      if (record_cycle[k] - release_at < longint'(schedule_total))
+        ready_records++;
+    note($sformatf("%0d tiles held during the result stall, %0d of their records ready at its end", accepted,
+                   ready_records));
+    // a search starts only when the refit and the output buffer have room for the record before it, so
+    // behind the ready records exactly two tiles wait in the tile buffers and are searched after the stall
+    if (accepted != ready_records + 2)
+      fail($sformatf("%0d tiles accepted in a result stall with %0d records ready", accepted, ready_records));
+    if (ready_records < accepted && record_cycle[ready_records] - release_at < longint'(schedule_total))
+      fail($sformatf("record %0d taken %0d clk cycles after the stall, in less than a search", ready_records,
+                     record_cycle[ready_records] - release_at));
     wait_records(target, "long stall");
     read_check(TILES);
     scan_mode_blocks_writes(WORKLOAD_FIRST, WORKLOAD_FIRST + 5);
@@ -1833,6 +1880,331 @@ module pam_tb;
     read_check(TILES);
   endtask
 
+  // words of a comma-separated list
+  function automatic void split_list(input string text, ref string words [$]);
+    int first;
+    first = 0;
+    for (int k = 0; k <= text.len(); k++)
+      if (k == text.len() || text[k] == ",") begin
+        if (k > first)
+          words.push_back(text.substr(first, k - 1));
+        first = k + 1;
+      end
+  endfunction
+
+  // workload tiles back to back, then the cases whose winner is split between two lanes (+cases=)
+  task automatic run_lanes();
+    string text;
+    string words [$];
+    logic [31:0] data;
+    start(0, ENABLE);
+    $display("FIGURE lanes %0d", lanes);
+    for (int k = 0; k < WORKLOAD_TILES; k++)
+      send(WORKLOAD_FIRST + k);
+    wait_records(WORKLOAD_TILES, "lanes, workload tiles");
+    if (max_interval > tile_bound)
+      fail($sformatf("largest interval between records %0d clk cycles, bound %0d", max_interval, tile_bound));
+    $display("FIGURE tile_cycles %0d", max_interval);
+
+    if ($value$plusargs("cases=%s", text))
+      split_list(text, words);
+    if (words.size() == 0)
+      fail("no split-offset cases given with +cases=");
+    foreach (words[k]) begin
+      if (words[k].atoi() < 0 || words[k].atoi() >= CASES)
+        fail($sformatf("case %s is not in the test data", words[k]));
+      send(words[k].atoi());
+    end
+    wait_records(WORKLOAD_TILES + words.size(), "lanes, split-offset cases");
+    read_check(CYCLES);
+    read_value(CYCLES, data);
+    $display("FIGURE search_cycles %0d", data);
+    read_check(TILES);
+  endtask
+
+  task automatic run_refit_convex();
+    start(0, ENABLE);
+    send_and_wait(CONVEX_FIRST, CONVEX_TILES, "one-sided fits without a peak");
+    send_and_wait(ONE_SIDED, 1, "one-sided fit with a peak");
+    read_check(TILES);
+  endtask
+
+  // AHB address and data phases of this subordinate as the bus sees them, counted apart from the manager
+  int address_phases = 0;
+  int data_phases = 0;
+  bit data_phase_open = 1'b0;
+
+  always @(posedge hclk) begin
+    if (!hresetn) begin
+      data_phase_open = 1'b0;
+    end else begin
+      if (data_phase_open && ahb_hready) begin
+        data_phases++;
+        data_phase_open = 1'b0;
+      end
+      if (ahb_hsel && ahb_hready && ahb_htrans[1]) begin
+        address_phases++;
+        data_phase_open = 1'b1;
+      end
+    end
+  end
+
+  // answer times in a clk reset
+  localparam int RESET_ANSWER_CYCLES = 10;
+  localparam int RESET_MEETING_CYCLES = 13;
+  localparam real RESET_SEEN_NS = 40.0;
+
+  function automatic int hclk_cycles(input realtime from, input realtime to);
+    return int'((to - from) / (2.0 * HCLK_HALF));
+  endfunction
+
+  // a transfer under way at the fall of rst_n, or begun soon after, ends within a bound
+  function automatic void check_meeting(input int id, input realtime fall, input realtime first_edge);
+    realtime address;
+    realtime limit;
+    address = result_start[id % 1024] - 2.0 * HCLK_HALF;
+    if (result_end[id % 1024] <= fall || address >= fall + RESET_SEEN_NS)
+      return;
+    limit = result_start[id % 1024] + 2.0 * HCLK_HALF * RESET_ANSWER_CYCLES;
+    if (first_edge + 2.0 * HCLK_HALF * RESET_MEETING_CYCLES > limit)
+      limit = first_edge + 2.0 * HCLK_HALF * RESET_MEETING_CYCLES;
+    if (result_end[id % 1024] > limit + 1.0)
+      fail($sformatf("transfer to %03h that met the fall of rst_n answered %0d hclk cycles after its address phase",
+                     result_addr[id % 1024], hclk_cycles(result_start[id % 1024], result_end[id % 1024])));
+  endfunction
+
+  // a transfer may be refused for a clk reset only if its data phase meets the reset or the release
+  function automatic bit may_refuse(input int id, input realtime fall, input realtime rise);
+    return result_end[id % 1024] > fall && result_start[id % 1024] < rise + 5.0 * period_ns;
+  endfunction
+
+  function automatic string answer(input int resp);
+    return resp == OKAY ? "OKAY" : resp == ERROR ? "ERROR" : "no answer";
+  endfunction
+
+  // one template write checked by its word: OKAY means written, ERROR means untouched
+  function automatic void check_template_write(input int id, input int word, input logic [31:0] value,
+                                               input logic [31:0] held, input logic [31:0] read,
+                                               input realtime fall, input realtime rise);
+    int resp;
+    resp = result_resp[id % 1024];
+    if (resp != OKAY && resp != ERROR)
+      fail($sformatf("template write %0d got %s", word, answer(resp)));
+    else if (resp == ERROR && !may_refuse(id, fall, rise))
+      fail($sformatf("template write %0d refused away from the clk reset", word));
+    else if (resp == OKAY && read !== value)
+      fail($sformatf("template write %0d answered OKAY, word reads %08h, written %08h (held %08h)", word,
+                     read, value, held));
+    else if (resp == ERROR && read !== held)
+      fail($sformatf("template write %0d answered ERROR, word reads %08h, held %08h (written %08h)", word,
+                     read, held, value));
+    template_shadow[word] = read;
+    template_known[word] = 1'b1;
+  endfunction
+
+  // clk reset pulses of three widths, swept in 1.7 ns steps over a transfer and the one behind it
+  localparam int SWEEP_POINTS = 124;
+  localparam real SWEEP_STEP = 1.7;
+
+  task automatic run_clk_reset_sweep();
+    int word_x;
+    int word_y;
+    int id_x;
+    int id_y;
+    int read_x;
+    int read_y;
+    int read_status;
+    int read_ids [3];
+    int phases_before;
+    int answered [3][2];
+    logic [11:0] addr_x;
+    logic [31:0] value_x;
+    logic [31:0] value_y;
+    logic [31:0] held_x;
+    logic [31:0] held_y;
+    logic [31:0] data;
+    real pulse_ns;
+    realtime fall;
+    realtime rise;
+    realtime first_edge;
+    start(0, 0);
+    // CTRL changes with every register access, so the interrupt and pix_ready checks rest
+    ctrl_known = 1'b0;
+    foreach (answered[kind, answer_kind])
+      answered[kind][answer_kind] = 0;
+
+    for (int kind = 0; kind < 3; kind++)
+      for (int length = 0; length < 3; length++)
+        for (int k = 0; k < SWEEP_POINTS; k++) begin
+          word_x = pick(TEMPLATE_WORDS);
+          word_y = (word_x + 1 + pick(TEMPLATE_WORDS - 1)) % TEMPLATE_WORDS;
+          held_x = template_shadow[word_x];
+          held_y = template_shadow[word_y];
+          value_x = kind == 2 ? {29'd0, 2'(1 + pick(3)), 1'b0} : random_word();
+          value_y = random_word();
+          addr_x = kind == 2 ? CTRL : WINDOW + 12'(4 * word_x);
+          // under one clk period, over one or two clk edges, and long enough for the whole sequence
+          pulse_ns = length == 0 ? 2.0 : length == 1 ? period_ns + 2.1 : 4.0 * period_ns + 1.3;
+          phases_before = address_phases;
+
+          // the transfer under test and a template write behind it, back to back
+          @(posedge hclk);
+          #1.0;
+          id_x = issue(addr_x, kind != 1, value_x);
+          id_y = issue(WINDOW + 12'(4 * word_y), 1'b1, value_y);
+          fork
+            begin
+              #(SWEEP_STEP * real'(k));
+              fall = $realtime;
+              fork
+                @(posedge hclk) first_edge = $realtime;
+              join_none
+              clk_reset(pulse_ns);
+              rise = $realtime;
+            end
+            wait_done(id_y);
+          join
+          wait_clk(8);
+          wait_hclk(2);
+
+          // what they did, read back to back once the domain is up
+          read_x = issue(addr_x, 1'b0, '0);
+          read_y = issue(WINDOW + 12'(4 * word_y), 1'b0, '0);
+          read_status = issue(STATUS, 1'b0, '0);
+          read_ids = '{read_x, read_y, read_status};
+          wait_done(read_status);
+          #1.0;
+          foreach (read_ids[k])
+            if (result_resp[read_ids[k] % 1024] != OKAY)
+              fail($sformatf("read of %03h after a clk reset answered %s", result_addr[read_ids[k] % 1024],
+                             answer(result_resp[read_ids[k] % 1024])));
+          if (result_data[read_status % 1024] !== 32'h1)
+            fail($sformatf("STATUS reads %08h after transfers refused for a clk reset", result_data[read_status % 1024]));
+          if (address_phases - phases_before != 5 || data_phases != address_phases || data_phase_open)
+            fail($sformatf("%0d address phases and %0d data phases for 5 transfers", address_phases - phases_before,
+                           data_phases - phases_before));
+
+          case (kind)
+            0: check_template_write(id_x, word_x, value_x, held_x, result_data[read_x % 1024], fall, rise);
+            1: begin
+              if (result_resp[id_x % 1024] == ERROR && !may_refuse(id_x, fall, rise))
+                fail($sformatf("template read %0d refused away from the clk reset", word_x));
+              else if (result_resp[id_x % 1024] == OKAY && result_data[id_x % 1024] !== held_x)
+                fail($sformatf("template read %0d gave %08h, word holds %08h", word_x, result_data[id_x % 1024],
+                               held_x));
+              if (result_data[read_x % 1024] !== held_x)
+                fail($sformatf("template word %0d changed by a read to %08h", word_x, result_data[read_x % 1024]));
+            end
+            default: begin
+              data = result_data[read_x % 1024];
+              // the clk reset clears CTRL, so a write taken before the reset has gone again
+              if (result_resp[id_x % 1024] == ERROR && !may_refuse(id_x, fall, rise))
+                fail("CTRL write refused away from the clk reset");
+              else if (result_resp[id_x % 1024] == ERROR && data != 0)
+                fail($sformatf("CTRL write answered ERROR, CTRL reads %08h", data));
+              else if (result_resp[id_x % 1024] == OKAY && data != value_x
+                       && !(data == 0 && result_start[id_x % 1024] < rise + 5.0 * period_ns))
+                fail($sformatf("CTRL write of %08h answered OKAY, CTRL reads %08h", value_x, data));
+            end
+          endcase
+          check_template_write(id_y, word_y, value_y, held_y, result_data[read_y % 1024], fall, rise);
+          check_meeting(id_x, fall, first_edge);
+          check_meeting(id_y, fall, first_edge);
+          answered[kind][result_resp[id_x % 1024] == OKAY ? 0 : 1]++;
+        end
+
+    for (int kind = 0; kind < 3; kind++)
+      note($sformatf("%s across clk reset pulses: %0d OKAY, %0d ERROR",
+                     kind == 0 ? "template writes" : kind == 1 ? "template reads" : "CTRL writes",
+                     answered[kind][0], answered[kind][1]));
+    foreach (answered[kind, answer_kind])
+      if (answered[kind][answer_kind] == 0)
+        fail("the sweep never gave one kind of transfer both answers");
+    write_okay(CTRL, 0);
+  endtask
+
+  // transfers while the clk domain is held in reset: ERROR in a fixed number of hclk cycles
+  localparam int LONG_RESET_TILES = 4;
+
+  task automatic run_clk_reset_long();
+    int id;
+    int early [$];
+    int resp;
+    int word;
+    int count;
+    int cycles;
+    logic [11:0] addr;
+    realtime fall;
+    realtime first_edge;
+    start(0, ENABLE | DONE_IE);
+    send(0);
+    send(1);
+    send(2);
+    wait (tiles_received == 1 && partial > 300);
+
+    // mid-tile, with a record on its way and a template read in its data phase
+    early.push_back(issue(WINDOW + 12'(4 * pick(TEMPLATE_WORDS)), 1'b0, '0));
+    wait_data_phase(early[0]);
+    wait_hclk(1 + pick(3));
+    #(real'(pick(19)) + 0.4);
+    rst_n = 1'b0;
+    fall = $realtime;
+    @(posedge hclk);
+    first_edge = $realtime;
+    #(real'(pick(10)) + 1.0);
+    early.push_back(issue(CTRL, 1'b1, ENABLE | ERROR_IE));
+    wait_done(early[1]);
+    foreach (early[k]) begin
+      id = early[k] % 1024;
+      check_meeting(early[k], fall, first_edge);
+      if (result_resp[id] != OKAY && result_resp[id] != ERROR)
+        fail($sformatf("transfer to %03h at the fall of rst_n got %s", result_addr[id], answer(result_resp[id])));
+      else if (k == 0 && result_resp[id] == OKAY
+               && result_data[id] !== template_shadow[(result_addr[id] - WINDOW) / 4])
+        fail($sformatf("template read at the fall of rst_n gave %08h", result_data[id]));
+    end
+
+    // a stream of transfers for many tile times
+    count = 0;
+    while ($realtime - fall < real'(LONG_RESET_TILES * tile_bound) * period_ns) begin
+      word = pick(TEMPLATE_WORDS);
+      case (count % 5)
+        0: addr = WINDOW + 12'(4 * word);
+        1: addr = CTRL;
+        2: addr = ID;
+        3: addr = STATUS;
+        default: addr = WINDOW + 12'(4 * word);
+      endcase
+      id = issue(addr, count % 5 != 2 && count % 5 != 4, count % 5 == 3 ? 32'h6 : random_word());
+      wait_done(id);
+      resp = result_resp[id % 1024];
+      cycles = hclk_cycles(result_start[id % 1024], result_end[id % 1024]);
+      // the address phase takes one cycle on an idle bus
+      if (result_start[id % 1024] - 2.0 * HCLK_HALF < fall + RESET_SEEN_NS)
+        fail("bench error: transfer in the stream began too soon after the fall of rst_n");
+      if (resp != ERROR)
+        fail($sformatf("transfer to %03h answered %s while the clk domain was in reset", addr, answer(resp)));
+      else if (cycles != RESET_ANSWER_CYCLES)
+        fail($sformatf("transfer to %03h answered ERROR after %0d hclk cycles in a clk reset, not %0d", addr,
+                       cycles, RESET_ANSWER_CYCLES));
+      count++;
+      wait_hclk(pick(3));
+    end
+    rst_n = 1'b1;
+    release_cycle = clk_cycles;
+    reset_rise_time = $realtime;
+    note($sformatf("%0d transfers refused in a clk reset of %0.0f us", count, ($realtime - fall) / 1000.0));
+
+    // nothing was performed, and the engine takes the restarted tile
+    wait_clk(10);
+    read_check(CTRL);
+    read_check(STATUS);
+    read_templates();
+    write_okay(CTRL, ENABLE);
+    wait_all("after a long clk reset");
+    read_check(TILES);
+  endtask
+
   // watchdog
   initial begin
     real limit_us;
@@ -1844,6 +2216,7 @@ module pam_tb;
   end
 
   initial begin
+    string tests [$];
     $readmemh("tests/cases/tiles.hex", tile_words);
     $readmemh("tests/cases/templates.hex", template_words);
     $readmemh("tests/cases/records.hex", model_records);
@@ -1864,25 +2237,35 @@ module pam_tb;
       fail("test cases missing: run from the project root");
     $display("test %s, seed %0d, clk period %0.2f ns", test_name, seed, period_ns);
 
-    case (test_name)
-      "workload": run_workload();
-      "stalls": run_stalls();
-      "long_stall": run_long_stall();
-      "refit_idle": run_refit_idle();
-      "clk_reset": run_clk_reset();
-      "hclk_reset": run_hclk_reset();
-      "ahb_reset": run_ahb_reset();
-      "registers": run_registers();
-      "enable": run_enable();
-      "corners": run_corners();
-      "subpixel": run_subpixel();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
-
-    wait_clk(20);
-    if (expected_tiles.size() != 0)
-      fail($sformatf("%0d records never came", expected_tiles.size()));
-    $display("records %0d, clk cycles %0d", records_taken, clk_cycles);
+    // a comma-separated list runs its tests one after another, each from its own resets
+    split_list(test_name, tests);
+    if (tests.size() == 0)
+      fail("no test given with +test=");
+    foreach (tests[k]) begin
+      current_test = tests.size() > 1 ? tests[k] : "";
+      case (tests[k])
+        "workload": run_workload();
+        "stalls": run_stalls();
+        "long_stall": run_long_stall();
+        "refit_idle": run_refit_idle();
+        "clk_reset": run_clk_reset();
+        "hclk_reset": run_hclk_reset();
+        "ahb_reset": run_ahb_reset();
+        "registers": run_registers();
+        "enable": run_enable();
+        "corners": run_corners();
+        "subpixel": run_subpixel();
+        "refit_convex": run_refit_convex();
+        "clk_reset_sweep": run_clk_reset_sweep();
+        "clk_reset_long": run_clk_reset_long();
+        "lanes": run_lanes();
+        default: fail($sformatf("unknown test %s", tests[k]));
+      endcase
+      wait_clk(20);
+      if (expected_tiles.size() != 0)
+        fail($sformatf("%0d records never came", expected_tiles.size()));
+      $display("test %s done: records %0d, clk cycles %0d", tests[k], records_taken, clk_cycles);
+    end
     if (errors == 0)
       $display("BENCH PASS");
     else
