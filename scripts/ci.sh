@@ -30,6 +30,9 @@ for unit in $(ls tests/unit/*_tb.sv | sed 's|tests/unit/\(.*\)_tb.sv|\1|'); do
   step "unit_$unit" tests/unit/run.sh "$unit"
 done
 
+# the top-level testbench at four, five and six lanes
+step lanes make lanes
+
 # sign-off of the sources: lock, design, bench, coverage and mutants
 step signoff_function signoff run signoff/pam.toml --only lock,design,bench,coverage,mutants
 

@@ -2215,6 +2215,102 @@ module pam_tb #(
     fail($sformatf("watchdog: run still going after %0.0f us", limit_us));
   end
 
+  // each run is a process of its own, which the dispatcher below starts and waits for, so that the
+  // simulator builds it as a routine of its own rather than one routine that holds every run
+  localparam string RUN_NAMES [15] = '{"workload", "stalls", "long_stall", "refit_idle", "clk_reset", "hclk_reset", "ahb_reset", "registers", "enable", "corners", "subpixel", "refit_convex", "clk_reset_sweep", "clk_reset_long", "lanes"};
+  int    run_index;
+  logic  run_go = 1'b0;
+
+  initial forever begin
+    wait (run_go && run_index == 0);
+    run_workload();
+    run_go = 1'b0;
+  end
+
+  initial forever begin
+    wait (run_go && run_index == 1);
+    run_stalls();
+    run_go = 1'b0;
+  end
+
+  initial forever begin
+    wait (run_go && run_index == 2);
+    run_long_stall();
+    run_go = 1'b0;
+  end
+
+  initial forever begin
+    wait (run_go && run_index == 3);
+    run_refit_idle();
+    run_go = 1'b0;
+  end
+
+  initial forever begin
+    wait (run_go && run_index == 4);
+    run_clk_reset();
+    run_go = 1'b0;
+  end
+
+  initial forever begin
+    wait (run_go && run_index == 5);
+    run_hclk_reset();
+    run_go = 1'b0;
+  end
+
+  initial forever begin
+    wait (run_go && run_index == 6);
+    run_ahb_reset();
+    run_go = 1'b0;
+  end
+
+  initial forever begin
+    wait (run_go && run_index == 7);
+    run_registers();
+    run_go = 1'b0;
+  end
+
+  initial forever begin
+    wait (run_go && run_index == 8);
+    run_enable();
+    run_go = 1'b0;
+  end
+
+  initial forever begin
+    wait (run_go && run_index == 9);
+    run_corners();
+    run_go = 1'b0;
+  end
+
+  initial forever begin
+    wait (run_go && run_index == 10);
+    run_subpixel();
+    run_go = 1'b0;
+  end
+
+  initial forever begin
+    wait (run_go && run_index == 11);
+    run_refit_convex();
+    run_go = 1'b0;
+  end
+
+  initial forever begin
+    wait (run_go && run_index == 12);
+    run_clk_reset_sweep();
+    run_go = 1'b0;
+  end
+
+  initial forever begin
+    wait (run_go && run_index == 13);
+    run_clk_reset_long();
+    run_go = 1'b0;
+  end
+
+  initial forever begin
+    wait (run_go && run_index == 14);
+    run_lanes();
+    run_go = 1'b0;
+  end
+
   initial begin
     string tests [$];
     $readmemh("tests/cases/tiles.hex", tile_words);
@@ -2243,24 +2339,16 @@ module pam_tb #(
       fail("no test given with +test=");
     foreach (tests[k]) begin
       current_test = tests.size() > 1 ? tests[k] : "";
-      case (tests[k])
-        "workload": run_workload();
-        "stalls": run_stalls();
-        "long_stall": run_long_stall();
-        "refit_idle": run_refit_idle();
-        "clk_reset": run_clk_reset();
-        "hclk_reset": run_hclk_reset();
-        "ahb_reset": run_ahb_reset();
-        "registers": run_registers();
-        "enable": run_enable();
-        "corners": run_corners();
-        "subpixel": run_subpixel();
-        "refit_convex": run_refit_convex();
-        "clk_reset_sweep": run_clk_reset_sweep();
-        "clk_reset_long": run_clk_reset_long();
-        "lanes": run_lanes();
-        default: fail($sformatf("unknown test %s", tests[k]));
-      endcase
+      run_index = -1;
+      foreach (RUN_NAMES[r])
+        if (tests[k] == RUN_NAMES[r])
+          run_index = r;
+      if (run_index < 0)
+        fail($sformatf("unknown test %s", tests[k]));
+      else begin
+        run_go = 1'b1;
+        wait (!run_go);
+      end
       wait_clk(20);
       if (expected_tiles.size() != 0)
         fail($sformatf("%0d records never came", expected_tiles.size()));
