@@ -116,7 +116,7 @@ release = true
 
 [[fault]]
 name = "skewed_liberty_arc"
-build = "python3 scripts/skew_liberty_arc.py build/views/pam_slow.lib build/views/skewed.lib pix_valid setup_rising 0.02 && mv build/views/skewed.lib build/views/pam_slow.lib"
+build = "python3 scripts/skew_liberty_arc.py build/views/pam_slow.lib build/views/skewed.lib pix_valid setup_rising 0.02 && mv build/views/skewed.lib build/views/pam_slow.lib && rm -f build/own/views/model_slow.txt"
 command = "make -o build/flow/pam.def -o build/views/pam.v -o build/views/pam_slow.spef -o build/views/pam_fast.spef -o build/views/pam_slow.lib -o build/views/pam_fast.lib check-liberty"
 says = "FAIL slow input pix_valid setup"
 release = true
