@@ -55,6 +55,19 @@ module pam_scan_tb;
   logic sent [CHAINS][MOST];
   logic seen [CHAINS][MOST];
 
+  // flip-flops whose values in shift are counted
+  localparam int WATCH_MOST = 64;
+
+  logic [WATCH_MOST-1:0] watched;
+  int watches;
+  string watch_name [WATCH_MOST];
+  int held_zero [WATCH_MOST];
+  int held_one [WATCH_MOST];
+
+  pam_scan_watch watch (
+    .value (watched)
+  );
+
   // a different maximal-length sequence for every chain, so that no stream is a shifted copy of another
   localparam logic [15:0] TAPS [CHAINS] = '{16'h8016, 16'h8112, 16'h8244, 16'h8540,
                                             16'h8842, 16'h9120, 16'hA108, 16'hB400};
@@ -80,6 +93,20 @@ module pam_scan_tb;
     logic [15:0] state [CHAINS];
     int cycles;
     int failures;
+    bit zeros;
+
+    // +zeros shifts in nothing but 0, which the watch must reject
+    zeros = $test$plusargs("zeros");
+    if (!$value$plusargs("watches=%d", watches) || watches < 0 || watches > WATCH_MOST) begin
+      $fatal(1, "no usable +watches given");
+    end
+    for (int w = 0; w < watches; w++) begin
+      if (!$value$plusargs($sformatf("watch%0d=%%s", w), watch_name[w])) begin
+        $fatal(1, "no +watch%0d given", w);
+      end
+      held_zero[w] = 0;
+      held_one[w] = 0;
+    end
 
     cycles = 0;
     for (int k = 0; k < CHAINS; k++) begin
@@ -101,11 +128,18 @@ module pam_scan_tb;
     // scan_out is read and scan_in changed on the falling edge, half a period from either rising edge
     for (int n = 0; n < cycles; n++) begin
       @(negedge clk);
+      for (int w = 0; w < watches; w++) begin
+        if (watched[w] === 1'b0) begin
+          held_zero[w]++;
+        end else if (watched[w] === 1'b1) begin
+          held_one[w]++;
+        end
+      end
       for (int k = 0; k < CHAINS; k++) begin
         seen[k][n] = scan_out[k];
         state[k] = advance(state[k], k);
-        sent[k][n] = state[k][0];
-        scan_in[k] = state[k][0];
+        sent[k][n] = zeros ? 1'b0 : state[k][0];
+        scan_in[k] = sent[k][n];
       end
     end
 
@@ -134,10 +168,20 @@ module pam_scan_tb;
       end
     end
 
+    for (int w = 0; w < watches; w++) begin
+      if (held_zero[w] == 0 || held_one[w] == 0) begin
+        failures++;
+        $error("hold %s: 0 in %0d and 1 in %0d of %0d shift cycles, never %s", watch_name[w], held_zero[w],
+               held_one[w], cycles, held_zero[w] == 0 && held_one[w] == 0 ? "known" : held_zero[w] == 0 ? "0" : "1");
+      end else begin
+        $display("hold %s: 0 in %0d and 1 in %0d of %0d shift cycles", watch_name[w], held_zero[w], held_one[w], cycles);
+      end
+    end
+
     if (failures) begin
-      $display("SCAN FAIL %0d of %0d chains", failures, CHAINS);
+      $display("SCAN FAIL %0d of %0d chains and watched flip-flops", failures, CHAINS + watches);
     end else begin
-      $display("SCAN PASS %0d chains", CHAINS);
+      $display("SCAN PASS %0d chains, %0d watched flip-flops held 0 and 1", CHAINS, watches);
     end
     $finish;
   end
