@@ -15,14 +15,17 @@ if {$stage eq "7_final"} {
 proc net_lengths {nets} {
   set file [file join [file dirname $::report] lengths.txt]
   report_wire_length -net $nets -file $file
-  set lengths {}
+  # drawn wires where the net has them, else its global route
+  set found [dict create]
   set in [open $file]
   foreach line [split [read $in] \n] {
     set fields [regexp -all -inline {\S+} $line]
     if {[llength $fields] < 3 || ![string is double -strict [lindex $fields 2]]} continue
-    lappend lengths [lindex $fields 2]
+    lassign $fields kind net length
+    if {$kind eq "drt:" || ![dict exists $found $net]} { dict set found $net $length }
   }
   close $in
+  set lengths [dict values $found]
   if {![llength $lengths]} { error "no wire lengths read from $file" }
   list [tcl::mathfunc::max {*}$lengths] [tcl::mathop::+ {*}$lengths] [llength $lengths]
 }
