@@ -11,6 +11,6 @@ for key in "$@"; do
   colour=${key%%=*}
   name=${key#*=}
   draw+=(-fill "$colour" -draw "rectangle $x,10 $((x + 18)),28" -fill white -draw "text $((x + 24)),26 '$name'")
-  x=$((x + 36 + 11 * ${#name}))
+  x=$((x + 34 + 9 * ${#name}))
 done
-convert "$in" \( -size "${width}x38" xc:black -font DejaVu-Sans -pointsize 18 "${draw[@]}" \) -append "$out"
+convert "$in" \( -size "${width}x38" xc:black -font DejaVu-Sans -pointsize 15 "${draw[@]}" \) -append "$out"
