@@ -194,7 +194,10 @@ the test or run that covers each case, and its state.
      - No RTL change. ``scan_mode`` multiplexers sit on the port, memory
        block and core reset outputs, and the port release flip-flop is
        cleared from ``rst_n``. The specification now says so.
-     - scan shift simulation through every chain
+     - scan shift simulation through every chain, which also reports
+       that each sequencing flip-flop (``entry_q``, ``block_q``,
+       ``core_q``, ``port_q``) and both synchronizer stages held 0 and 1
+       while shifting, and fails if one did not
    * - R-8
      - The winner is at wx = 0 with s- unscored, so g = +1, and s0 =
        40,000, s1 = s2 = 20,000. D = 20,000 > 0 and

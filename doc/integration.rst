@@ -1,39 +1,67 @@
 Integration notes
 =================
 
-``pam`` is delivered as a flat hard macro for IHP SG13G2 with these views,
-built by ``make views`` into ``build/views``:
+``pam`` is delivered as a flat hard macro for IHP SG13G2. ``make views``
+builds every view from the routed layout into ``build/views``. The small
+text views are also committed in ``views/``, and sign-off checks that they
+equal the ones built from the layout.
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - file
+     - committed
    * - layout
      - ``pam.gds``
+     - no, built
    * - abstract
      - ``pam.lef``
+     - yes
    * - timing, slow corner (1.08 V, 125 C)
      - ``pam_slow.lib``
+     - yes
    * - timing, fast corner (1.32 V, -40 C)
      - ``pam_fast.lib``
-   * - routed netlist
+     - yes
+   * - routed netlist with supply connections, for the chip's LVS
      - ``pam.v``
+     - no, built
    * - parasitics, slow and fast corners
      - ``pam_slow.spef``, ``pam_fast.spef``
+     - no, built
    * - constraints by mode
      - ``sdc/func.sdc``, ``sdc/shift.sdc`` (with ``common.sdc``)
+     - yes
    * - normalizer balance report
      - ``pam_balance.rpt``
+     - yes
 
 Each Liberty view is written in a session with only its own corner
 loaded, from constraints without driving cells, so the fast view carries
-the fast clock-to-output delays.
+the fast clock-to-output delays. The SPEF files come from one extraction
+with the kit's calibrated rules. Each file states its corner in its
+capacitance unit (``*C_UNIT 1.12 PF`` slow, ``0.88 PF`` fast), as
+sign-off defines the corners, and a reader applies it as written.
+
+Three checks of the project compare the views with the layout
+(``make check-views``). The LEF must match the DEF in size, origin and
+every pin's name, direction, layer and shape, carry the supply pins on
+TopMetal1 and obstruct every layer that the block uses. Each Liberty view,
+timed as the chip would time it, must give every port's setup, hold and
+clock-to-output delay within 5 ps of flat timing on the routed netlist
+and SPEF. The one exception is listed there: hold constraints on the AHB
+inputs that the view states up to 40 ps larger than flat timing (the
+view's writer takes delay off a gate whose inputs switch together in min
+analysis), which only asks the chip for more hold. The hand-off netlist,
+SPEF and SDC, read into a fresh timer session, must give the flow's worst
+setup and hold slack at each corner within 5 ps or 0.1% of the period.
 
 Placement and pins
 ------------------
 
-The macro is a rectangle 1.6 wide by 1 tall. The pixel stream enters on
+The macro is 2,272.32 x 1,417.50 um, with its origin at the lower left
+corner, and this outline is fixed. The pixel stream enters on
 the west edge and the result stream leaves on the east edge. AHB-Lite,
 ``irq``, both clocks, both resets and the scan ports are on the south
 edge, with ``clk`` below the west column. Neighbours should be placed to
@@ -44,6 +72,11 @@ Signals are routed on Metal1 to Metal5 inside the macro. The supply grid
 uses horizontal Metal5 and vertical TopMetal1 straps, and the supply pins
 ``VDD`` and ``VSS`` are TopMetal1 straps that run the full height of the
 block. TopMetal2 is left to the chip, which joins the straps from above.
+
+The pins, generated from the LEF and DEF (``make pin-table``), with the
+clock that each is timed against in the constraints:
+
+.. include:: pins.rst
 
 Timing
 ------
@@ -59,7 +92,17 @@ outside the block.
 
 ``hresetn`` must be released synchronously to hclk, as AHB-Lite requires.
 Its recovery and removal are timed against hclk. ``rst_n`` may change at
-any time. Both clocks must run while ``rst_n`` is low.
+any time. Both clocks must run while ``rst_n`` is low. Its assertion
+drops the port handshake flip-flops at once and blocks the SRAMs two clk
+edges later, one edge before the core reset. Its release passes a two-stage
+synchronizer, and the ports follow the core by one edge. While ``rst_n``
+is low, an AHB transfer that reaches the clk domain is answered ERROR,
+with a data phase of 10 hclk cycles once the reset is under way, as the
+interface specification gives. The first pixel beat taken after a clk
+reset is pixel 0 of a tile, so the source restarts its tile with the
+same reset.
+
+The normalizer's latency is fixed at 10 clk cycles.
 
 The design is one flat level, so its sign-off timing is already flat.
 There are no hardened blocks inside it. At the chip level the block's
@@ -70,17 +113,57 @@ Test
 
 ``scan_mode`` and ``scan_en`` are both 0 in functional operation. In shift
 mode both are 1 and both clocks run at 40 ns. There are eight chains from
-``scan_in[k]`` to ``scan_out[k]``. Chain 7 holds the hclk flip-flops and
-chains 0 to 6 the clk flip-flops, so each chain is clocked by one clock
-and needs no lockup latch. ``scan_out`` carries no meaning in functional
-operation. SRAM writes are blocked while ``scan_mode`` is 1.
+``scan_in[k]`` to ``scan_out[k]``, stitched by location after placement.
+Chains 0 to 6 hold 1,429 or 1,430 clk flip-flops each and chain 7 holds
+the 96 hclk flip-flops, so each chain is clocked by one clock and needs
+no lockup latch. ``scan_out`` carries no meaning in functional operation.
+In ``scan_mode`` the clk reset comes straight from ``rst_n`` to the port
+and core flip-flops, past the synchronizer and the sequencing flip-flops,
+and SRAM writes are blocked.
 
 Power
 -----
 
-The static IR-drop limit of 3% per rail applies to the block's own grid,
-fed at its TopMetal1 pins. The chip's grid above must keep its own drop
-within what is left of the chip's budget, because the two drops add.
+The block's supply pins are its TopMetal1 straps, 37 for ``VDD`` and 38
+for ``VSS``, each running the full height. The static IR-drop limit is 3%
+of the supply on each rail, and the block's own grid takes a small share
+of it. Sign-off feeds every strap along its whole length, as a chip grid
+that joins the straps from above would, and gave 0.041% (0.50 mV) in the
+closing sign-off run. Fed only where
+TopMetal2 straps of a chip grid cross the block's straps, at the kit's
+stock TopMetal2 pitch of 75.6 um (one strap of each net every 75.6 um, the
+first ``VDD`` strap 13.6 um above the block's lower edge, ``VSS`` half a
+pitch above it), the drop was 0.042% (0.50 mV, on ``VSS``; layout of
+commit 4a6880a, ``signoff run signoff/pam_feed.toml --only ir``). A chip
+grid of that pitch or closer therefore keeps the block well within its
+share, and the chip's own drop comes on top.
+
+Power at the workload, from sign-off's power check: the testbench's
+workload run on the routed netlist, with activity from a simulation
+without cell delays, so glitches are left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - total
+     - internal and switching
+     - leakage
+     - source
+   * - typical (1.20 V, 25 C)
+     - 52.73 mW
+     - 39.57 mW and 13.15 mW
+     - 0.015 mW
+     - the closing sign-off run
+   * - slow (1.08 V, 125 C)
+     - 43.95 mW
+     - 32.97 mW and 10.91 mW
+     - 0.071 mW
+     - ``signoff run signoff/pam_slow_power.toml --only power``, layout
+       of commit 4a6880a
+
+The SRAM macros take 4.72 mW of the slow figure and the clock network
+7.71 mW.
 
 Timing exceptions
 -----------------
@@ -123,3 +206,23 @@ the last flip-flop of a chain and has no meaning in functional operation,
 as the interface specification states, so no functional value is lost
 when it is read a cycle later. In shift mode the paths are timed at the
 full 40 ns with no exception.
+
+What the views leave out or estimate
+------------------------------------
+
+* The Liberty views hold port arcs at the slow and fast corners only; no
+  typical view is written. Their arcs are compared with flat timing at
+  the constraints' ideal edges and loads only, not over the tables'
+  other slews and loads. Pin capacitance, transition limits, pulse width
+  and minimum period come from the view's writer and were not compared.
+* The hold constraints of the AHB inputs in the views are up to 40 ps
+  larger than flat timing, which is pessimistic.
+* The LEF's obstructions cover each routing layer over the block's whole
+  extent, so the chip can route nothing across the block below
+  TopMetal2. Via layers and antenna figures in the LEF were not checked.
+* The SPEF files scale one nominal extraction to the slow and fast corners
+  through their capacitance unit. Wire resistance is nominal at both.
+* The GDS holds the SRAMs as the kit ships them, which sign-off's DRC and
+  LVS read as black boxes.
+* Power is the workload's, without glitches, and the IR drop is static.
+
