@@ -69,3 +69,43 @@ placed or routed layout, macros aside.
      - 0 (router and deck)
      - 1,121,317
      - ``signoff-3.rst``
+   * - macro rows, as built and with template and middle memories in R2
+     - 57ab320 flow, 3b336e6 netlist
+     - global route
+     - +0.585 (flow), -0.705 (flow)
+     - 0, -1.891
+     - +0.061, +0.060 (flow)
+     - 1,355 and 1,770 tracks over the adjusted capacity
+     -
+     -
+     - ``floorplan-rows.rst``
+   * - lane sums as a carry-save tree, with and without a wire limit
+     - 6d5abff flow
+     - GDS
+     - +0.084, +0.012 (flow)
+     - 0
+     - +0.048, +0.061 (flow)
+     - 0 edges short of tracks
+     - 0 (router)
+     -
+     - ``lane-sums.rst``
+   * - whole sign-off 4, make signoff from a clean checkout
+     - 4a6880a
+     - SIGNOFF PASS, every own check passed
+     - +0.584
+     - 0
+     - +0.097
+     - 0 edges short of tracks
+     - 0 (router and deck)
+     - 1,110,351
+     - ``signoff-4.rst``
+   * - release 1.0, signoff run --release on run 4's build
+     - ecb2e3a
+     - SIGNOFF PASS with planted faults
+     - +0.584
+     - 0
+     - +0.097
+     -
+     - 0 (router and deck)
+     - 1,110,351
+     - ``release-1.0.rst``
