@@ -431,6 +431,31 @@ lanes:
 
 .PHONY: lanes
 
+# the two surviving mutants of the last draw, each proved equal to the RTL in a miter
+FORMAL := $(OWN)/formal
+FORMAL_CASES ?= mutant16 mutant112
+
+formal:
+	tests/formal/run.sh $(FORMAL) $(FORMAL_CASES)
+
+# the proofs must give counterexamples for a port release without the core term and an inverted group term
+formal-fault:
+	mkdir -p $(FORMAL)-fault
+	tests/formal/run.sh $(FORMAL)-fault reset_sync_core lane_group > $(FORMAL)-fault/check.log 2>&1; \
+	  status=$$?; cat $(FORMAL)-fault/check.log; test $$status -eq 1 \
+	  && grep -q "^FAIL reset_sync_core: func:FAIL" $(FORMAL)-fault/check.log \
+	  && grep -q "^FAIL lane_group: .*search:FAIL" $(FORMAL)-fault/check.log
+
+# the watch of the reset sequencing flip-flops must reject a shift of zeros alone
+scan-sim-zeros: $(FLOW)/$(TOP).def
+	mkdir -p $(OWN)/scan-zeros
+	scripts/scan_sim.sh $(FLOW)/$(TOP).v $(FLOW)/4_place.log $(OWN)/scan-zeros +zeros > $(OWN)/scan-zeros/check.log 2>&1; \
+	  status=$$?; grep -E "hold|FAIL" $(OWN)/scan-zeros/check.log; test $$status -eq 1 \
+	  && grep -q "^PASS structure" $(OWN)/scan-zeros/chains.rpt \
+	  && grep -q "hold u_reset_sync.core_q: .* never 1" $(OWN)/scan-zeros/sim.log
+
+.PHONY: formal formal-fault scan-sim-zeros
+
 xcheck: $(FLOW)/$(TOP).def
 	status=0; \
 	scripts/xcheck.sh rtl $(OWN)/xcheck/rtl $(RTL_FILES) || status=1; \

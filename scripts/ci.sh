@@ -33,6 +33,11 @@ done
 # the top-level testbench at four, five and six lanes
 step lanes make lanes
 
+# the proof of the reset sequencer's surviving mutant, and the proofs failing on changed logic;
+# the lane mutant's proof takes about 20 minutes and runs with make formal
+step formal make formal FORMAL_CASES=mutant16
+step formal_fault make formal-fault
+
 # sign-off of the sources: lock, design, bench, coverage and mutants
 step signoff_function signoff run signoff/pam.toml --only lock,design,bench,coverage,mutants
 

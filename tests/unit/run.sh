@@ -25,6 +25,7 @@ case $unit in
   pam_pyramid)    rtl="pam_clock_gate pam_pyramid"; models=$cell_models ;;
   pam_normalizer) rtl="pam_clock_gate pam_normalizer"; models=$cell_models ;;
   pam_sorter)     rtl="pam_sorter"; models="" ;;
+  pam_lane)       rtl="pam_clock_gate pam_lane"; models=$cell_models ;;
   pam_refit)      rtl="pam_refit"; models="" ;;
   pam_smoke)      rtl="$(python3 -c 'import json; print(" ".join(f[4:-3] for f in json.load(open("'"$root"'/design.json"))["files"]))')"
                   models="$sram_models $cell_models" ;;
