@@ -44,7 +44,7 @@ define input_hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(basename $(@F)) changed"; fi
 endef
 
-.PHONY: all synth floorplan scan grid place cts global_route route eco final gds views balance balance-fault \
+.PHONY: all synth floorplan scan grid place cts global_route route repair final gds views balance balance-fault \
 	ci-flow equiv early check check-fault picture clean FORCE
 FORCE:
 
@@ -58,7 +58,7 @@ place: $(FLOW)/4_place.def
 cts: $(FLOW)/5_cts.odb
 global_route: $(FLOW)/6_global_route.odb
 route: $(FLOW)/6_route.odb
-eco: $(FLOW)/6_eco.odb
+repair: $(FLOW)/6_eco.odb
 final: $(FLOW)/$(TOP).def
 gds: $(FLOW)/$(TOP).gds
 
@@ -146,12 +146,107 @@ $(FLOW)/$(TOP).def: $(FLOW)/final.hash
 	cat $(FLOW)/7_final_slack.rpt
 
 # the cells' and SRAMs' own layouts in place of their LEF views
-$(FLOW)/$(TOP).gds: $(FLOW)/$(TOP).def scripts/merge_gds.py
+%/$(TOP).gds: %/$(TOP).def scripts/merge_gds.py
 	$(PYTHON_EXE) scripts/merge_gds.py --def $< --tech $(PLATFORM)/sg13g2.lyt --lef $(TECH_LEF) $(CELL_LEFS) \
-	  --gds $(CELL_GDS) --top $(TOP) --allow-empty '^RM_IHPSG13_1P_BITKIT_' --out $@.part > $(FLOW)/gds.log 2>&1 \
-	  || { tail -20 $(FLOW)/gds.log; rm -f $@.part; exit 1; }
+	  --gds $(CELL_GDS) --top $(TOP) --allow-empty '^RM_IHPSG13_1P_BITKIT_' --out $@.part > $*/gds.log 2>&1 \
+	  || { tail -20 $*/gds.log; rm -f $@.part; exit 1; }
 	mv $@.part $@
-	tail -1 $(FLOW)/gds.log
+	tail -1 $*/gds.log
+
+# release 1.0, rebuilt from its own commit, is the start of release 1.1's functional ECO
+RELEASE_COMMIT := ecb2e3a5de3be37c737bf3e430c49d653b1d3f0c
+START := build/start
+START_FLOW := $(START)/src/build/flow
+START_VIEWS := $(START)/src/build/views
+
+$(START)/src/Makefile:
+	git cat-file -e $(RELEASE_COMMIT)^{commit} || { echo "release 1.0's commit $(RELEASE_COMMIT) is not in this clone"; exit 1; }
+	rm -rf $(START)/src && mkdir -p $(START)/src
+	git archive $(RELEASE_COMMIT) | tar -x -C $(START)/src
+
+# its own make, in a clean environment, with the threads of the release run
+$(START_FLOW)/$(TOP).def $(START_FLOW)/7_final.odb $(START_FLOW)/synth.v $(START_VIEWS)/$(TOP).lef: $(START)/src/Makefile
+	cd $(START)/src && env -i PATH="$$PATH" HOME="$$HOME" PDK_ROOT="$$PDK_ROOT" PDK="$$PDK" FLOW_HOME="$$FLOW_HOME" \
+	  PYTHON_EXE="$(PYTHON_EXE)" make gds views THREADS=4 ROUTE_THREADS=8 > ../make.log 2>&1 || { tail -20 $(START)/make.log; exit 1; }
+
+# the rebuilt start must be the signed-off layout: its database and DEF by hash, its views against those committed
+start: $(START_FLOW)/$(TOP).def
+	cd $(START_FLOW) && sha256sum --check $(CURDIR)/eco/release-1.0.sha256
+	for view in $(TOP).lef $(TOP)_slow.lib $(TOP)_fast.lib $(TOP)_balance.rpt sdc/func.sdc sdc/shift.sdc sdc/common.sdc; do \
+	  cmp $(START)/src/views/$$view $(START_VIEWS)/$$view || exit 1; done
+	@echo "PASS start: release 1.0 rebuilt from $(RELEASE_COMMIT)"
+
+# the RTL of release 1.1: release 1.0's sources with the ECO's patch, which must give this commit's RTL
+ECO := build/eco
+ECO_PATCH := eco/refit.patch
+ECO_SYNTH := $(ECO)/synth
+
+$(ECO)/source.hash: FORCE
+	$(call input_hash,$(ECO_PATCH) $(START)/src/Makefile $(RTL_FILES) tools/synth.tcl $(SDC_FILES))
+
+$(ECO_SYNTH)/synth.v: $(ECO)/source.hash
+	rm -rf $(ECO)/source && mkdir -p $(ECO)/source
+	cd $(START)/src && cp --parents -r $(RTL_FILES) $(RTL_INCLUDES) $(CURDIR)/$(ECO)/source/
+	cd $(ECO)/source && git apply --verbose $(CURDIR)/$(ECO_PATCH)
+	diff -r $(ECO)/source/rtl rtl
+	mkdir -p $(ECO_SYNTH)
+	RTL_FILES="$(addprefix $(ECO)/source/,$(RTL_FILES))" RTL_INCLUDES="$(addprefix $(ECO)/source/,$(RTL_INCLUDES))" \
+	  SYNTH_OUT=$(ECO_SYNTH) $(SYNTH_RUN) > $(ECO_SYNTH)/synth.log 2>&1 || { tail -20 $(ECO_SYNTH)/synth.log; exit 1; }
+	python3 scripts/count_cells.py $@ > $(ECO_SYNTH)/synth_cells.rpt
+
+# registers whose next state changed, and the cones that the patch copies
+$(ECO)/changed.json: $(ECO_SYNTH)/synth.v $(START_FLOW)/synth.v
+	$(call ECO_CHANGED_RUN,$(ECO)/changed,$(START_FLOW)/synth.v,$(ECO_SYNTH)/synth.v,$@.part) > $(ECO)/changed.log 2>&1 \
+	  || { tail -20 $(ECO)/changed.log; exit 1; }
+	mv $@.part $@
+	tail -1 $(ECO)/changed.log
+
+$(ECO)/cones.tcl: $(ECO)/changed.json scripts/eco_cones.py $(START_FLOW)/$(TOP).def
+	python3 scripts/eco_cones.py --old $(START_FLOW)/synth.v --new $(ECO_SYNTH)/synth.v --layout $(START_FLOW)/$(TOP).v \
+	  --liberty $(SLOW_LIBS) --changed $< --tcl $@ --report $(ECO)/cones.json
+
+# the patch on the routed database, then the flow's own repair and finish stages in the ECO's folder
+$(ECO)/patch.hash: $(ECO)/cones.tcl FORCE
+	$(call input_hash,$(START_FLOW)/7_final.odb $(ECO)/cones.tcl flow/eco_patch.tcl $(LAYOUT_COMMON))
+
+$(ECO)/6_route.odb: $(ECO)/patch.hash
+	cp $(START_FLOW)/7_final.odb $(ECO)/start.odb
+	FLOW=$(ECO) ECO_CONES=$(ECO)/cones.tcl THREADS=$(ROUTE_THREADS) $(call LAYOUT_RUN,flow/eco_patch.tcl) \
+	  > $(ECO)/6_route.log 2>&1 || { tail -30 $(ECO)/6_route.log; exit 1; }
+	head -1 $(ECO)/patch.rpt
+
+$(ECO)/eco.hash: $(ECO)/6_route.odb FORCE
+	$(call input_hash,$(ECO)/6_route.odb flow/eco.tcl $(LAYOUT_COMMON))
+
+$(ECO)/6_eco.odb: $(ECO)/eco.hash
+	FLOW=$(ECO) THREADS=$(ROUTE_THREADS) $(call LAYOUT_RUN,flow/eco.tcl) > $(ECO)/6_eco.log 2>&1 || { tail -30 $(ECO)/6_eco.log; exit 1; }
+	cat $(ECO)/6_eco_timing.rpt | head -10
+
+$(ECO)/final.hash: $(ECO)/6_eco.odb FORCE
+	$(call input_hash,$(ECO)/6_eco.odb flow/finish.tcl flow/final_slack.tcl $(LAYOUT_COMMON))
+
+$(ECO)/$(TOP).def: $(ECO)/final.hash
+	FLOW=$(ECO) THREADS=$(ROUTE_THREADS) $(call LAYOUT_RUN,flow/finish.tcl) > $(ECO)/7_final.log 2>&1 || { tail -30 $(ECO)/7_final.log; exit 1; }
+	for corner in slow fast; do \
+	  FLOW=$(ECO) SLACK_CORNER=$$corner SLACK_OUT=$(ECO)/7_final_slack_$$corner.rpt $(call LAYOUT_RUN,flow/final_slack.tcl) \
+	    > $(ECO)/7_final_slack_$$corner.log 2>&1 || { tail -20 $(ECO)/7_final_slack_$$corner.log; exit 1; }; \
+	done
+	cat $(ECO)/7_final_slack_slow.rpt $(ECO)/7_final_slack_fast.rpt > $(ECO)/7_final_slack.rpt
+	cat $(ECO)/7_final_slack.rpt
+
+# the scan chains as stitched in release 1.0, less the flip-flops that the patch removed
+$(ECO)/stitch.log: $(ECO)/$(TOP).def scripts/eco_stitch.py scripts/scan_chains.py
+	python3 scripts/scan_chains.py $(START_FLOW)/$(TOP).v --stitch-log $(START_FLOW)/4_place.log --plusargs /dev/null \
+	  --order $(ECO)/start_chains.order --report $(ECO)/start_chains.rpt > /dev/null
+	python3 scripts/eco_stitch.py --order $(ECO)/start_chains.order --stitch-log $(START_FLOW)/4_place.log \
+	  --removed $(ECO)/cones.json --out $@
+
+eco: $(ECO)/$(TOP).gds $(ECO)/stitch.log
+
+.PHONY: start eco
+
+# the layout that the views, the checks and sign-off read
+LAYOUT := $(ECO)
 
 # hand-off views
 VIEWS := build/views
@@ -164,26 +259,26 @@ export VIEWS VIEW_SDC
 views: $(VIEW_FILES)
 	ls -l $(VIEW_FILES)
 
-$(VIEWS)/$(TOP).gds: $(FLOW)/$(TOP).gds
+$(VIEWS)/$(TOP).gds: $(LAYOUT)/$(TOP).gds
 	@mkdir -p $(@D)
 	cp $< $@
 
 # the netlist with supply connections, for the chip's LVS
-$(VIEWS)/$(TOP).v: $(FLOW)/$(TOP).def
+$(VIEWS)/$(TOP).v: $(LAYOUT)/$(TOP).def
 	@mkdir -p $(@D)
-	cp $(FLOW)/$(TOP)_supply.v $@
+	cp $(LAYOUT)/$(TOP)_supply.v $@
 
-$(VIEWS)/$(TOP)_slow.spef $(VIEWS)/$(TOP)_fast.spef: $(VIEWS)/%: $(FLOW)/$(TOP).def
+$(VIEWS)/$(TOP)_slow.spef $(VIEWS)/$(TOP)_fast.spef: $(VIEWS)/%: $(LAYOUT)/$(TOP).def
 	@mkdir -p $(@D)
-	cp $(FLOW)/$* $@
+	cp $(LAYOUT)/$* $@
 
 $(VIEWS)/sdc/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS)/$(TOP).lef: $(FLOW)/$(TOP).def flow/abstract.tcl
+$(VIEWS)/$(TOP).lef: $(LAYOUT)/$(TOP).def flow/abstract.tcl
 	@mkdir -p $(@D)
-	$(call LAYOUT_RUN,flow/abstract.tcl) > $(VIEWS)/abstract.log 2>&1 || { tail -20 $(VIEWS)/abstract.log; exit 1; }
+	FLOW=$(LAYOUT) $(call LAYOUT_RUN,flow/abstract.tcl) > $(VIEWS)/abstract.log 2>&1 || { tail -20 $(VIEWS)/abstract.log; exit 1; }
 	sed -i '1s|^.*generated-by:.*$$|# generated by make views from the routed layout|' $@
 
 # the models' constraints leave out set_driving_cell
@@ -194,8 +289,8 @@ $(VIEWS)/model/common.sdc: constraints/common.sdc
 $(VIEW_SDC): constraints/func.sdc $(VIEWS)/model/common.sdc
 	sed 's|constraints/common.sdc|$(VIEWS)/model/common.sdc|' $< > $@
 
-$(VIEWS)/$(TOP)_%.lib: $(FLOW)/$(TOP).def $(VIEW_SDC) flow/timing_model.tcl
-	VIEW_CORNER=$* $(call LAYOUT_RUN,flow/timing_model.tcl) > $(VIEWS)/model_$*.log 2>&1 || { tail -20 $(VIEWS)/model_$*.log; exit 1; }
+$(VIEWS)/$(TOP)_%.lib: $(LAYOUT)/$(TOP).def $(VIEW_SDC) flow/timing_model.tcl
+	VIEW_CORNER=$* FLOW=$(LAYOUT) $(call LAYOUT_RUN,flow/timing_model.tcl) > $(VIEWS)/model_$*.log 2>&1 || { tail -20 $(VIEWS)/model_$*.log; exit 1; }
 	sed -i '1s|^.*generated-by:.*$$|/* generated by make views from the routed layout */|' $@
 
 # normalizer balance on the routed netlist at the slow corner
@@ -203,50 +298,56 @@ BALANCE_RUN = BALANCE_NETLIST=$(1) BALANCE_SPEF=$(2) BALANCE_REPORT=$(3) $(TIMER
 
 balance: $(VIEWS)/$(TOP)_balance.rpt
 
-$(VIEWS)/$(TOP)_balance.rpt: $(FLOW)/$(TOP).def scripts/balance.tcl
+$(VIEWS)/$(TOP)_balance.rpt: $(LAYOUT)/$(TOP).def scripts/balance.tcl
 	@mkdir -p $(@D)
-	$(call BALANCE_RUN,$(FLOW)/$(TOP).v,$(FLOW)/$(TOP)_slow.spef,$@) > $(VIEWS)/balance.log 2>&1; \
+	$(call BALANCE_RUN,$(LAYOUT)/$(TOP).v,$(LAYOUT)/$(TOP)_slow.spef,$@) > $(VIEWS)/balance.log 2>&1; \
 	  status=$$?; tail -12 $@ 2>/dev/null || tail -20 $(VIEWS)/balance.log; test $$status -eq 0
 
 # the same report as an own check, written beside the other checks
 balance-check:
 	@mkdir -p $(OWN)
-	$(call BALANCE_RUN,$(FLOW)/$(TOP).v,$(FLOW)/$(TOP)_slow.spef,$(OWN)/balance.rpt) > $(OWN)/balance.log 2>&1; \
+	$(call BALANCE_RUN,$(LAYOUT)/$(TOP).v,$(LAYOUT)/$(TOP)_slow.spef,$(OWN)/balance.rpt) > $(OWN)/balance.log 2>&1; \
 	  status=$$?; tail -12 $(OWN)/balance.rpt 2>/dev/null || tail -20 $(OWN)/balance.log; test $$status -eq 0
 
 .PHONY: balance-check
 
 # the report must fail with 0.3 pF on each divisor output of stage 5, which pushes stage 6 past the period
-balance-fault: $(FLOW)/$(TOP).def
-	mkdir -p $(FLOW)/fault
-	python3 scripts/load_nets.py $(FLOW)/$(TOP)_slow.spef 'u_normalizer\.stage5_divisor' 0.3 $(FLOW)/fault/heavy.spef
-	$(call BALANCE_RUN,$(FLOW)/$(TOP).v,$(FLOW)/fault/heavy.spef,$(FLOW)/fault/balance.rpt) > $(FLOW)/fault/balance.log 2>&1; \
-	  status=$$?; cat $(FLOW)/fault/balance.rpt; test $$status -eq 1 && grep -q "^FAIL" $(FLOW)/fault/balance.rpt
+balance-fault: $(LAYOUT)/$(TOP).def
+	mkdir -p $(LAYOUT)/fault
+	python3 scripts/load_nets.py $(LAYOUT)/$(TOP)_slow.spef 'u_normalizer\.stage5_divisor' 0.3 $(LAYOUT)/fault/heavy.spef
+	$(call BALANCE_RUN,$(LAYOUT)/$(TOP).v,$(LAYOUT)/fault/heavy.spef,$(LAYOUT)/fault/balance.rpt) > $(LAYOUT)/fault/balance.log 2>&1; \
+	  status=$$?; cat $(LAYOUT)/fault/balance.rpt; test $$status -eq 1 && grep -q "^FAIL" $(LAYOUT)/fault/balance.rpt
 
 # checks
 equiv: $(FLOW)/4_place.def
 	$(call EQUIV_RUN,$(FLOW)/equiv,$(FLOW)/4_place.v)
 
+# the flow from the RTL has its own configuration; the release is the ECO's
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
+RELEASE_CONFIG ?= signoff/$(TOP)_eco.toml
 
 early: $(FLOW)/4_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/4_place.def
 
-check: $(FLOW)/4_place.def
-	CHECK_PART=floorplan $(call VIEW_RUN,scripts/check_floorplan.tcl) > $(FLOW)/check_floorplan.log 2>&1; \
-	  status=$$?; grep -E "^(PASS|FAIL)" $(FLOW)/check_floorplan.log; test $$status -eq 0
-	CHECK_PART=placed $(call VIEW_RUN,scripts/check_floorplan.tcl) > $(FLOW)/check_placed.log 2>&1; \
-	  status=$$?; grep -E "^(PASS|FAIL)" $(FLOW)/check_placed.log; test $$status -eq 0
+# floorplan and scan rules on the placed layout; the released layout's placement is release 1.0's
+CHECK_FLOW ?= $(START_FLOW)
+
+check: $(CHECK_FLOW)/4_place.def
+	CHECK_DEF=$(CHECK_FLOW)/2_scan.def CHECK_PART=floorplan $(call VIEW_RUN,scripts/check_floorplan.tcl) \
+	  > $(CHECK_FLOW)/check_floorplan.log 2>&1; status=$$?; grep -E "^(PASS|FAIL)" $(CHECK_FLOW)/check_floorplan.log; test $$status -eq 0
+	CHECK_DEF=$(CHECK_FLOW)/4_place.def CHECK_PART=placed $(call VIEW_RUN,scripts/check_floorplan.tcl) \
+	  > $(CHECK_FLOW)/check_placed.log 2>&1; status=$$?; grep -E "^(PASS|FAIL)" $(CHECK_FLOW)/check_placed.log; test $$status -eq 0
 
 # the check must reject a layout with one SRAM turned
-check-fault: $(FLOW)/4_place.def
-	mkdir -p $(FLOW)/fault
-	python3 scripts/turn_macro.py $(FLOW)/4_place.def $(FLOW)/fault/turned_macro.def
-	CHECK_DEF=$(FLOW)/fault/turned_macro.def $(call VIEW_RUN,scripts/check_floorplan.tcl) > $(FLOW)/fault/check.log 2>&1; \
-	  status=$$?; grep "^FAIL" $(FLOW)/fault/check.log; test $$status -eq 1 && grep -q "^FAIL macro u_full_mem0 orientation" $(FLOW)/fault/check.log
+check-fault: $(CHECK_FLOW)/4_place.def
+	mkdir -p $(CHECK_FLOW)/fault
+	python3 scripts/turn_macro.py $(CHECK_FLOW)/4_place.def $(CHECK_FLOW)/fault/turned_macro.def
+	CHECK_DEF=$(CHECK_FLOW)/fault/turned_macro.def $(call VIEW_RUN,scripts/check_floorplan.tcl) > $(CHECK_FLOW)/fault/check.log 2>&1; \
+	  status=$$?; grep "^FAIL" $(CHECK_FLOW)/fault/check.log; test $$status -eq 1 && grep -q "^FAIL macro u_full_mem0 orientation" $(CHECK_FLOW)/fault/check.log
 
 # one make run, so every check reads the same placed layout
-ci-flow: equiv early check check-fault
+ci-flow: equiv early
+	$(MAKE) check check-fault CHECK_FLOW=$(FLOW)
 
 # the small text views are committed, and sign-off compares them with the ones just built
 COMMITTED_VIEWS := views
@@ -257,11 +358,11 @@ update-views: views
 
 .PHONY: update-views
 
-picture: $(FLOW)/$(TOP).png
+picture: $(LAYOUT)/$(TOP).png
 
-$(FLOW)/$(TOP).png: $(FLOW)/$(TOP).def flow/picture.tcl
-	PICTURE_DEF=$< PICTURE=$@ PICTURE_WIDTH=900 $(call PICTURE_RUN,flow/picture.tcl) > $(FLOW)/picture.log 2>&1 \
-	  || { tail -20 $(FLOW)/picture.log; exit 1; }
+$(LAYOUT)/$(TOP).png: $(LAYOUT)/$(TOP).def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE=$@ PICTURE_WIDTH=900 $(call PICTURE_RUN,flow/picture.tcl) > $(LAYOUT)/picture.log 2>&1 \
+	  || { tail -20 $(LAYOUT)/picture.log; exit 1; }
 
 # placement with cells coloured by unit, the colours those of the viewer's highlight groups 0 to 7
 UNIT_KEYS := '\#00ff00=lanes' '\#ffff00=window' '\#00ffff=sequencer' '\#ff00ff=pyramid and ingest' \
@@ -275,17 +376,17 @@ $(FLOW)/$(TOP)_units.png: $(FLOW)/4_place.def flow/units_picture.tcl scripts/leg
 	scripts/legend.sh $(FLOW)/units_plain.png $@ $(UNIT_KEYS)
 
 # read data of the memories that face band B, and the template row to the lanes, on the routed layout
-measure: $(FLOW)/broadcast.rpt
+measure: $(LAYOUT)/broadcast.rpt
 
-$(FLOW)/broadcast.rpt: $(FLOW)/$(TOP).def flow/broadcast.tcl
-	MEASURE_STAGE=7_final MEASURE_REPORT=$@ $(call LAYOUT_RUN,flow/broadcast.tcl) > $(FLOW)/broadcast.log 2>&1 \
-	  || { tail -20 $(FLOW)/broadcast.log; rm -f $@; exit 1; }
+$(LAYOUT)/broadcast.rpt: $(LAYOUT)/$(TOP).def flow/broadcast.tcl
+	MEASURE_STAGE=7_final MEASURE_REPORT=$@ FLOW=$(LAYOUT) $(call LAYOUT_RUN,flow/broadcast.tcl) > $(LAYOUT)/broadcast.log 2>&1 \
+	  || { tail -20 $(LAYOUT)/broadcast.log; rm -f $@; exit 1; }
 
 # the ten worst setup paths at the slow corner and five worst hold paths at the fast one, with their units
-paths: $(FLOW)/paths.rpt
+paths: $(LAYOUT)/paths.rpt
 
-$(FLOW)/paths.rpt: $(FLOW)/$(TOP).def flow/paths.tcl
-	PATHS_REPORT=$@ $(call LAYOUT_RUN,flow/paths.tcl) > $(FLOW)/paths.log 2>&1 || { tail -20 $(FLOW)/paths.log; rm -f $@; exit 1; }
+$(LAYOUT)/paths.rpt: $(LAYOUT)/$(TOP).def flow/paths.tcl
+	PATHS_REPORT=$@ FLOW=$(LAYOUT) $(call LAYOUT_RUN,flow/paths.tcl) > $(LAYOUT)/paths.log 2>&1 || { tail -20 $(LAYOUT)/paths.log; rm -f $@; exit 1; }
 
 .PHONY: picture-units measure paths
 
@@ -307,15 +408,15 @@ export CELL_MODELS SRAM_MODELS
 # hand-off views against the routed layout
 VIEW_CHECKS := $(OWN)/views
 
-CHECK_LEF_RUN = python3 scripts/check_lef.py --lef $(1) --def $(FLOW)/$(TOP).def --tech-lef $(TECH_LEF) --cell-lefs $(CELL_LEFS)
+CHECK_LEF_RUN = python3 scripts/check_lef.py --lef $(1) --def $(LAYOUT)/$(TOP).def --tech-lef $(TECH_LEF) --cell-lefs $(CELL_LEFS)
 
-check-lef: $(VIEWS)/$(TOP).lef $(FLOW)/$(TOP).def
+check-lef: $(VIEWS)/$(TOP).lef $(LAYOUT)/$(TOP).def
 	@mkdir -p $(VIEW_CHECKS)
 	$(call CHECK_LEF_RUN,$(VIEWS)/$(TOP).lef) > $(VIEW_CHECKS)/lef.log 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL)" $(VIEW_CHECKS)/lef.log || tail -5 $(VIEW_CHECKS)/lef.log; test $$status -eq 0
 
 # the check must reject a LEF with pix_valid two tracks along its edge
-check-lef-fault: $(VIEWS)/$(TOP).lef $(FLOW)/$(TOP).def
+check-lef-fault: $(VIEWS)/$(TOP).lef $(LAYOUT)/$(TOP).def
 	mkdir -p $(VIEW_CHECKS)/fault
 	python3 scripts/move_lef_pin.py $(VIEWS)/$(TOP).lef $(VIEW_CHECKS)/fault/moved_pin.lef pix_valid --dy 0.84
 	$(call CHECK_LEF_RUN,$(VIEW_CHECKS)/fault/moved_pin.lef) > $(VIEW_CHECKS)/fault/lef.log 2>&1; \
@@ -359,7 +460,7 @@ check-liberty-fault: $(VIEW_CHECKS)/flat_slow.txt $(VIEW_CHECKS)/$(TOP)_model.v 
 
 # the hand-off netlist, SPEF and constraints in a fresh timer session against the flow's final report
 SLACK_RUN = SLACK_CORNER=$(1) SLACK_MODE=$(2) SLACK_NETLIST=$(VIEWS)/$(TOP).v SLACK_SPEF=$(3) SLACK_SDC=$(VIEWS)/sdc/$(2).sdc \
-	SLACK_REPORT=$(FLOW)/7_final_slack.rpt $(TIMER) -no_init -no_splash -exit scripts/check_slack.tcl
+	SLACK_REPORT=$(LAYOUT)/7_final_slack.rpt $(TIMER) -no_init -no_splash -exit scripts/check_slack.tcl
 
 check-slack: $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_slow.spef $(VIEWS)/$(TOP)_fast.spef $(addprefix $(VIEWS)/sdc/,$(notdir $(SDC_FILES)))
 	@mkdir -p $(VIEW_CHECKS)
@@ -372,7 +473,7 @@ check-slack: $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_slow.spef $(VIEWS)/$(TOP)_fast.sp
 # the check must reject parasitics in which the heaviest net of the worst setup path is twice as heavy
 check-slack-fault: $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_slow.spef $(VIEWS)/sdc/func.sdc
 	mkdir -p $(VIEW_CHECKS)/fault
-	python3 scripts/scale_spef_net.py --report $(FLOW)/7_final_timing.rpt --scene func_slow --factor 2 \
+	python3 scripts/scale_spef_net.py --report $(LAYOUT)/7_final_timing.rpt --scene func_slow --factor 2 \
 	  $(VIEWS)/$(TOP)_slow.spef $(VIEW_CHECKS)/fault/heavy_net.spef
 	$(call SLACK_RUN,slow,func,$(VIEW_CHECKS)/fault/heavy_net.spef) > $(VIEW_CHECKS)/fault/slack.log 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL)" $(VIEW_CHECKS)/fault/slack.log; test $$status -eq 1 \
@@ -384,8 +485,8 @@ check-views-fault: check-lef-fault check-liberty-fault check-slack-fault
 # the pin table of the integration notes
 PIN_TABLE ?= doc/pins.rst
 
-pin-table: $(VIEWS)/$(TOP).lef $(FLOW)/$(TOP).def
-	python3 scripts/pin_table.py --lef $(VIEWS)/$(TOP).lef --def $(FLOW)/$(TOP).def --tech-lef $(TECH_LEF) \
+pin-table: $(VIEWS)/$(TOP).lef $(LAYOUT)/$(TOP).def
+	python3 scripts/pin_table.py --lef $(VIEWS)/$(TOP).lef --def $(LAYOUT)/$(TOP).def --tech-lef $(TECH_LEF) \
 	  --sdc constraints/func.sdc --out $(PIN_TABLE)
 
 # IR drop fed only where TopMetal2 straps of a chip grid (the kit's stock grid: 75.6 um, first VDD strap
@@ -393,35 +494,35 @@ pin-table: $(VIEWS)/$(TOP).lef $(FLOW)/$(TOP).def
 FEED_PITCH ?= 75.6
 FEED_OFFSET ?= 13.6
 
-signoff/$(TOP)_feed.toml: $(FLOW)/$(TOP).def scripts/strap_feed.py
-	python3 scripts/strap_feed.py --def $< --pitch $(FEED_PITCH) --offset $(FEED_OFFSET) --include signoff/$(TOP).toml --out $@
+signoff/$(TOP)_feed.toml: $(LAYOUT)/$(TOP).def scripts/strap_feed.py
+	python3 scripts/strap_feed.py --def $< --pitch $(FEED_PITCH) --offset $(FEED_OFFSET) --include $(RELEASE_CONFIG) --out $@
 
 ir-feed: signoff/$(TOP)_feed.toml
-	signoff run $< --only ir -D layout=$(FLOW) --out $(OWN)/ir-feed
+	signoff run $< --only ir -D layout=$(LAYOUT) --out $(OWN)/ir-feed
 
 .PHONY: check-lef check-lef-fault check-liberty check-liberty-fault check-slack check-slack-fault check-views \
 	check-views-fault pin-table ir-feed
 
-scan-sim: $(FLOW)/$(TOP).def
-	scripts/scan_sim.sh $(FLOW)/$(TOP).v $(FLOW)/4_place.log $(OWN)/scan
+scan-sim: $(LAYOUT)/$(TOP).def
+	scripts/scan_sim.sh $(LAYOUT)/$(TOP).v $(LAYOUT)/stitch.log $(OWN)/scan
 
 # the check must reject a netlist with chain 3 cut in the middle
-scan-sim-fault: $(FLOW)/$(TOP).def
+scan-sim-fault: $(LAYOUT)/$(TOP).def
 	mkdir -p $(OWN)/scan-fault
-	python3 scripts/scan_chains.py $(FLOW)/$(TOP).v --stitch-log $(FLOW)/4_place.log --plusargs /dev/null \
+	python3 scripts/scan_chains.py $(LAYOUT)/$(TOP).v --stitch-log $(LAYOUT)/stitch.log --plusargs /dev/null \
 	  --order $(OWN)/scan-fault/good.order --report $(OWN)/scan-fault/good.rpt > /dev/null || true
-	python3 scripts/break_chain.py $(FLOW)/$(TOP).v $(OWN)/scan-fault/good.order 3 $(OWN)/scan-fault/cut.v
-	scripts/scan_sim.sh $(OWN)/scan-fault/cut.v $(FLOW)/4_place.log $(OWN)/scan-fault > $(OWN)/scan-fault/check.log 2>&1; \
+	python3 scripts/break_chain.py $(LAYOUT)/$(TOP).v $(OWN)/scan-fault/good.order 3 $(OWN)/scan-fault/cut.v
+	scripts/scan_sim.sh $(OWN)/scan-fault/cut.v $(LAYOUT)/stitch.log $(OWN)/scan-fault > $(OWN)/scan-fault/check.log 2>&1; \
 	  status=$$?; grep -E "FAIL|chain 3" $(OWN)/scan-fault/check.log; test $$status -eq 1 \
 	  && grep -q "^FAIL chain 3" $(OWN)/scan-fault/chains.rpt && grep -q "chain 3: .* bits wrong" $(OWN)/scan-fault/sim.log
 
 # a planted fault for sign-off: chain 3 of the final netlist cut in the middle, in place
 plant-cut-chain:
 	mkdir -p $(OWN)/plant
-	python3 scripts/scan_chains.py $(FLOW)/$(TOP).v --stitch-log $(FLOW)/4_place.log --plusargs /dev/null \
+	python3 scripts/scan_chains.py $(LAYOUT)/$(TOP).v --stitch-log $(LAYOUT)/stitch.log --plusargs /dev/null \
 	  --order $(OWN)/plant/good.order --report $(OWN)/plant/good.rpt > /dev/null || true
-	python3 scripts/break_chain.py $(FLOW)/$(TOP).v $(OWN)/plant/good.order 3 $(OWN)/plant/cut.v
-	mv $(OWN)/plant/cut.v $(FLOW)/$(TOP).v
+	python3 scripts/break_chain.py $(LAYOUT)/$(TOP).v $(OWN)/plant/good.order 3 $(OWN)/plant/cut.v
+	mv $(OWN)/plant/cut.v $(LAYOUT)/$(TOP).v
 
 .PHONY: scan-sim scan-sim-fault plant-cut-chain
 
@@ -447,19 +548,19 @@ formal-fault:
 	  && grep -q "^FAIL lane_group: .*search:FAIL" $(FORMAL)-fault/check.log
 
 # the watch of the reset sequencing flip-flops must reject a shift of zeros alone
-scan-sim-zeros: $(FLOW)/$(TOP).def
+scan-sim-zeros: $(LAYOUT)/$(TOP).def
 	mkdir -p $(OWN)/scan-zeros
-	scripts/scan_sim.sh $(FLOW)/$(TOP).v $(FLOW)/4_place.log $(OWN)/scan-zeros +zeros > $(OWN)/scan-zeros/check.log 2>&1; \
+	scripts/scan_sim.sh $(LAYOUT)/$(TOP).v $(LAYOUT)/stitch.log $(OWN)/scan-zeros +zeros > $(OWN)/scan-zeros/check.log 2>&1; \
 	  status=$$?; grep -E "hold|FAIL" $(OWN)/scan-zeros/check.log; test $$status -eq 1 \
 	  && grep -q "^PASS structure" $(OWN)/scan-zeros/chains.rpt \
 	  && grep -q "hold u_reset_sync.core_q: .* never 1" $(OWN)/scan-zeros/sim.log
 
 .PHONY: formal formal-fault scan-sim-zeros
 
-xcheck: $(FLOW)/$(TOP).def
+xcheck: $(LAYOUT)/$(TOP).def
 	status=0; \
 	scripts/xcheck.sh rtl $(OWN)/xcheck/rtl $(RTL_FILES) || status=1; \
-	scripts/xcheck.sh gate $(OWN)/xcheck/netlist $(FLOW)/$(TOP).v || status=1; \
+	scripts/xcheck.sh gate $(OWN)/xcheck/netlist $(LAYOUT)/$(TOP).v || status=1; \
 	exit $$status
 
 # the check must reject RTL whose result buffer count has no reset
@@ -480,8 +581,8 @@ OWN_CHECKS := scan-sim xcheck balance-check check check-lef check-liberty check-
 
 signoff:
 	@mkdir -p $(OWN) && rm -f $(SIGNOFF_STEPS)
-	$(MAKE) gds views measure paths; echo "layout $$?" >> $(SIGNOFF_STEPS)
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS); echo "signoff $$?" >> $(SIGNOFF_STEPS)
+	$(MAKE) start eco views measure paths; echo "layout $$?" >> $(SIGNOFF_STEPS)
+	signoff run $(RELEASE_CONFIG) $(SIGNOFF_ARGS); echo "signoff $$?" >> $(SIGNOFF_STEPS)
 	for check in $(OWN_CHECKS); do $(MAKE) $$check; echo "$$check $$?" >> $(SIGNOFF_STEPS); done
 	@awk '{ print ($$2 == 0 ? "PASS " : "FAIL ") $$1 } $$2 != 0 { failed++ } END { exit (NR != 9 || failed > 0) }' $(SIGNOFF_STEPS)
 
