@@ -189,16 +189,13 @@ def refit_axis(s_minus, s0, s_plus, far=None):
     g = 1 if s_minus is None else -1
     s1, s2 = far
     d = s0 - 2 * s1 + s2
-    # a parabola that does not open downwards has no peak. The fit then takes the limit that the
-    # downward ones reach as d rises to 0 with s0 and s1 held, and three equal scores give 0
+    # away from the range's ends the peak lies within half a pixel of the winner on the scored side,
+    # and at an end the record must stay in the range. A fit without a peak, or with its peak on the
+    # unscored side, therefore gives 0
     if d >= 0:
-        if s1 < s0:
-            return -g * REFIT_LIMIT, 1
-        if s1 == s0 == s2:
-            return 0, 1
-        return g * REFIT_LIMIT, 1
-    f = g * _trunc_div(8 * (3 * s0 - 4 * s1 + s2), d)
-    return _limit(f), 1
+        return 0, 1
+    f = _trunc_div(8 * (3 * s0 - 4 * s1 + s2), d)
+    return g * min(max(f, 0), REFIT_LIMIT), 1
 
 
 def refit(winner, full_windows, full_scores):

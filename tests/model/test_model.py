@@ -1,3 +1,4 @@
+import math
 import os
 import random
 import sys
@@ -83,49 +84,80 @@ def test_refit_sub_pixel():
     assert model.refit_axis(59640, 59840, 58040) == (-6, 0)
     assert model.refit_axis(100, 100, 100) == (0, 0)
     assert model.refit_axis(59840, 59840, 0) == (-8, 0)
-    # one-sided fits are limited to 8 sixteenths, here D = -1 and 8 (3 s0 - 4 s1 + s2) = 152
-    assert model.refit_axis(None, 100, 0, far=(90, 79)) == (-8, 1)
-    assert model.refit_axis(0, 100, None, far=(90, 79)) == (8, 1)
+
+
+def one_sided(g, s0, s1, s2):
+    side = (None, s0, 0) if g == 1 else (0, s0, None)
+    return model.refit_axis(*side, far=(s1, s2))
+
+
+def test_refit_one_sided_scored_side():
+    for g in (1, -1):
+        # D = -2,000 and 3 s0 - 4 s1 + s2 = -1,600: trunc(6.4)
+        assert one_sided(g, 59840, 59640, 57440) == (6 * g, 1)
+        # D = -9,998 and -9,996: trunc(7.998)
+        assert one_sided(g, 40000, 39999, 30000) == (7 * g, 1)
+        # a tie s1 = s0 puts the peak half way, exactly on the limit
+        assert one_sided(g, 40000, 40000, 30000) == (8 * g, 1)
+        # D = -5,000 and -25,000: trunc(40), limited
+        assert one_sided(g, 40000, 50000, 55000) == (8 * g, 1)
+
+
+def test_refit_one_sided_unscored_side():
+    for g in (1, -1):
+        # D = -20,000 and 3 s0 - 4 s1 + s2 = 10,000 put the peak on the unscored side
+        assert one_sided(g, 60000, 45000, 10000) == (0, 1)
+        # D = -1 and 19 would give trunc(-152)
+        assert one_sided(g, 100, 90, 79) == (0, 1)
+        assert one_sided(g, 40000, 30000, 19999) == (0, 1)
+        # 3 s0 - 4 s1 + s2 = 0 puts the peak on the winner
+        assert one_sided(g, 40000, 35000, 20000) == (0, 1)
 
 
 def test_refit_one_sided_no_peak():
-    # D = 20,000 > 0, so the scores fall off convexly and the peak lies on the unscored side
-    assert model.refit_axis(None, 40000, 0, far=(20000, 20000)) == (-8, 1)
-    assert model.refit_axis(0, 40000, None, far=(20000, 20000)) == (8, 1)
-    # D = 0 with s1 < s0
-    assert model.refit_axis(None, 40000, 0, far=(30000, 20000)) == (-8, 1)
-    assert model.refit_axis(0, 40000, None, far=(30000, 20000)) == (8, 1)
-    # D = -1 gives 8 (3 s0 - 4 s1 + s2) / D = -159,992, limited
-    assert model.refit_axis(None, 40000, 0, far=(30000, 19999)) == (-8, 1)
-    assert model.refit_axis(0, 40000, None, far=(30000, 19999)) == (8, 1)
-    # D = -20,000 gives trunc(8 x 10,000 / -20,000) = -4, and a tie s1 = s0 puts the peak half way
-    assert model.refit_axis(None, 60000, 0, far=(45000, 10000)) == (-4, 1)
-    assert model.refit_axis(0, 60000, None, far=(45000, 10000)) == (4, 1)
-    assert model.refit_axis(None, 40000, 0, far=(40000, 30000)) == (8, 1)
-    # three equal scores, as on a flat tile
-    assert model.refit_axis(None, 500, 0, far=(500, 500)) == (0, 1)
-    assert model.refit_axis(0, 500, None, far=(500, 500)) == (0, 1)
-    # s1 >= s0, which a winner meets only in a tie, gives +8 g unless all three are equal
-    assert model.refit_axis(None, 500, 0, far=(500, 501)) == (8, 1)
-    assert model.refit_axis(0, 500, None, far=(600, 700)) == (-8, 1)
+    for g in (1, -1):
+        # D = 20,000 > 0, scores falling off convexly
+        assert one_sided(g, 40000, 20000, 20000) == (0, 1)
+        # D = 0 with s1 < s0
+        assert one_sided(g, 40000, 30000, 20000) == (0, 1)
+        # three equal scores, as on a flat tile
+        assert one_sided(g, 500, 500, 500) == (0, 1)
+        # s1 >= s0, which a winner meets only in a tie
+        assert one_sided(g, 500, 500, 501) == (0, 1)
+        assert one_sided(g, 500, 600, 700) == (0, 1)
+
+
+def test_refit_one_sided_failing_cases():
+    # true y 17.2 with r^2 falling as a Gaussian of 1 px: D = -17,967 and 3 s0 - 4 s1 + s2 = 15,333
+    # would give trunc(-6.8), a y field of 10
+    assert model.refit_axis(None, 64237, 0, far=(47587, 12970)) == (0, 1)
+    # a peak on the winner with a narrower fall-off, D = 8,409
+    assert model.refit_axis(None, 65535, 0, far=(30003, 2880)) == (0, 1)
+
+    # the same in the full windows of the middle level's best two, (8, 9) and (9, 9)
+    windows = [model.window_offsets(*model.window_centre(x, y, 2)) for x, y in ((8, 9), (9, 9))]
+    scores = {}
+    for window in windows:
+        for x, y in window:
+            scores[(x, y)] = round(65535 * math.exp(-((x - 17.0) ** 2 + (y - 17.2) ** 2) / 2))
+    fx, fy, ex, ey = model.refit((17, 17), windows, scores)
+    assert (fx, fy, ex, ey) == (0, 0, 0, 1)
+    fields = model.unpack_record(model.pack_record(scores[(17, 17)], 16 + fx, 16 + fy, 0, ex, ey))
+    assert (fields["x"], fields["y"]) == (16, 16)
 
 
 def test_refit_one_sided_steps():
-    # with s0 and s1 held, the fit moves one way only as s2 rises through D = 0
+    # with s0 > s1 held, the fit never moves away from the scored side as s2 rises, and reaches 0 at D = 0
     for g in (1, -1):
-        for s0, s1 in ((40000, 30000), (65535, 65534), (900, 0), (20000, 20000), (100, 300)):
-            last = None
+        for s0, s1 in ((40000, 30000), (65535, 65534), (900, 0), (20000, 19999), (300, 100)):
+            last = 8
             for s2 in range(0, 65536, 7):
-                side = (None, s0, 0) if g == 1 else (0, s0, None)
-                f, edge = model.refit_axis(*side, far=(s1, s2))
+                f, edge = one_sided(g, s0, s1, s2)
                 assert edge == 1
-                if s0 == s1 == s2:
+                assert 0 <= g * f <= last, (g, s0, s1, s2, f, last)
+                if s0 - 2 * s1 + s2 >= 0:
                     assert f == 0
-                    continue
-                if last is not None:
-                    assert g * f <= g * last or s1 >= s0, (g, s0, s1, s2, f, last)
-                    assert g * f >= g * last or s1 < s0, (g, s0, s1, s2, f, last)
-                last = f
+                last = g * f
 
 
 def test_refit_one_sided():
