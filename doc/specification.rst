@@ -250,23 +250,26 @@ resolution window scored it. For the x axis, s- and s+ are the scores at
   is missing, -1 when s+ is missing), are taken from the winner's own
   window, which always holds them. With s1 and s2 their scores and
   D = s0 - 2 s1 + s2, the offset is
-  f = g · trunc(8 (3 s0 - 4 s1 + s2) / D) when D < 0. When D >= 0 the
-  parabola has no maximum, and the offset is -8 g when s1 < s0, 0 when
-  s0 = s1 = s2, and +8 g otherwise. The edge flag of the axis is set.
+  f = g · min(max(trunc(8 (3 s0 - 4 s1 + s2) / D), 0), 8) when D < 0,
+  and 0 when D >= 0. The edge flag of the axis is set.
 
-trunc rounds toward zero. Either result is then limited to -8 to +8.
-A window is three offsets wide and holds the winner, so at least one
-neighbour is always scored.
+trunc rounds toward zero, and the two-sided result is limited to
+-8 to +8. A window is three offsets wide and holds the winner, so at
+least one neighbour is always scored.
 
-In the one-sided fit three equal scores carry no direction and give 0.
-Otherwise the result for D >= 0 is the limit that the fits with D < 0 reach
-as s2 rises to D = 0 with s0 and s1 held. With s1 < s0 such a fit gives
--8 g once -D <= s0 - s1, and with s1 >= s0 it gives +8 g throughout, so
-the result never jumps as s2 passes the value that makes D = 0. Scores
-that fall off convexly from the winner (D > 0, s1 < s0) put the peak on
-the unscored side, which -8 g points to. The winner scores at least as
-much as s1 and s2, so for it D >= 0 gives either -8 g or three equal
-scores, and +8 g only keeps the refit defined for other inputs.
+The one-sided fit can only move the result toward the scored side. Away
+from the ends of the search range, a neighbour goes unscored only when
+the winner's own window is centred at wx + g, where the middle level
+placed the peak. The winner scores at least as much as that centre, so
+the peak lies between wx and wx + g/2. A parabola without a maximum
+(D >= 0), or with its maximum on the unscored side, therefore gives 0.
+
+The same rule holds at the ends of the search range (wx or wy = 0 or
+32), where the peak can lie beyond the end. No score beyond the end is
+known, and a one-sided parabola through a peaked score does not
+extrapolate, so a peak beyond an end reads as that end, with f = 0 and
+the edge flag set. The x and y offsets of a record never leave the
+searched range of -256 to +256 sixteenths.
 
 The record's x offset is 16 (wx - 16) + f_x sixteenths of a pixel from the
 centred position, and likewise for y, each a 12-bit two's complement
