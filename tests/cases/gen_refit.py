@@ -6,7 +6,8 @@ of memory addresses 170 down to 153 (8 each: score in bits 15:0, x in 21:16,
 y in 27:22), the winner's score (4), x (2) and y (2), the tile sequence
 number (2) and the expected record (16). The last line starts with f and ends
 the list. Windows, winner and record come from the reference model. The
-random tiles come first, then directed one-sided fits around D = 0.
+random tiles come first, then directed one-sided fits inside the search
+range and at its ends.
 """
 
 import math
@@ -91,18 +92,29 @@ def vector_line(windows, scores, winner, s0, seq):
     return f"{words}{s0:04x}{winner[0]:02x}{winner[1]:02x}{seq:02x}{record:016x}", ex, ey
 
 
-# (s0, s1, s2) along the one-sided axis: D > 0, D = 0, D = -1, the last D that
-# reaches the limit and the first that does not, three equal scores, and
-# s1 >= s0, which a winner meets only in a tie
+# (s0, s1, s2) along the one-sided axis: D > 0, D = 0, D < 0 with the peak on the unscored side
+# (D = -1 among them), 3 s0 - 4 s1 + s2 = 0, D < 0 on the scored side under, on and over the limit,
+# three equal scores, and s1 >= s0, which a winner meets only in a tie
 ONE_SIDED = [
     (40000, 20000, 20000),
+    (65535, 30003, 2880),
+    (65535, 0, 65534),
+    (1, 0, 0),
     (40000, 30000, 20000),
+    (65535, 65534, 65533),
     (40000, 30000, 19999),
     (40000, 30000, 10000),
-    (40000, 30000, 9999),
-    (65535, 0, 65534),
-    (65535, 65534, 65533),
-    (1, 0, 0),
+    (60000, 45000, 10000),
+    (64237, 47587, 12970),
+    (65535, 49152, 32768),
+    (40000, 35000, 20000),
+    (59840, 59640, 57440),
+    (40000, 39999, 30000),
+    (65535, 65534, 0),
+    (40000, 40000, 30000),
+    (65535, 65535, 0),
+    (40000, 50000, 55000),
+    (0, 65535, 0),
     (777, 777, 777),
     (0, 0, 0),
     (500, 500, 501),
@@ -115,24 +127,29 @@ ONE_SIDED = [
 def directed_cases(rng):
     """The winner sits on an outer row or column of its own window, whose next
     two offsets inward carry s1 and s2, and the other window lies far away.
-    The other scores stay below s0, but the winner is given, as in the random
-    tiles that pick any offset, so ties and s1 > s0 need not rank first."""
+    Inside the range the window is centred at (10, 20), and at the ends at
+    offset 1 or 31 of the axis, with the winner on 0 or 32. The other scores
+    stay below s0, but the winner is given, as in the random tiles that pick
+    any offset, so ties and s1 > s0 need not rank first."""
     lines = []
-    centre = (10, 20)
     far = (24, 4)
     for s0, s1, s2 in ONE_SIDED:
-        for axis in (0, 1):
-            for g in (1, -1):
-                step = (1, 0) if axis == 0 else (0, 1)
-                winner = (centre[0] - g * step[0], centre[1] - g * step[1])
-                windows = [window_offsets(*centre), window_offsets(*far)]
-                if rng.randrange(2):
-                    windows.reverse()
-                scores = {o: rng.randrange(max(s0 // 2, 1)) for w in windows for o in w}
-                scores[winner] = s0
-                scores[(winner[0] + g * step[0], winner[1] + g * step[1])] = s1
-                scores[(winner[0] + 2 * g * step[0], winner[1] + 2 * g * step[1])] = s2
-                lines.append(vector_line(windows, scores, winner, s0, rng.randrange(256))[0])
+        for at_end in (False, True):
+            for axis in (0, 1):
+                for g in (1, -1):
+                    step = (1, 0) if axis == 0 else (0, 1)
+                    centre = [10, 20]
+                    if at_end:
+                        centre[axis] = 1 if g == 1 else 31
+                    winner = (centre[0] - g * step[0], centre[1] - g * step[1])
+                    windows = [window_offsets(*centre), window_offsets(*far)]
+                    if rng.randrange(2):
+                        windows.reverse()
+                    scores = {o: rng.randrange(max(s0 // 2, 1)) for w in windows for o in w}
+                    scores[winner] = s0
+                    scores[(winner[0] + g * step[0], winner[1] + g * step[1])] = s1
+                    scores[(winner[0] + 2 * g * step[0], winner[1] + 2 * g * step[1])] = s2
+                    lines.append(vector_line(windows, scores, winner, s0, rng.randrange(256))[0])
     return lines
 
 
