@@ -296,11 +296,16 @@ ERROR itself, without a request to the clk side. A transfer whose
 address phase begins 40 ns or more after ``rst_n`` fell, with ``rst_n``
 low until its response, has a data phase of exactly 10 hclk cycles:
 ``ahb_hreadyout`` is low in the first 9 and ``ahb_hresp`` is ERROR in
-the last 2. A transfer that is under way when ``rst_n`` falls, or begins
-less than 40 ns after, ends no later than 10 hclk cycles after its
-address phase or 13 hclk cycles after the first hclk edge that follows
-the fall, whichever is later. No clk reset can hold the bus, however
-long it lasts, so ``rst_n`` may come from a register on the same bus.
+the last 2. A transfer taken at the first hclk edge after an hclk reset
+is released takes one cycle more, because the synchronizer of the up
+flag leaves reset showing the domain up. Its data phase is 11 hclk
+cycles, with ``ahb_hreadyout`` low in the first 10, and later
+transfers take 10 again. A transfer that is under way when ``rst_n``
+falls, or begins less than 40 ns after, ends no later than 10 hclk
+cycles after its address phase or 13 hclk cycles after the first hclk
+edge that follows the fall, whichever is later. No clk reset can hold
+the bus, however long it lasts, so ``rst_n`` may come from a register on
+the same bus.
 
 The clk side's acknowledge, its error flag, its read data and its
 request synchronizer have no reset. A clk reset therefore never
@@ -345,7 +350,8 @@ Requests that meet
        that record
    * - AHB transfer while the clk domain is in reset
      - ERROR, nothing performed, in exactly 10 hclk cycles once the
-       reset is under way, as in Resets
+       reset is under way (11 at the first hclk edge after an hclk
+       reset), as in Resets
    * - AHB transfer while ``hresetn`` is low
      - ignored, as AHB-Lite defines
    * - transfer acknowledged just before a clk reset
