@@ -9,8 +9,9 @@ brought four more cases (R-1 to R-4). Every case up to R-4 held for the
 plan as it then stood, and the plan was corrected. A further reading of
 the parts that those fixes changed (the clk reset sequencing, the AHB
 front end's reset and busy flag, and the refit's one-sided fit) brought
-R-5 to R-9, and each was worked through the RTL. The last column names
-the test or run that covers each case, and its state.
+R-5 to R-9, and each was worked through the RTL. R-10 and R-11 concern
+release 1.0 and are fixed in release 1.1. The last column names the
+test or run that covers each case, and its state.
 
 .. list-table::
    :header-rows: 1
@@ -205,9 +206,10 @@ the test or run that covers each case, and its state.
        toward offsets that score half as much. The result also jumps
        from -8 to 0 to +8 as s2 passes the value that makes D = 0.
      - serious
-     - A one-sided fit with D >= 0 gives -8 g when s1 < s0, 0 when
-       s0 = s1 = s2 and +8 g otherwise, the limit of the fits with
-       D < 0. Changed in the specification, the model and the refit RTL,
+     - Replaced by the fix of R-10 in release 1.1, and the tests below
+       now hold that rule. A one-sided fit with D >= 0 gave -8 g when
+       s1 < s0, 0 when s0 = s1 = s2 and +8 g otherwise, the limit of
+       the fits with D < 0. Changed in the specification, the model and the refit RTL,
        with the refit's cycle count unchanged. Seven expected records of
        the existing tiles change (``edge_x32`` and ``low_contrast`` with
        template set 1, ``periodic``, ``noise1`` and ``eighth1`` with set
@@ -227,6 +229,58 @@ the test or run that covers each case, and its state.
        hold it.
      - the assertions in every RTL run; the host unit bench fails them
        when busy is taken one edge later or drops the pending access
+   * - R-10
+     - True position (17.0, 17.2). The middle level's best two are
+       (8, 9) and (9, 9), so both full windows cover y 17 to 19, and
+       the winner (17, 17) has y = 16 unscored, g = +1. With r² falling
+       as a Gaussian of 1 px, s0 = 64,237, s1 = 47,587 and s2 = 12,970,
+       so D = -17,967, 3 s0 - 4 s1 + s2 = 15,333 and
+       f = trunc(8 x 15,333 / -17,967) = -6. The y field is 10
+       sixteenths against a true 19.2. The integer winner alone is 3.2
+       off, and the refit is 9.2 off and on the wrong side. A peak on
+       the winner itself with a narrower fall-off (s0 = 65,535,
+       s1 = 30,003, s2 = 2,880, D > 0) gets the -8 g of R-8, half a
+       pixel off. The specification, the model and the RTL agree with
+       each other, so the tests that compare records with the model
+       cannot show it.
+     - serious
+     - A one-sided fit keeps to the scored side. f = 0 when D >= 0, and
+       otherwise f = g · min(max(trunc(8 (3 s0 - 4 s1 + s2) / D), 0), 8).
+       Away from the ends of the search range an unscored neighbour
+       arises only when the winner's window is centred at wx + g, so
+       the peak lies between wx and wx + g/2. At the ends (wx or
+       wy = 0 or 32) the same rule holds, and a peak beyond an end reads
+       as that end with the edge flag set. Changed in the
+       specification, the model and the refit RTL, with the refit's
+       cycle count unchanged. It replaces the fix of R-8. 23 of the 78
+       expected records change, each on an axis with its edge flag set.
+       In 19 an offset that lay beyond the end of the search range (257
+       to 264 sixteenths from the centre) now reads the end, and six
+       fields of ``noise1``, ``low_contrast``, ``eighth1`` and
+       ``middle_rounding`` lose a fit of 8 sixteenths toward the
+       unscored side.
+     - testbench run ``refit_accuracy`` (``+test=refit_accuracy``),
+       which judges records against the true sub-pixel positions and
+       fails on release 1.0; model self-test with both cases above and
+       fits on either side, on the limit and without a peak for both
+       signs of g; refit unit vectors with D > 0, D = 0, D < 0 on either
+       side and under, on and over the limit, 3 s0 - 4 s1 + s2 = 0 and
+       the range's ends, which the refit of release 1.0 fails
+   * - R-11
+     - ``rst_n`` is held low, ``hresetn`` is released at hclk edge H and
+       a transfer is taken at H + 20 ns. The synchronizers of the up
+       flag and the busy flag leave reset at 1, so the front end waits
+       one more edge before it counts, and the data phase ends at
+       H + 240 ns. That is 11 hclk cycles, with ``ahb_hreadyout`` low
+       for 10, where the interface specification gave 10.
+     - minor
+     - No RTL change. The interface specification states the case: a
+       transfer taken at the first hclk edge after an hclk reset, while
+       the clk domain is in reset, has a data phase of 11 hclk cycles
+       with ``ahb_hreadyout`` low in the first 10, and later transfers
+       have 10.
+     - testbench run ``clk_reset_long``, which checks exactly 11 cycles
+       for that transfer
 
 Checked and found sound
 -----------------------
@@ -242,5 +296,5 @@ the normalizer's fit in its stages, scan shift timing, and static IR drop
 with the supply pins on TopMetal1.
 
 The fixes for R-1 to R-4 changed the plan's reset scheme and refit, and
-R-5 to R-9 come from a reading of those parts. The rule that R-8 gives
-the one-sided refit has not been read again.
+R-5 to R-9 come from a reading of those parts. R-10 replaces the rule
+that R-8 gave the one-sided refit.
