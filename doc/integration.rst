@@ -97,7 +97,8 @@ drops the port handshake flip-flops at once and blocks the SRAMs two clk
 edges later, one edge before the core reset. Its release passes a two-stage
 synchronizer, and the ports follow the core by one edge. While ``rst_n``
 is low, an AHB transfer that reaches the clk domain is answered ERROR,
-with a data phase of 10 hclk cycles once the reset is under way, as the
+with a data phase of 10 hclk cycles once the reset is under way (11 for
+a transfer taken at the first hclk edge after an hclk reset), as the
 interface specification gives. The first pixel beat taken after a clk
 reset is pixel 0 of a tile, so the source restarts its tile with the
 same reset.
