@@ -248,7 +248,8 @@ test or run that covers each case, and its state.
        otherwise f = g · min(max(trunc(8 (3 s0 - 4 s1 + s2) / D), 0), 8).
        Away from the ends of the search range an unscored neighbour
        arises only when the winner's window is centred at wx + g, so
-       the peak lies between wx and wx + g/2. At the ends (wx or
+       the peak, as the middle level placed it, lies between wx and
+       wx + g/2. At the ends (wx or
        wy = 0 or 32) the same rule holds, and a peak beyond an end reads
        as that end with the edge flag set. Changed in the
        specification, the model and the refit RTL, with the refit's

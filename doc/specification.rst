@@ -261,8 +261,9 @@ The one-sided fit can only move the result toward the scored side. Away
 from the ends of the search range, a neighbour goes unscored only when
 the winner's own window is centred at wx + g, where the middle level
 placed the peak. The winner scores at least as much as that centre, so
-the peak lies between wx and wx + g/2. A parabola without a maximum
-(D >= 0), or with its maximum on the unscored side, therefore gives 0.
+the peak, as the middle level placed it, lies between wx and wx + g/2.
+A parabola without a maximum (D >= 0), or with its maximum on the
+unscored side, therefore gives 0.
 
 The same rule holds at the ends of the search range (wx or wy = 0 or
 32), where the peak can lie beyond the end. No score beyond the end is
