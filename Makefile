@@ -182,13 +182,17 @@ ECO_PATCH := eco/refit.patch
 ECO_SYNTH := $(ECO)/synth
 
 $(ECO)/source.hash: FORCE
-	$(call input_hash,$(ECO_PATCH) $(START)/src/Makefile $(RTL_FILES) tools/synth.tcl $(SDC_FILES))
+	$(call input_hash,$(ECO_PATCH) $(RTL_FILES) tools/synth.tcl $(SDC_FILES))
 
-$(ECO_SYNTH)/synth.v: $(ECO)/source.hash
+eco-source:
 	rm -rf $(ECO)/source && mkdir -p $(ECO)/source
-	cd $(START)/src && cp --parents -r $(RTL_FILES) $(RTL_INCLUDES) $(CURDIR)/$(ECO)/source/
+	git archive $(RELEASE_COMMIT) $(RTL_FILES) $(RTL_INCLUDES) | tar -x -C $(ECO)/source
 	cd $(ECO)/source && git apply --verbose $(CURDIR)/$(ECO_PATCH)
 	diff -r $(ECO)/source/rtl rtl
+	@echo "PASS eco-source: release 1.0's RTL with $(ECO_PATCH) is this commit's RTL"
+
+$(ECO_SYNTH)/synth.v: $(ECO)/source.hash
+	$(MAKE) eco-source
 	mkdir -p $(ECO_SYNTH)
 	RTL_FILES="$(addprefix $(ECO)/source/,$(RTL_FILES))" RTL_INCLUDES="$(addprefix $(ECO)/source/,$(RTL_INCLUDES))" \
 	  SYNTH_OUT=$(ECO_SYNTH) $(SYNTH_RUN) > $(ECO_SYNTH)/synth.log 2>&1 || { tail -20 $(ECO_SYNTH)/synth.log; exit 1; }
@@ -243,7 +247,7 @@ $(ECO)/stitch.log: $(ECO)/$(TOP).def scripts/eco_stitch.py scripts/scan_chains.p
 
 eco: $(ECO)/$(TOP).gds $(ECO)/stitch.log
 
-.PHONY: start eco
+.PHONY: start eco eco-source
 
 # the layout that the views, the checks and sign-off read
 LAYOUT := $(ECO)

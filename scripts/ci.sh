@@ -38,8 +38,11 @@ step lanes make lanes
 step formal make formal FORMAL_CASES=mutant16
 step formal_fault make formal-fault
 
+# release 1.0's RTL with the ECO's patch must be this commit's RTL
+step eco_source make eco-source
+
 # sign-off of the sources: lock, design, bench, coverage and mutants
-step signoff_function signoff run signoff/pam.toml --only lock,design,bench,coverage,mutants
+step signoff_function signoff run signoff/pam_eco.toml --only lock,design,bench,coverage,mutants
 
 # the flow through placement, its equivalence proof, the early sign-off and the floorplan rules
 step flow make ci-flow
