@@ -368,6 +368,14 @@ $(LAYOUT)/$(TOP).png: $(LAYOUT)/$(TOP).def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE=$@ PICTURE_WIDTH=900 $(call PICTURE_RUN,flow/picture.tcl) > $(LAYOUT)/picture.log 2>&1 \
 	  || { tail -20 $(LAYOUT)/picture.log; exit 1; }
 
+# the region of release 1.1's patch, its new cells highlighted
+picture-eco: $(ECO)/$(TOP)_patch.png
+
+$(ECO)/$(TOP)_patch.png: $(ECO)/$(TOP).def flow/eco_picture.tcl
+	PICTURE_DEF=$< PICTURE=$@ PICTURE_WIDTH=600 $(call PICTURE_RUN,flow/eco_picture.tcl) > $(ECO)/picture.log 2>&1 \
+	  || { tail -20 $(ECO)/picture.log; exit 1; }
+	grep "patched region" $(ECO)/picture.log
+
 # placement with cells coloured by unit, the colours those of the viewer's highlight groups 0 to 7
 UNIT_KEYS := '\#00ff00=lanes' '\#ffff00=window' '\#00ffff=sequencer' '\#ff00ff=pyramid and ingest' \
 	'\#ff0000=normalizer' '\#008000=sorter' '\#800080=refit' '\#0000ff=host side'
@@ -392,7 +400,7 @@ paths: $(LAYOUT)/paths.rpt
 $(LAYOUT)/paths.rpt: $(LAYOUT)/$(TOP).def flow/paths.tcl
 	PATHS_REPORT=$@ FLOW=$(LAYOUT) $(call LAYOUT_RUN,flow/paths.tcl) > $(LAYOUT)/paths.log 2>&1 || { tail -20 $(LAYOUT)/paths.log; rm -f $@; exit 1; }
 
-.PHONY: picture-units measure paths
+.PHONY: picture-units picture-eco measure paths
 
 clean:
 	rm -rf $(FLOW)
