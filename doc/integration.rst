@@ -57,6 +57,50 @@ analysis), which only asks the chip for more hold. The hand-off netlist,
 SPEF and SDC, read into a fresh timer session, must give the flow's worst
 setup and hold slack at each corner within 5 ps or 0.1% of the period.
 
+Release 1.1
+-----------
+
+Release 1.1 changes only the refit's one-sided rule (specification,
+section Refit). It is a functional ECO on the routed layout of release
+1.0, so the chip can take it without placing the macro again. The
+outline, every pin and the pins' order, the LEF, the placement of every
+cell of release 1.0 and the clock tree are kept, except for one clock
+sink. The Liberty views, the netlist, the SPEF files and the GDS are
+renewed.
+
+``make start`` rebuilds release 1.0 from its own commit (ecb2e3a) in
+``build/start`` and fails unless its database, DEF and netlist have the
+hashes of the signed-off layout (``eco/release-1.0.sha256``) and its
+views equal the ones committed with it. ``make eco`` then builds release
+1.1 in ``build/eco``:
+
+#. The patch in ``eco/refit.patch`` is applied to release 1.0's RTL, which
+   must then equal ``rtl/``, and the result is synthesized.
+#. The netlists of the two RTL versions are compared register by
+   register. The registers whose next state differs (the refit's
+   ``flat``, ``negative`` and both ``fraction`` fields) and the one that
+   the new netlist lacks (``u_refit.falling``) are listed.
+#. The fan-in cones of the changed registers are copied from the new
+   netlist into the routed database, and the cells that then drive
+   nothing are removed, ``u_refit.falling`` with its cone. Its scan chain
+   is joined around it. The new cells start at the mean position of the
+   cells that they connect to and are legalized into free sites with
+   every other cell locked.
+#. Only the nets whose pins changed are routed again. The flow's own
+   repair and finish stages follow on the patched database, and repair
+   only where a check fails.
+
+Sign-off judges the result against release 1.0 with its own
+configuration (``signoff/pam_eco.toml``), which holds the same limits and
+a ``[frozen]`` table. It keeps the ports, the pins and their order, the
+outline, the placement and the clock tree, and lists by name the cells
+that the patch removed. Equivalence proves the patched layout against the
+new RTL's netlist. The ECO has three targets of its own: no cell of
+release 1.0 moves, and the patch adds at most 600 cells and routes at
+most 610 nets again, 1% of release 1.0's 60,442 placed cells and 61,005
+nets. A change beyond that is better made by placing and routing the
+block again.
+
 Placement and pins
 ------------------
 

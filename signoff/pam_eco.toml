@@ -25,6 +25,19 @@ except = [
 ]
 reason = "the patch removes u_refit.falling, a sink of the clock tree, which held the direction of the convex one-sided fit that release 1.1 no longer uses, and the cells of the changed registers' old cones that then drive nothing; the names are those of the patch report (build/eco/patch.rpt)"
 
+# the ECO's own targets, derived in the integration notes, section Release 1.1
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 600
+
+[[goal]]
+figure = "nets_rerouted"
+max = 610
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
