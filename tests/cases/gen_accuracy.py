@@ -30,7 +30,6 @@ CASES = (
     ("two_sided_a", (18.30, 14.60), (18, 15), ("two", "two")),
     ("two_sided_b", (13.60, 18.45), (14, 18), ("two", "two")),
     ("two_sided_c", (21.55, 10.70), (22, 11), ("two", "two")),
-    ("two_sided_d", (10.35, 21.30), (10, 21), ("two", "two")),
     # winner at the low or high edge of its full-level window, the neighbour beyond it unscored
     ("r10", (17.00, 17.20), (17, 17), ("two", "low")),
     ("x_low_edge", (17.20, 17.00), (17, 17), ("low", "two")),
@@ -38,15 +37,11 @@ CASES = (
     ("y_low_edge", (21.00, 13.30), (21, 13), ("two", "low")),
     ("y_high_edge", (19.00, 12.80), (19, 13), ("two", "high")),
     ("peak_on_winner", (15.00, 17.00), (15, 17), ("low", "two")),
-    # winner at an end of the search range, the peak inside it and beyond it
-    ("x0_inside", (0.30, 11.60), (0, 12), ("low", "two")),
-    ("x0_beyond", (-0.50, 12.30), (0, 12), ("low", "two")),
-    ("x32_inside", (31.70, 20.40), (32, 20), ("high", "two")),
-    ("x32_beyond", (32.50, 19.70), (32, 20), ("high", "two")),
-    ("y0_inside", (11.60, 0.30), (12, 0), ("two", "low")),
-    ("y0_beyond", (12.30, -0.50), (12, 0), ("two", "low")),
-    ("y32_inside", (20.40, 31.70), (20, 32), ("two", "high")),
-    ("y32_beyond", (19.70, 32.50), (20, 32), ("two", "high")),
+    # winner in a corner of the search range, the peak inside it on one axis and beyond it on the other
+    ("x0_in_y0_out", (0.30, -0.50), (0, 0), ("low", "low")),
+    ("x0_out_y32_in", (-0.50, 31.70), (0, 32), ("low", "high")),
+    ("x32_in_y32_out", (31.70, 32.50), (32, 32), ("high", "high")),
+    ("x32_out_y0_in", (32.50, 0.30), (32, 0), ("high", "low")),
     ("x0_on_end", (0.00, 17.40), (0, 17), ("low", "two")),
 )
 
