@@ -55,7 +55,10 @@
     "data": [
       "tests/cases/tiles.hex",
       "tests/cases/templates.hex",
-      "tests/cases/records.hex"
+      "tests/cases/records.hex",
+      "tests/cases/accuracy_tiles.hex",
+      "tests/cases/accuracy_templates.hex",
+      "tests/cases/accuracy_truth.hex"
     ],
     "seconds": 40,
     "plusargs": [
@@ -70,7 +73,7 @@
       "+test=corners",
       "+test=subpixel",
       "+test=refit_idle",
-      "+test=refit_convex"
+      "+test=refit_accuracy,refit_convex"
     ]
   },
   "spec": "doc/specification.rst",

@@ -30,6 +30,15 @@ module pam_tb #(
   localparam int CONVEX_FIRST = 37;
   localparam int CONVEX_TILES = 2;
 
+  // refit accuracy tiles follow the cases, as listed in tests/cases/accuracy.txt, with their own templates
+  localparam int ACCURACY_FIRST = CASES;
+  localparam int ACCURACY_CASES = 14;
+  localparam int ACCURACY_SET = SETS;
+
+  // sixteenths of a pixel, from the specification, section Refit accuracy
+  localparam real TWO_SIDED_BOUND = 3.0;
+  localparam real ONE_SIDED_BOUND = 6.0;
+
   localparam logic [11:0] ID = 12'h000;
   localparam logic [11:0] CTRL = 12'h004;
   localparam logic [11:0] STATUS = 12'h008;
@@ -112,9 +121,11 @@ module pam_tb #(
   );
 
   // test data
-  logic [31:0] tile_words [CASES * TILE_BEATS];
-  logic [31:0] template_words [SETS * TEMPLATE_WORDS];
+  logic [31:0] tile_words [(CASES + ACCURACY_CASES) * TILE_BEATS];
+  logic [31:0] template_words [(SETS + 1) * TEMPLATE_WORDS];
   logic [63:0] model_records [CASES * SETS];
+  logic [127:0] accuracy_truth [ACCURACY_CASES * 4];
+  logic [63:0] accuracy_records [ACCURACY_CASES];
 
   // run control
   string test_name = "workload";
@@ -341,11 +352,19 @@ module pam_tb #(
     end
     tile = expected_tiles.pop_front();
     set = expected_sets.pop_front();
-    expected = model_records[tile * SETS + set];
-    expected[23:16] = sequence_number[7:0];
-    if (data !== expected)
-      fail($sformatf("record %0d (case %0d, template set %0d): design %016h, model %016h",
-                     records_taken, tile, set, data, expected));
+    if (tile >= ACCURACY_FIRST) begin
+      // checked against the true position once all have come
+      accuracy_records[tile - ACCURACY_FIRST] = data;
+      if (data[23:16] !== sequence_number[7:0] || data[13:0] !== '0)
+        fail($sformatf("record %0d (accuracy case %0d): %016h has sequence number %0d or low bits set",
+                       records_taken, tile - ACCURACY_FIRST, data, sequence_number));
+    end else begin
+      expected = model_records[tile * SETS + set];
+      expected[23:16] = sequence_number[7:0];
+      if (data !== expected)
+        fail($sformatf("record %0d (case %0d, template set %0d): design %016h, model %016h",
+                       records_taken, tile, set, data, expected));
+    end
     if (data[15] || data[14])
       edge_records++;
     if (record_cycle.size() > 0) begin
@@ -1929,6 +1948,53 @@ module pam_tb #(
     read_check(TILES);
   endtask
 
+  // one axis of one accuracy record against the true position, limited to the search range
+  function automatic bit accuracy_miss(input int index, input int axis);
+    string name;
+    string range_note;
+    int hundredths;
+    int field;
+    bit one_sided;
+    bit flag;
+    real truth;
+    real limited;
+    real bound;
+    real error;
+    logic [63:0] data;
+    name = $sformatf("%s", accuracy_truth[4 * index]);
+    hundredths = int'($signed(accuracy_truth[4 * index + 1 + axis][15:0]));
+    one_sided = accuracy_truth[4 * index + 3][1 - axis];
+    data = accuracy_records[index];
+    field = axis == 0 ? int'($signed(data[47:36])) : int'($signed(data[35:24]));
+    flag = axis == 0 ? data[15] : data[14];
+    truth = real'(hundredths) / 100.0;
+    limited = truth < 0.0 ? 0.0 : truth > 32.0 ? 32.0 : truth;
+    range_note = limited != truth ? $sformatf(" (%0.2f in range)", limited) : "";
+    error = real'(field) - 16.0 * (limited - 16.0);
+    bound = one_sided ? ONE_SIDED_BOUND : TWO_SIDED_BOUND;
+    $display("accuracy %s %s %s-sided true %6.2f%s record %5d (%6.2f) error %6.2f%s%s", name, axis == 0 ? "x" : "y",
+             one_sided ? "one" : "two", truth, range_note, field, 16.0 + real'(field) / 16.0, error,
+             error > bound || error < -bound ? $sformatf(", over %0.0f", bound) : "",
+             flag != one_sided ? $sformatf(", edge flag %b", flag) : "");
+    return error > bound || error < -bound || flag != one_sided;
+  endfunction
+
+  task automatic run_refit_accuracy();
+    int misses;
+    start(ACCURACY_SET, ENABLE);
+    for (int k = 0; k < ACCURACY_CASES; k++)
+      send(ACCURACY_FIRST + k);
+    wait_records(ACCURACY_CASES, "accuracy tiles");
+    misses = 0;
+    for (int k = 0; k < ACCURACY_CASES; k++)
+      for (int axis = 0; axis < 2; axis++)
+        misses += int'(accuracy_miss(k, axis));
+    if (misses != 0)
+      fail($sformatf("%0d of %0d fits off the true position by more than the bound or with the wrong edge flag",
+                     misses, 2 * ACCURACY_CASES));
+    read_check(TILES);
+  endtask
+
   // AHB address and data phases of this subordinate as the bus sees them, counted apart from the manager
   int address_phases = 0;
   int data_phases = 0;
@@ -2217,7 +2283,7 @@ module pam_tb #(
 
   // each run is a process of its own, which the dispatcher below starts and waits for, so that the
   // simulator builds it as a routine of its own rather than one routine that holds every run
-  localparam string RUN_NAMES [15] = '{"workload", "stalls", "long_stall", "refit_idle", "clk_reset", "hclk_reset", "ahb_reset", "registers", "enable", "corners", "subpixel", "refit_convex", "clk_reset_sweep", "clk_reset_long", "lanes"};
+  localparam string RUN_NAMES [16] = '{"workload", "stalls", "long_stall", "refit_idle", "clk_reset", "hclk_reset", "ahb_reset", "registers", "enable", "corners", "subpixel", "refit_convex", "clk_reset_sweep", "clk_reset_long", "lanes", "refit_accuracy"};
   int    run_index;
   logic  run_go = 1'b0;
 
@@ -2311,11 +2377,20 @@ module pam_tb #(
     run_go = 1'b0;
   end
 
+  initial forever begin
+    wait (run_go && run_index == 15);
+    run_refit_accuracy();
+    run_go = 1'b0;
+  end
+
   initial begin
     string tests [$];
     $readmemh("tests/cases/tiles.hex", tile_words);
     $readmemh("tests/cases/templates.hex", template_words);
     $readmemh("tests/cases/records.hex", model_records);
+    $readmemh("tests/cases/accuracy_tiles.hex", tile_words, CASES * TILE_BEATS);
+    $readmemh("tests/cases/accuracy_templates.hex", template_words, SETS * TEMPLATE_WORDS);
+    $readmemh("tests/cases/accuracy_truth.hex", accuracy_truth);
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     keep_going = $test$plusargs("keep_going");
@@ -2329,7 +2404,10 @@ module pam_tb #(
     end
     foreach (template_known[w])
       template_known[w] = 1'b0;
-    if ($isunknown(model_records[CASES * SETS - 1]) || $isunknown(tile_words[CASES * TILE_BEATS - 1]))
+    if ($isunknown(model_records[CASES * SETS - 1]) || $isunknown(tile_words[CASES * TILE_BEATS - 1])
+        || $isunknown(tile_words[(CASES + ACCURACY_CASES) * TILE_BEATS - 1])
+        || $isunknown(template_words[(SETS + 1) * TEMPLATE_WORDS - 1])
+        || $isunknown(accuracy_truth[ACCURACY_CASES * 4 - 1]))
       fail("test cases missing: run from the project root");
     $display("test %s, seed %0d, clk period %0.2f ns", test_name, seed, period_ns);
 
