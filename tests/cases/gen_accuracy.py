@@ -160,6 +160,36 @@ def sweep(field, template, steps):
     return worst
 
 
+def gaussian_errors(width, steps):
+    # the same errors for r squared = exp(-d^2 / (2 width^2)) as floor(65,536 r squared), the parabolas also untruncated
+    def score(d):
+        return min(int(65536.0 * math.exp(-d * d / (2.0 * width * width))), model.SCORE_MAX)
+
+    worst = {}
+
+    def keep(kind, error):
+        worst[kind] = max(worst.get(kind, 0.0), abs(error))
+
+    for k in range(-steps // 2, steps // 2 + 1):
+        fraction = k / steps
+        s_minus, s0, s_plus = score(-1 - fraction), score(-fraction), score(1 - fraction)
+        keep("two-sided parabola", 8 * (s_minus - s_plus) / (s_minus - 2 * s0 + s_plus) - 16 * fraction)
+        keep("two-sided", two_sided(s_minus, s0, s_plus) - 16 * fraction)
+        if fraction >= 0:
+            s0, s1, s2 = score(fraction), score(1 - fraction), score(2 - fraction)
+            d = s0 - 2 * s1 + s2
+            vertex = 0 if d >= 0 else min(max(8 * (3 * s0 - 4 * s1 + s2) / d, 0), 8)
+            keep("one-sided parabola", vertex - 16 * fraction)
+            keep("one-sided", one_sided(s0, s1, s2, 1) - 16 * fraction)
+            keep("one-sided 1.0", one_sided_1_0(s0, s1, s2, 1) - 16 * fraction)
+    for k in range(0, 3 * steps // 2 + 1):
+        beyond = k / steps
+        scores = (score(beyond), score(1 + beyond), score(2 + beyond), 1)
+        keep("range end", one_sided(*scores))
+        keep("range end 1.0", one_sided_1_0(*scores))
+    return worst
+
+
 def fit_kinds(detail):
     scores = dict(detail["scores"][2])
     wx, wy = detail["winner"]
@@ -226,10 +256,15 @@ def main():
         "exp(-d^2 / 2) as Q0.16             " + " ".join(
             f"{min(int(65536 * math.exp(-k * k / 2.0)), model.SCORE_MAX):5d}" for k in range(-3, 4)),
     ]
+    for width in (1.0, 0.75):
+        summary.append(f"Gaussian of {width:.2f} px, largest errors in sixteenths over steps of 1/1024 px")
+        for kind, error in gaussian_errors(width, 1024).items():
+            summary.append(f"  {kind:18s} {error:5.2f}")
     worst = sweep(field, templates[2], args.steps)
+    summary.append(f"rendered tiles, largest errors in sixteenths over steps of 1/{2 * args.steps} px")
     for kind in ("two-sided", "one-sided", "range end", "one-sided 1.0", "range end 1.0"):
         error, where = worst[kind]
-        summary.append(f"largest error, {kind:13s} {error:5.2f} sixteenths at {where}")
+        summary.append(f"  {kind:18s} {error:5.2f} at {where}")
     print("\n".join(summary))
     if worst["two-sided"][0] > TWO_SIDED_BOUND or max(worst["one-sided"][0], worst["range end"][0]) > ONE_SIDED_BOUND:
         raise SystemExit("the fits' errors on these tiles exceed the bounds")
@@ -267,7 +302,8 @@ def main():
         "the anchor, accuracy_truth.hex the true position of each case. The winner and the fits (low: the",
         "neighbour below unscored, high: the one above) come from the model and only confirm the kind of case.",
         "The errors, in sixteenths, are those of the fits of the specification on r squared in floating point.",
-        f"The sweep moves tiles along both diagonals around three points in steps of 1/{2 * args.steps} px.",
+        "The rendered tiles move along both diagonals around three points. An error is the record's offset less",
+        "the true position limited to the search range.",
         "",
     ] + summary + [""] + notes)
 
