@@ -468,6 +468,7 @@ module pam_tb #(
   logic [31:0] result_data [1024];
   realtime result_start [1024];
   realtime result_end [1024];
+  int result_waits [1024];
   logic [11:0] result_addr [1024];
   bit result_write [1024];
   int quiet_hclk = 0;
@@ -547,6 +548,7 @@ module pam_tb #(
               if (ahb_hresp != phase_error)
                 fail(ahb_hresp ? "ERROR response without its first cycle"
                                : "OKAY after the first cycle of an ERROR response");
+              result_waits[phase_item.id % 1024] = phase_waits;
               finish_item(phase_item.id, ahb_hresp ? ERROR : OKAY, ahb_hrdata);
               phase_kind = PHASE_NONE;
             end else begin
@@ -2017,6 +2019,9 @@ module pam_tb #(
 
   // answer times in a clk reset
   localparam int RESET_ANSWER_CYCLES = 10;
+  // the first transfer after an hclk reset takes one cycle more, because the up flag's and busy's
+  // synchronizers leave that reset at 1, so the front end starts counting one edge later
+  localparam int RESET_FIRST_ANSWER_CYCLES = 11;
   localparam int RESET_MEETING_CYCLES = 13;
   localparam real RESET_SEEN_NS = 40.0;
 
@@ -2199,6 +2204,7 @@ module pam_tb #(
     int word;
     int count;
     int cycles;
+    int answer_cycles;
     logic [11:0] addr;
     realtime fall;
     realtime first_edge;
@@ -2241,18 +2247,28 @@ module pam_tb #(
         3: addr = STATUS;
         default: addr = WINDOW + 12'(4 * word);
       endcase
+      // the first one has its address phase in the hclk cycle in which an hclk reset is released
+      if (count == 0) begin
+        @(posedge hclk);
+        #2.0;
+        hresetn = 1'b0;
+        wait_hclk(2);
+      end
       id = issue(addr, count % 5 != 2 && count % 5 != 4, count % 5 == 3 ? 32'h6 : random_word());
+      if (count == 0)
+        hclk_reset_release();
       wait_done(id);
       resp = result_resp[id % 1024];
       cycles = hclk_cycles(result_start[id % 1024], result_end[id % 1024]);
+      answer_cycles = count == 0 ? RESET_FIRST_ANSWER_CYCLES : RESET_ANSWER_CYCLES;
       // the address phase takes one cycle on an idle bus
       if (result_start[id % 1024] - 2.0 * HCLK_HALF < fall + RESET_SEEN_NS)
         fail("bench error: transfer in the stream began too soon after the fall of rst_n");
       if (resp != ERROR)
         fail($sformatf("transfer to %03h answered %s while the clk domain was in reset", addr, answer(resp)));
-      else if (cycles != RESET_ANSWER_CYCLES)
-        fail($sformatf("transfer to %03h answered ERROR after %0d hclk cycles in a clk reset, not %0d", addr,
-                       cycles, RESET_ANSWER_CYCLES));
+      else if (cycles != answer_cycles || result_waits[id % 1024] != answer_cycles - 1)
+        fail($sformatf("transfer %0d to %03h answered ERROR after %0d hclk cycles in a clk reset, %0d with hreadyout low, not %0d and %0d",
+                       count, addr, cycles, result_waits[id % 1024], answer_cycles, answer_cycles - 1));
       count++;
       wait_hclk(pick(3));
     end
