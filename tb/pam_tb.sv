@@ -274,6 +274,7 @@ module pam_tb #(
   bit held_valid = 1'b0;
   logic [63:0] held_data;
   longint record_cycle [$];
+  logic [63:0] record_data [$];
   int edge_records = 0;
   int max_interval = 0;
   int back_to_back = 0;
@@ -295,6 +296,7 @@ module pam_tb #(
     error_known = 1'b1;
     held_valid = 1'b0;
     record_cycle.delete();
+    record_data.delete();
   endfunction
 
   // source restarts its tile when the clk reset starts
@@ -375,6 +377,7 @@ module pam_tb #(
         max_interval = int'(interval);
     end
     record_cycle.push_back(clk_cycles);
+    record_data.push_back(data);
     records_taken++;
     sequence_number = (sequence_number + 1) % 256;
     done_value = 1'b1;
@@ -1943,9 +1946,23 @@ module pam_tb #(
     read_check(TILES);
   endtask
 
+  // the anchor lies 4 px beyond an end of the range, where the scores fall off convexly (D > 0), so the fit
+  // gives 0 and the record reads that end
+  function automatic void check_convex(input string name, input logic [63:0] data, input int axis, input int limit);
+    int field;
+    bit flag;
+    field = axis == 0 ? int'($signed(data[47:36])) : int'($signed(data[35:24]));
+    flag = axis == 0 ? data[15] : data[14];
+    if (field != limit || !flag)
+      fail($sformatf("%s: %s offset %0d with edge flag %b, expected %0d, the end of the range, with the flag", name,
+                     axis == 0 ? "x" : "y", field, flag, limit));
+  endfunction
+
   task automatic run_refit_convex();
     start(0, ENABLE);
     send_and_wait(CONVEX_FIRST, CONVEX_TILES, "one-sided fits without a peak");
+    check_convex("convex_x0", record_data[0], 0, -256);
+    check_convex("convex_y32", record_data[1], 1, 256);
     send_and_wait(ONE_SIDED, 1, "one-sided fit with a peak");
     read_check(TILES);
   endtask
