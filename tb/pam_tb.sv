@@ -32,7 +32,7 @@ module pam_tb #(
 
   // refit accuracy tiles follow the cases, as listed in tests/cases/accuracy.txt, with their own templates
   localparam int ACCURACY_FIRST = CASES;
-  localparam int ACCURACY_CASES = 14;
+  localparam int ACCURACY_CASES = 17;
   localparam int ACCURACY_SET = SETS;
 
   // sixteenths of a pixel, from the specification, section Refit accuracy

@@ -37,6 +37,10 @@ CASES = (
     ("y_low_edge", (21.00, 13.30), (21, 13), ("two", "low")),
     ("y_high_edge", (19.00, 12.80), (19, 13), ("two", "high")),
     ("peak_on_winner", (15.00, 17.00), (15, 17), ("low", "two")),
+    # the peak near the midpoint, where the fit must move the record most of the way towards it
+    ("y_low_near_mid", (17.00, 17.45), (17, 17), ("two", "low")),
+    ("x_high_near_mid", (12.55, 19.00), (13, 19), ("high", "two")),
+    ("y0_near_mid", (17.00, 0.45), (17, 0), ("two", "low")),
     # winner in a corner of the search range, the peak inside it on one axis and beyond it on the other
     ("x0_in_y0_out", (0.30, -0.50), (0, 0), ("low", "low")),
     ("x0_out_y32_in", (-0.50, 31.70), (0, 32), ("low", "high")),
