@@ -260,10 +260,19 @@ def main():
         "exp(-d^2 / 2) as Q0.16             " + " ".join(
             f"{min(int(65536 * math.exp(-k * k / 2.0)), model.SCORE_MAX):5d}" for k in range(-3, 4)),
     ]
-    for width in (1.0, 0.75):
+    for width in (1.0, 0.75, 1.5, 2.0):
         summary.append(f"Gaussian of {width:.2f} px, largest errors in sixteenths over steps of 1/1024 px")
         for kind, error in gaussian_errors(width, 1024).items():
             summary.append(f"  {kind:18s} {error:5.2f}")
+    difference = 0
+    for k in range(21):
+        tile = render(field, 16 + k / 20, 16 - k / 20)
+        for dx in range(14, 19):
+            for dy in range(14, 19):
+                difference = max(difference, abs(model.offset_score(2, tile, templates[2], dx, dy)
+                                                 - real_score(tile, templates[2], dx, dy)))
+    summary.append(f"normalizer against floor(65,536 r squared), largest difference {difference} "
+                   "over 5 x 5 offsets at 21 positions")
     worst = sweep(field, templates[2], args.steps)
     summary.append(f"rendered tiles, largest errors in sixteenths over steps of 1/{2 * args.steps} px")
     for kind in ("two-sided", "one-sided", "range end", "one-sided 1.0", "range end 1.0"):
