@@ -276,6 +276,86 @@ The record's x offset is 16 (wx - 16) + f_x sixteenths of a pixel from the
 centred position, and likewise for y, each a 12-bit two's complement
 field.
 
+Refit accuracy
+~~~~~~~~~~~~~~
+
+How close a record comes to the true sub-pixel position depends on how
+the score falls off around the peak. The bounds below are derived for a
+score that falls off as a Gaussian of 1 px, r² = exp(-d²/2) at a distance
+of d pixels, and they hold for wider fall-offs. An error is the record's
+offset less the true position limited to the search range, in
+sixteenths of a pixel.
+
+.. list-table:: Largest errors in sixteenths, Gaussian of 1 px
+   :header-rows: 1
+
+   * - fit
+     - true position
+     - vertex alone
+     - record
+     - rendered tiles
+     - bound
+   * - two-sided
+     - within half a pixel of the winner
+     - 0.76
+     - 1.75
+     - 1.80
+     - 3
+   * - one-sided
+     - from the winner to half a pixel towards the scored side
+     - 4.62
+     - 4.92
+     - 4.80
+     - 6
+   * - one-sided at an end of the range
+     - up to 1.5 px beyond the end
+     - 0
+     - 0
+     - 0
+     - 6
+
+The figures were computed from the fits' formulas, not measured on the
+RTL, by the generator of the refit accuracy cases
+(``python3 tests/cases/gen_accuracy.py``, which lists them in
+``tests/cases/accuracy.txt``). For the Gaussian the scores are
+floor(65,536 r²) and the true fraction runs in steps of 1/1,024 px. The
+vertex alone is the parabola's vertex without the truncation to
+sixteenths, and the record column includes it. The rendered tiles are
+drawn from the same field of Gaussian spots of 1 px as the cases, whose
+scores one and two pixels from a peak are 39,081 to 39,850 and 7,687 to
+8,967 against 39,749 and 8,869 for the Gaussian. Their r² is computed in
+floating point and the fraction runs in steps of 1/80 px around three
+points.
+
+In a two-sided fit the parabola through three samples of the Gaussian
+puts its vertex nearer the winner than the peak, by at most 0.76
+sixteenths at a fraction of 0.3 px. The truncation toward zero adds less
+than one sixteenth in the same direction.
+
+In a one-sided fit s1 and s2 lie near and beyond the Gaussian's
+inflection point at 1 px, where it curves upward. The parabola through
+s0, s1 and s2 therefore has its vertex on the unscored side until the
+true fraction reaches about 0.3 px, and the fit gives 0. The error is
+then the whole fraction, at most 4.92 sixteenths. From there the vertex
+moves to the scored side and reaches +8 g at a fraction of 0.5 px. A peak
+beyond an end of the search range gives D >= 0 or a vertex beyond the
+end, so the record reads the end itself.
+
+Each bound adds about one sixteenth to the largest computed error. The
+normalizer's truncations move a score from floor(65,536 r²), by up to 3
+units on the rendered tiles, and a truncated fit can then cross into the
+next sixteenth. A Gaussian of 0.75 px gives largest errors of 2.31 and
+5.89 sixteenths, still inside the bounds. Wider fall-offs give smaller
+errors, 1.19 and 2.70 sixteenths for a Gaussian of 2 px.
+
+The one-sided bound assumes that the peak lies between wx and
+wx + g/2, where the middle level places it when it centres the
+winner's window on wx + g. A true peak on the unscored side, which the
+middle level can leave when it places the peak close to wx, adds its
+distance from the winner to the error. Release 1.0's one-sided rule
+misses the same Gaussian by up to 11.02 sixteenths, and by 8 at an end
+of the range.
+
 Result record
 -------------
 
