@@ -1,10 +1,11 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit ecb2e3a, tagged ``v1.0``. It holds the layout of
-commit 4a6880a; the two commits between them change only the tool list
-in ``tools/README.rst`` and the sign-off record ``runs/signoff.csv``,
-neither of which the build reads.
+Release 1.0 is commit ecb2e3a (ecb2e3a5de3be37c737bf3e430c49d653b1d3f0c).
+It holds the layout of commit 4a6880a; the two commits between them
+change only the tool list in ``tools/README.rst`` and the sign-off record
+``runs/signoff.csv``, neither of which the build reads. Release 1.1
+starts from this layout, which ``make start`` rebuilds from the commit.
 
 1. ``make signoff SIGNOFF_ARGS=--record`` ran once from a clean checkout
    of commit 4a6880a into an empty build folder, in 53.5 minutes: the
