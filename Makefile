@@ -544,6 +544,20 @@ lanes:
 
 .PHONY: lanes
 
+# the refit accuracy run, which judges records against true positions, on this RTL and on release 1.0's
+# refit, where it must fail
+accuracy:
+	tests/accuracy/run.sh build/accuracy/current
+
+accuracy-release-1.0:
+	mkdir -p build/accuracy/release-1.0
+	git show $(RELEASE_COMMIT):rtl/pam_refit.sv > build/accuracy/release-1.0/pam_refit.sv
+	tests/accuracy/run.sh build/accuracy/release-1.0 build/accuracy/release-1.0/pam_refit.sv \
+	  > build/accuracy/release-1.0/check.log 2>&1; status=$$?; cat build/accuracy/release-1.0/check.log; \
+	  test $$status -eq 1 && grep -q "^BENCH FAIL 10 of 34 fits off the true position" build/accuracy/release-1.0/check.log
+
+.PHONY: accuracy accuracy-release-1.0
+
 # the two surviving mutants of the last draw, each proved equal to the RTL in a miter
 FORMAL := $(OWN)/formal
 FORMAL_CASES ?= mutant16 mutant112

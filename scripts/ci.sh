@@ -41,6 +41,9 @@ step formal_fault make formal-fault
 # release 1.0's RTL with the ECO's patch must be this commit's RTL
 step eco_source make eco-source
 
+# the refit accuracy run must fail on release 1.0's refit
+step accuracy_release_1_0 make accuracy-release-1.0
+
 # sign-off of the sources: lock, design, bench, coverage and mutants
 step signoff_function signoff run signoff/pam_eco.toml --only lock,design,bench,coverage,mutants
 
