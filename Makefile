@@ -187,7 +187,7 @@ $(ECO)/source.hash: FORCE
 eco-source:
 	rm -rf $(ECO)/source && mkdir -p $(ECO)/source
 	git archive $(RELEASE_COMMIT) $(RTL_FILES) $(RTL_INCLUDES) | tar -x -C $(ECO)/source
-	cd $(ECO)/source && git apply --verbose $(CURDIR)/$(ECO_PATCH)
+	patch -p1 --forward --no-backup-if-mismatch -d $(ECO)/source < $(ECO_PATCH)
 	diff -r $(ECO)/source/rtl rtl
 	@echo "PASS eco-source: release 1.0's RTL with $(ECO_PATCH) is this commit's RTL"
 
