@@ -31,9 +31,12 @@ module pam_tb #(
   localparam int CONVEX_TILES = 2;
 
   // refit accuracy tiles follow the cases, as listed in tests/cases/accuracy.txt, with their own templates
+  // for spots of 1 px and of 1.75 px
   localparam int ACCURACY_FIRST = CASES;
-  localparam int ACCURACY_CASES = 17;
+  localparam int ACCURACY_CASES = 19;
   localparam int ACCURACY_SET = SETS;
+  localparam int ACCURACY_SETS = 2;
+  localparam int TRUTH_FIELDS = 5;
 
   // sixteenths of a pixel, from the specification, section Refit accuracy
   localparam real TWO_SIDED_BOUND = 3.0;
@@ -122,9 +125,9 @@ module pam_tb #(
 
   // test data
   logic [31:0] tile_words [(CASES + ACCURACY_CASES) * TILE_BEATS];
-  logic [31:0] template_words [(SETS + 1) * TEMPLATE_WORDS];
+  logic [31:0] template_words [(SETS + ACCURACY_SETS) * TEMPLATE_WORDS];
   logic [63:0] model_records [CASES * SETS];
-  logic [127:0] accuracy_truth [ACCURACY_CASES * 4];
+  logic [127:0] accuracy_truth [ACCURACY_CASES * TRUTH_FIELDS];
   logic [63:0] accuracy_records [ACCURACY_CASES];
 
   // run control
@@ -1980,9 +1983,9 @@ module pam_tb #(
     real bound;
     real error;
     logic [63:0] data;
-    name = $sformatf("%s", accuracy_truth[4 * index]);
-    hundredths = int'($signed(accuracy_truth[4 * index + 1 + axis][15:0]));
-    one_sided = accuracy_truth[4 * index + 3][1 - axis];
+    name = $sformatf("%s", accuracy_truth[TRUTH_FIELDS * index]);
+    hundredths = int'($signed(accuracy_truth[TRUTH_FIELDS * index + 1 + axis][15:0]));
+    one_sided = accuracy_truth[TRUTH_FIELDS * index + 3][1 - axis];
     data = accuracy_records[index];
     field = axis == 0 ? int'($signed(data[47:36])) : int'($signed(data[35:24]));
     flag = axis == 0 ? data[15] : data[14];
@@ -2000,10 +2003,24 @@ module pam_tb #(
 
   task automatic run_refit_accuracy();
     int misses;
-    start(ACCURACY_SET, ENABLE);
-    for (int k = 0; k < ACCURACY_CASES; k++)
-      send(ACCURACY_FIRST + k);
-    wait_records(ACCURACY_CASES, "accuracy tiles");
+    int count;
+    int sent;
+    // each template set is loaded after its own resets
+    sent = 0;
+    for (int set = 0; set < ACCURACY_SETS; set++) begin
+      start(ACCURACY_SET + set, ENABLE);
+      count = 0;
+      for (int k = 0; k < ACCURACY_CASES; k++)
+        if (accuracy_truth[TRUTH_FIELDS * k + 4] == set) begin
+          send(ACCURACY_FIRST + k);
+          count++;
+        end
+      wait_records(count, $sformatf("accuracy tiles of template set %0d", set));
+      read_check(TILES);
+      sent += count;
+    end
+    if (sent != ACCURACY_CASES)
+      fail($sformatf("%0d of %0d accuracy cases name a template set", sent, ACCURACY_CASES));
     misses = 0;
     for (int k = 0; k < ACCURACY_CASES; k++)
       for (int axis = 0; axis < 2; axis++)
@@ -2011,7 +2028,6 @@ module pam_tb #(
     if (misses != 0)
       fail($sformatf("%0d of %0d fits off the true position by more than the bound or with the wrong edge flag",
                      misses, 2 * ACCURACY_CASES));
-    read_check(TILES);
   endtask
 
   // AHB address and data phases of this subordinate as the bus sees them, counted apart from the manager
@@ -2439,8 +2455,8 @@ module pam_tb #(
       template_known[w] = 1'b0;
     if ($isunknown(model_records[CASES * SETS - 1]) || $isunknown(tile_words[CASES * TILE_BEATS - 1])
         || $isunknown(tile_words[(CASES + ACCURACY_CASES) * TILE_BEATS - 1])
-        || $isunknown(template_words[(SETS + 1) * TEMPLATE_WORDS - 1])
-        || $isunknown(accuracy_truth[ACCURACY_CASES * 4 - 1]))
+        || $isunknown(template_words[(SETS + ACCURACY_SETS) * TEMPLATE_WORDS - 1])
+        || $isunknown(accuracy_truth[ACCURACY_CASES * TRUTH_FIELDS - 1]))
       fail("test cases missing: run from the project root");
     $display("test %s, seed %0d, clk period %0.2f ns", test_name, seed, period_ns);
 
