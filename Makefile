@@ -554,7 +554,7 @@ accuracy-release-1.0:
 	git show $(RELEASE_COMMIT):rtl/pam_refit.sv > build/accuracy/release-1.0/pam_refit.sv
 	tests/accuracy/run.sh build/accuracy/release-1.0 build/accuracy/release-1.0/pam_refit.sv \
 	  > build/accuracy/release-1.0/check.log 2>&1; status=$$?; cat build/accuracy/release-1.0/check.log; \
-	  test $$status -eq 1 && grep -q "^BENCH FAIL 10 of 34 fits off the true position" build/accuracy/release-1.0/check.log
+	  test $$status -eq 1 && grep -q "^BENCH FAIL 10 of 38 fits off the true position" build/accuracy/release-1.0/check.log
 
 .PHONY: accuracy accuracy-release-1.0
 
