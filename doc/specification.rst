@@ -346,7 +346,8 @@ normalizer's truncations move a score from floor(65,536 r²), by up to 3
 units on the rendered tiles, and a truncated fit can then cross into the
 next sixteenth. A Gaussian of 0.75 px gives largest errors of 2.31 and
 5.89 sixteenths, still inside the bounds. Wider fall-offs give smaller
-errors, 1.19 and 2.70 sixteenths for a Gaussian of 2 px.
+errors: 1.23 and 3.06 sixteenths for a Gaussian of 1.75 px, the width of
+the accuracy cases with wider spots, and 1.19 and 2.70 for one of 2 px.
 
 The one-sided bound assumes that the peak lies between wx and
 wx + g/2, where the middle level places it when it centres the

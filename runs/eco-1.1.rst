@@ -15,7 +15,7 @@ The refit accuracy run (``+test=refit_accuracy``, tiles from
 sub-pixel position, limited to the search range, with the bounds of the
 specification, section Refit accuracy: 3 sixteenths for a two-sided fit
 and 6 for a one-sided one. On release 1.0's refit (``make
-accuracy-release-1.0``) 10 of its 34 fits fail:
+accuracy-release-1.0``) 10 of its 38 fits fail:
 
 .. code-block:: text
 
@@ -29,16 +29,26 @@ accuracy-release-1.0``) 10 of its 34 fits fail:
    accuracy x32_in_y32_out   y one-sided true  32.50 (32.00 in range) record   264 ( 32.50) error   8.00, over 6
    accuracy x32_out_y0_in    x one-sided true  32.50 (32.00 in range) record   264 ( 32.50) error   8.00, over 6
    accuracy x0_on_end        x one-sided true   0.00 record  -264 ( -0.50) error  -8.00, over 6
-   BENCH FAIL 10 of 34 fits off the true position by more than the bound or with the wrong edge flag
+   BENCH FAIL 10 of 38 fits off the true position by more than the bound or with the wrong edge flag
 
 Case r10 is R-10's tile, true position (17.0, 17.2): release 1.0 reads
 y = 10 sixteenths against a true 19.2. The first four fail because the
 fit points to the unscored side, ``peak_on_winner`` because a convex fall-off
 took R-8's limit of -8 g, and the five range-end cases because the record
-left the searched range. Release 1.1 passes all 34 fits, with largest
+left the searched range. Release 1.1 passes all 38 fits, with largest
 errors of 1.4 sixteenths two-sided and 4.8 one-sided (``make accuracy``).
-With the edge flag of the refit forced to 0 in a copy of the RTL, 18 of
-the 34 fits fail, so the run's flag check works too.
+With the edge flag of the refit forced to 0 in a copy of the RTL, 22 of
+the 38 fits fail, so the run's flag check works too.
+
+Sign-off's mutant draw then left a new survivor, number 19: bit 14 of
+the refit's stored score at x - 2 stuck at 1. The one-sided cases of
+1 px spots have that score near 20,000, whose bit 14 is set already, or
+give 0 whatever it holds. Two tiles of 1.75 px spots, one-sided on both
+axes with the peak 0.45 px from the winner, have every far score between
+40,000 and 44,000 with bit 14 clear; they read within 1.2 sixteenths, and
+7.2 with that bit set. With bit 14 forced in each of the refit's eight
+stored scores in turn, in copies of the RTL, the run fails every time,
+and sign-off's draw now leaves only survivor 16, which a proof covers.
 
 The rule and the RTL
 --------------------
