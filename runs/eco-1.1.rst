@@ -116,7 +116,7 @@ Before and after
 ----------------
 
 Release 1.0's figures are from its release run (``release-1.0.rst``),
-release 1.1's from run 5 (``release-1.1.rst``).
+release 1.1's from run 5 (``signoff-5.rst``).
 
 .. list-table::
    :header-rows: 1

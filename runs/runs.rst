@@ -109,3 +109,23 @@ placed or routed layout, macros aside.
      - 0 (router and deck)
      - 1,110,351
      - ``release-1.0.rst``
+   * - refit accuracy run on release 1.0's refit (``make accuracy-release-1.0``)
+     - 324bbae
+     - testbench run, fails as it must
+     - 10 of 38 fits over the bound, by 8 to 10.2 sixteenths
+     -
+     -
+     -
+     -
+     -
+     - ``eco-1.1.rst``
+   * - whole sign-off 5, release 1.1 through the ECO, make signoff from a clean checkout
+     - 324bbae
+     - SIGNOFF PASS, every own check passed
+     - +0.583
+     - 0
+     - +0.097
+     -
+     - 0 (router and deck)
+     - 1,110,326
+     - ``signoff-5.rst``, ``eco-1.1.rst``
