@@ -112,6 +112,7 @@ built = "build/views/pam_balance.rpt"
 name = "cut_scan_chain"
 build = "make -o build/eco/pam.def plant-cut-chain"
 command = "make -o build/eco/pam.def scan-sim"
+needs = ["build/eco/pam.v"]
 says = "FAIL chain 3"
 release = true
 
@@ -119,6 +120,7 @@ release = true
 name = "result_count_without_reset"
 patch = "tests/faults/result_count_reset.patch"
 command = "make -o build/eco/pam.def xcheck"
+needs = ["build/eco/pam.v"]
 says = "res_valid is x"
 release = true
 
@@ -126,6 +128,7 @@ release = true
 name = "heavy_divisor_nets"
 build = "python3 scripts/load_nets.py build/eco/pam_slow.spef 'u_normalizer\\.stage5_divisor' 0.3 build/eco/heavy.spef && mv build/eco/heavy.spef build/eco/pam_slow.spef"
 command = "make balance-check"
+needs = ["build/eco/pam.v", "build/eco/pam_slow.spef"]
 says = "FAIL 1 of 10 stages"
 release = true
 
@@ -155,5 +158,6 @@ release = true
 name = "heavy_worst_net"
 build = "python3 scripts/scale_spef_net.py --report build/eco/7_final_timing.rpt --scene func_slow --factor 2 build/views/pam_slow.spef build/views/heavy.spef && mv build/views/heavy.spef build/views/pam_slow.spef"
 command = "make -o build/eco/pam.def -o build/views/pam.v -o build/views/pam_slow.spef -o build/views/pam_fast.spef check-slack"
+needs = ["build/views/pam.v", "build/views/pam_slow.spef", "build/views/pam_fast.spef", "build/eco/7_final_timing.rpt"]
 says = "FAIL func_slow setup"
 release = true
