@@ -555,6 +555,7 @@ accuracy-release-1.0:
 	tests/accuracy/run.sh build/accuracy/release-1.0 build/accuracy/release-1.0/pam_refit.sv \
 	  > build/accuracy/release-1.0/check.log 2>&1; status=$$?; cat build/accuracy/release-1.0/check.log; \
 	  test $$status -eq 1 && grep -q "^BENCH FAIL 10 of 38 fits off the true position" build/accuracy/release-1.0/check.log
+	@echo "PASS accuracy-release-1.0: the run fails on release 1.0's refit, as it must"
 
 .PHONY: accuracy accuracy-release-1.0
 
