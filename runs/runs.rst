@@ -129,3 +129,23 @@ placed or routed layout, macros aside.
      - 0 (router and deck)
      - 1,110,326
      - ``signoff-5.rst``, ``eco-1.1.rst``
+   * - whole sign-off 6, make signoff from a clean checkout
+     - cd6166f
+     - SIGNOFF PASS, every own check passed
+     - +0.583
+     - 0
+     - +0.097
+     -
+     - 0 (router and deck)
+     - 1,110,326
+     - ``release-1.1.rst``
+   * - release 1.1, signoff run --release on run 6's build
+     - cd6166f
+     - SIGNOFF PASS with planted faults
+     - +0.583
+     - 0
+     - +0.097
+     -
+     - 0 (router and deck)
+     - 1,110,326
+     - ``release-1.1.rst``
