@@ -110,9 +110,13 @@ dict for {row spec} [dict create {*}[concat {*}[lmap {row orient names} $rows {l
 
 set free_height [expr {$core_height - [tcl::mathop::+ {*}[dict values $row_height]] - $gap}]
 set band_share [expr {$band_a_area + $band_b_area > 0 ? $band_a_area / ($band_a_area + $band_b_area) : 0.5}]
-set band_a [snap [expr {max(2 * $halo + 30.0, min($free_height - 2 * $halo - 30.0, $free_height * $band_share))}] 0.01]
+set share_a [snap [expr {max(2 * $halo + 30.0, min($free_height - 2 * $halo - 30.0, $free_height * $band_share))}] 0.01]
+
+# band A is held at the height that the released netlists gave, so the macros keep their places
+set band_a 709.39
 set band_b [expr {$free_height - $band_a}]
-puts [format "band A %.1f um for %.0f um2 of logic, band B %.1f um for %.0f um2" $band_a $band_a_area $band_b $band_b_area]
+puts [format "band A %.2f um for %.0f um2 of logic (%.2f um by share), band B %.2f um for %.0f um2" \
+  $band_a $band_a_area $share_a $band_b $band_b_area]
 
 set row_top [dict create \
   R1 $core_top \
@@ -166,16 +170,53 @@ set band_b_top [expr {[dict get $row_top R3] - [dict get $row_height R3] - $halo
 puts [format "west column %.1f um wide" [expr {$west_column - $core_left}]]
 
 # pins
-set south_ports {}
+set regions [dict create \
+  pix_* left:* \
+  res_* right:[format %.2f-%.2f $band_b_bottom $band_b_top] \
+  clk bottom:[format %.2f-%.2f $core_left $west_column]]
+
+# every signal pin stands where the block's LEF has it, since the chip is floorplanned around them
+set lef_file views/$::env(TOP).lef
+set lef [open $lef_file]
+set pin ""
+set layer ""
+set lef_pins [dict create]
+while {[gets $lef line] >= 0} {
+  if {[regexp {^  PIN (\S+)} $line -> name]} { set pin $name }
+  if {[regexp {^  END (\S+)} $line -> name] && $name eq $pin} { set pin "" }
+  if {$pin eq ""} continue
+  if {[regexp {^\s+LAYER (\S+) ;} $line -> name]} { set layer $name }
+  if {[regexp {^\s+RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> x0 y0 x1 y1]} {
+    dict lappend lef_pins $pin [list $layer $x0 $y0 $x1 $y1]
+  }
+}
+close $lef
+
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND}} continue
-  if {![string match pix_* $name] && ![string match res_* $name] && $name ne "clk"} { lappend south_ports $name }
+  if {![dict exists $lef_pins $name]} { error "port $name has no pin in $lef_file" }
+  set shapes [dict get $lef_pins $name]
+  if {[llength $shapes] != 1} { error "port $name has [llength $shapes] shapes in $lef_file" }
+  lassign [lindex $shapes 0] layer x0 y0 x1 y1
+  set region pin_side
+  dict for {pattern side} $regions {
+    if {[string match $pattern $name]} { set region $side }
+  }
+  if {$region eq "pin_side"} { set region bottom:[format %.2f-%.2f $core_left $coarse_left] }
+  lassign [split $region :] side span
+  set edge [dict get {left 0 right 1 bottom 2} $side]
+  set inside [expr {$span eq "*" ? 1 : 0}]
+  if {!$inside} {
+    lassign [split $span -] low high
+    set along [expr {$side eq "bottom" ? ($x0 + $x1) / 2.0 : ($y0 + $y1) / 2.0}]
+    set inside [expr {$along >= $low && $along <= $high}]
+  }
+  set on_edge [lindex [list [expr {$x0 == 0}] [expr {$x1 == $die_width}] [expr {$y0 == 0}]] $edge]
+  if {!$inside || !$on_edge} { error "pin $name of $lef_file lies outside its region $region" }
+  place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+    -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]] -placed_status
 }
-set_io_pin_constraint -pin_names [get_ports pix_*] -region left:*
-set_io_pin_constraint -pin_names [get_ports res_*] -region right:[format %.2f-%.2f $band_b_bottom $band_b_top]
-set_io_pin_constraint -pin_names [get_ports clk] -region bottom:[format %.2f-%.2f $core_left $west_column]
-set_io_pin_constraint -pin_names [get_ports $south_ports] -region bottom:[format %.2f-%.2f $core_left $coarse_left]
-place_pins -hor_layers Metal3 -ver_layers Metal2 -corner_avoidance 20
+puts "[dict size $lef_pins] pins of $lef_file, supplies included"
 
 write_db $flow_dir/1_floorplan.odb
