@@ -27,13 +27,57 @@ set scan_enable_limits [expr {[sta::max_slew_violation_count] + [sta::max_capaci
 scan_enable_free 0
 
 # repair on the extracted wires, then route what changed
-if {[failing_checks] || $scan_enable_limits} {
+# decap under a cell that the repair adds or resizes is removed, so that legalizing moves no other cell
+# onto the routed wires
+proc cell_masters {} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+  return $masters
+}
+proc clear_decap {before} {
+  set block [ord::get_db_block]
+  set rows [dict create]
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $::decap_cells $master]} {
+      dict lappend rows [[$inst getBBox] yMin] $inst
+    } elseif {![dict exists $before $name] || [dict get $before $name] ne $master} {
+      lappend changed $inst
+    }
+  }
+  set removed 0
+  foreach inst $changed {
+    set box [$inst getBBox]
+    dict for {y decaps} $rows {
+      if {$y < [$box yMin] || $y >= [$box yMax]} continue
+      set kept {}
+      foreach decap $decaps {
+        set other [$decap getBBox]
+        if {[$other xMax] > [$box xMin] && [$other xMin] < [$box xMax]} {
+          odb::dbInst_destroy $decap
+          incr removed
+        } else {
+          lappend kept $decap
+        }
+      }
+      dict set rows $y $kept
+    }
+  }
+  puts "repair: [llength $changed] cells added or resized, $removed decap cells removed under them"
+}
+
+set fill_short [expr {[sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene func_slow] max]] < $fill_margin}]
+if {[failing_checks] || $scan_enable_limits || $fill_short} {
+  set before [cell_masters]
   global_route -start_incremental
   scan_enable_free 1
   repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
   scan_enable_free 0
-  repair_timing -setup -skip_pin_swap
+  repair_timing -setup -skip_pin_swap -setup_margin $fill_margin
   repair_timing -hold -skip_pin_swap
+  clear_decap $before
   detailed_placement
   check_placement -verbose
   global_connect

@@ -4,11 +4,25 @@ set_wire_values
 set_routing_layers -signal $signal_layers
 set ::clock_tree_built 1
 read_modes
+set block [ord::get_db_block]
 
-# plain fill, since the decap cells break the Metal1 spacing rule M1.b
+# plain filler cells in the gaps that decap left; decap placed now would break the Metal1 spacing rule M1.b
+# against the wires that the router drew over the empty rows
 filler_placement $fill_cells
 global_connect
 foreach net {VDD VSS} { check_power_grid -net $net }
+
+# metal fill on Metal1 to Metal5 and TopMetal1 over the whole block, kept clear of the outline
+set die [$block getDieArea]
+density_fill -rules flow/fill.json -area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { ord::dbu_to_microns $value }]
+set fill [dict create]
+foreach fill_shape [$block getFills] {
+  set layer [[$fill_shape getTechLayer] getName]
+  set box [$fill_shape getRect]
+  set area [expr {[dict exists $fill $layer] ? [dict get $fill $layer] : 0.0}]
+  dict set fill $layer [expr {$area + double([$box dx]) * [$box dy]}]
+}
+dict for {layer area} $fill { puts [format "fill %s: %.0f um2" $layer [expr {$area / 1e6}]] }
 
 # checks
 check_placement -verbose

@@ -6,6 +6,10 @@ read_def $def
 gui::set_display_controls "Layers/*" visible true
 gui::set_display_controls "Nets/Power" visible [expr {[info exists ::env(PICTURE_GRID)]}]
 gui::set_display_controls "Nets/Ground" visible [expr {[info exists ::env(PICTURE_GRID)]}]
+# spare modules in the highlight colour of group 4
+if {[llength [[ord::get_db_block] getInsts]] && [info exists ::env(PICTURE_SPARES)]} {
+  select -type Inst -name $::env(PICTURE_SPARES) -highlight 4
+}
 gui::fit
 set box [[ord::get_db_block] getDieArea]
 set area [list 0 0 [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]

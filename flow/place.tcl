@@ -4,13 +4,14 @@ load_stage 3_grid
 read_constraints constraints/func.sdc
 set_wire_values
 set_routing_layers -signal $signal_layers
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dlygate4sd1_1 sg13g2_antennanp}
+set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
 # global placement with the flops' scan pins still open
 global_placement -density 0.65 -timing_driven
 
 stitch_scan_chains
+source flow/spares.tcl
 
 # port buffers, scan_en tree and electrical repair
 buffer_ports
@@ -36,7 +37,7 @@ foreach net {VDD VSS} { check_power_grid -net $net }
 # timing at the slow corner, derates and uncertainties from the constraints
 estimate_parasitics -placement
 set report $flow_dir/4_place_timing.rpt
-with_output_to_variable unconstrained { check_setup -verbose }
+set unconstrained [timing_setup_findings]
 report_worst_slack -max > $report
 report_tns -max >> $report
 report_worst_slack -min >> $report
@@ -48,7 +49,7 @@ puts [exec head -4 $report]
 # shift mode on the same placement
 read_constraints constraints/shift.sdc
 set shift_report $flow_dir/4_place_timing_shift.rpt
-with_output_to_variable shift_unconstrained { check_setup -verbose }
+set shift_unconstrained [timing_setup_findings]
 report_worst_slack -max > $shift_report
 report_tns -max >> $shift_report
 report_worst_slack -min >> $shift_report

@@ -5,6 +5,12 @@ set_routing_layers -signal $signal_layers
 set_dont_use $dont_use_cells
 set ::clock_tree_built 1
 read_modes
+set block [ord::get_db_block]
+
+# decap ahead of detailed routing, so the router keeps its Metal1 clear of the cells' plates
+source flow/decap.tcl
+global_connect
+check_placement -verbose
 
 detailed_route -output_drc $flow_dir/6_route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
   -droute_end_iter $route_iterations -verbose 1

@@ -70,6 +70,32 @@ proc read_modes {} {
   set_mode func
 }
 
+# the timer's findings on the constraints; a pin that tie cells hold constant is idle, as the spare
+# flip-flops' clock pins are, and is left out
+proc timing_setup_findings {} {
+  with_output_to_variable text { check_setup -verbose }
+  set kept {}
+  set heading ""
+  set pins {}
+  set idle 0
+  foreach line [concat [split $text \n] {{}}] {
+    if {[regexp {^\s+(\S+)\s*$} $line -> name]} {
+      set pin [sta::find_pin $name]
+      if {$pin ne "NULL" && $pin ne "" && [sta::pin_sim_logic_value $pin] in {0 1}} {
+        incr idle
+      } else {
+        lappend pins $line
+      }
+      continue
+    }
+    if {$heading ne "" && ([llength $pins] || !$idle)} { lappend kept $heading {*}$pins }
+    set heading [expr {[string trim $line] eq "" ? "" : $line}]
+    set pins {}
+    set idle 0
+  }
+  join $kept \n
+}
+
 proc slack_summary {} {
   set lines {}
   foreach scene [sta::scenes] {
@@ -94,6 +120,25 @@ proc failing_checks {} {
 
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dlygate4sd1_1 sg13g2_antennanp}
 
+# spare cells
+# a module holds the gates that small logic fixes take, buffers to drive a load and two scan flip-flops
+# for a fix that adds state; one module stands in each 130 um tile whose rows cover a fifth of it
+set spare_prefix spare_
+set spare_pitch 130.0
+set spare_min_rows 0.2
+set spare_mix {
+  sg13g2_inv_1 6 sg13g2_inv_4 2 sg13g2_nand2_1 7 sg13g2_nor2_1 7 sg13g2_o21ai_1 3 sg13g2_a21oi_1 3
+  sg13g2_mux2_1 2 sg13g2_xor2_1 2 sg13g2_buf_4 2 sg13g2_sdfrbpq_1 2
+}
+# farthest that a functional register may stand from a full module, in um
+set spare_reach 150.0
+# modules that a fix the size of release 1.1's takes: its 80 cells are about 133 gates of the module's
+# kinds, and a module holds 34
+set spare_fix_modules 4
+set spare_tie sg13g2_tielo
+# the cells' fanout limit
+set spare_tie_fanout 8
+
 # clock tree
 # the cells' fanout limit of 8 holds on clock nets too
 set cluster_size 8
@@ -111,8 +156,19 @@ set electrical_margin 10
 # setup slack at global route, in ns, that repair after detailed routing is expected to win back
 set setup_allowance 0.05
 
+# decap
+# the droop budget asks for 1.65 nF beyond the idle logic's own capacitance; each cell's capacitance in pF,
+# at the typical corner, is taken from the kit's transistor netlist with its device models
+set decap_target_pf 1650.0
+# tiles over which decap follows the cells' power, in um
+set decap_tile 50.0
+set decap_cells {sg13g2_decap_8 0.0355 sg13g2_decap_4 0.0179}
+
 # detailed route
 set route_iterations 64
+# setup slack in ns that the repair after routing keeps in hand for the metal fill's coupling, which
+# neither the flow's extraction nor sign-off's sees
+set fill_margin 0.1
 
 # finish
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -140,13 +196,13 @@ proc read_extraction {stem} {
   }
 }
 
-# cells and macros, fill left out, over the core
+# cells and macros, fill and decap left out, over the core
 proc utilization {} {
   set block [ord::get_db_block]
   set used 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[string match sg13g2_fill_* [$master getName]]} continue
+    if {[string match sg13g2_fill_* [$master getName]] || [string match sg13g2_decap_* [$master getName]]} continue
     set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
   }
   set core [$block getCoreArea]

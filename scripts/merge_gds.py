@@ -31,6 +31,13 @@ top = layout.cell(args.top)
 if top is None:
     sys.exit(f"no cell {args.top} in {args.def_file}")
 
+# the DEF's fill comes as a cell of its own, and goes into the top cell as plain shapes
+fill_cells = [instance for instance in top.each_inst() if instance.cell.name == f"{args.top}_DEF_FILL"]
+for instance in fill_cells:
+    instance.flatten()
+fill_shapes = sum(top.shapes(index).size() for index in layout.layer_indexes()
+                  if layout.get_info(index).datatype == 22)
+
 # library cells: the LEF views are emptied and the layouts read over them
 used = {layout.cell(index).name for index in top.each_child_cell()}
 vias = {name for name in used if name.startswith("VIA_")}
@@ -58,4 +65,4 @@ if empty:
 save = db.SaveLayoutOptions()
 save.format = "GDS2"
 layout.write(args.out, save)
-print(f"{args.out}: {len(used - vias)} cells, {len(vias)} vias, top {args.top}")
+print(f"{args.out}: {len(used - vias)} cells, {len(vias)} vias, {fill_shapes} fill shapes, top {args.top}")
