@@ -198,17 +198,44 @@ proc through_buffers {net} {
   }
   return {none ""}
 }
+# a spare cell has the spare prefix and drives no other cell than spares, its module's ties driving the
+# inputs; it is left out of the scan rules, and a cell with the prefix that drives logic or a port fails
+proc drives_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    if {[llength [$net getBTerms]]} { return 1 }
+    foreach load [$net getITerms] {
+      if {![string match ${::spare_prefix}* [[$load getInst] getName]]} { return 1 }
+    }
+  }
+  return 0
+}
 set plain {}
 set scan_flops {}
 set loose_enable {}
+set spares 0
+set spare_flops 0
+set driving {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  if {[string match ${spare_prefix}* [$inst getName]]} {
+    if {[drives_net $inst]} {
+      lappend driving [$inst getName]
+    } else {
+      incr spares
+      if {[string match sg13g2_sdf* $master]} { incr spare_flops }
+      continue
+    }
+  }
   if {[regexp {^sg13g2_(df|dlh|dll)} $master]} { lappend plain [$inst getName] }
   if {[string match sg13g2_sdf* $master]} {
     lappend scan_flops $inst
     if {[through_buffers [[$inst findITerm SCE] getNet]] ne {port scan_en}} { lappend loose_enable [$inst getName] }
   }
 }
+verdict "spare cells" [expr {![llength $driving]}] \
+  "$spares spare cells, $spare_flops of them flip-flops, left out of the scan rules; [llength $driving] spare-named cells drive logic or a port [lrange $driving 0 4]"
 verdict "scan flops" [expr {![llength $plain] && [llength $scan_flops]}] \
   "[llength $scan_flops] scan flip-flops, [llength $plain] others [lrange $plain 0 4]"
 verdict "scan enable" [expr {![llength $loose_enable]}] "[llength $loose_enable] scan flip-flops not on scan_en [lrange $loose_enable 0 4]"
@@ -276,6 +303,90 @@ foreach net [$block getNets] {
   }
 }
 verdict "layers" [expr {![llength $high]}] "[llength $high] faults [lrange $high 0 4]"
+
+# spare modules: each holds the whole mix, and every functional register has a full module within one pitch
+if {$part eq "placed"} {
+  set modules [dict create]
+  set registers {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    lassign [$inst getLocation] x y
+    if {[regexp "^${spare_prefix}(x\\d+_y\\d+)_(.*)_\\d+\$" $name -> module kind] && ![drives_net $inst]} {
+      dict lappend modules $module [list sg13g2_$kind $x $y]
+    } elseif {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+      lappend registers [list $name $x $y]
+    }
+  }
+  set full {}
+  set partial {}
+  dict for {module cells} $modules {
+    set counts [dict create]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach cell $cells {
+      lassign $cell kind x y
+      dict incr counts $kind
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set whole 1
+    dict for {master count} $spare_mix {
+      if {![dict exists $counts $master] || [dict get $counts $master] != $count} { set whole 0 }
+    }
+    if {$whole} {
+      lappend full [list [expr {$sum_x / [llength $cells]}] [expr {$sum_y / [llength $cells]}]]
+    } else {
+      lappend partial $module
+    }
+  }
+  verdict "spare modules" [expr {[llength $full] && ![llength $partial]}] \
+    "[llength $full] full modules, [llength $partial] incomplete [lrange $partial 0 4]"
+  set worst 0.0
+  set far ""
+  foreach register $registers {
+    lassign $register name x y
+    set nearest Inf
+    foreach centre $full {
+      lassign $centre cx cy
+      set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+      if {$distance < $nearest} { set nearest $distance }
+    }
+    if {$nearest > $worst} {
+      set worst $nearest
+      set far $name
+    }
+  }
+  set reach [microns $worst]
+  verdict "spare reach" [expr {[llength $full] && $reach <= $spare_reach}] \
+    [format "%.1f um from %s to the nearest full module, bound %.0f um, %d registers" $reach $far $spare_reach [llength $registers]]
+
+  # full modules within the reach of each unit's registers, enough for a fix of release 1.1's size
+  set units [dict create]
+  foreach register $registers {
+    lassign $register name x y
+    if {![regexp {^(u_[a-z_]+)} $name -> unit]} continue
+    if {![dict exists $units $unit]} { dict set units $unit [list $x $y $x $y] }
+    lassign [dict get $units $unit] x0 y0 x1 y1
+    dict set units $unit [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
+  }
+  set margin [expr {$spare_reach * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set short {}
+  set counts {}
+  dict for {unit box} $units {
+    lassign $box x0 y0 x1 y1
+    set near 0
+    foreach centre $full {
+      lassign $centre cx cy
+      set dx [expr {max(0, max($x0 - $cx, $cx - $x1))}]
+      set dy [expr {max(0, max($y0 - $cy, $cy - $y1))}]
+      if {$dx + $dy <= $margin} { incr near }
+    }
+    lappend counts "$unit $near"
+    if {$near < $spare_fix_modules} { lappend short $unit }
+  }
+  verdict "spare cover" [expr {![llength $short]}] \
+    "full modules within the reach of each unit's registers, $spare_fix_modules wanted: [join $counts {, }]"
+}
 
 puts "floorplan check: $failures failed"
 exit [expr {$failures ? 1 : 0}]

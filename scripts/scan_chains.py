@@ -186,7 +186,28 @@ for k in range(CHAINS):
     domains = collections.Counter(clock_root(cells[flop][1].get("CLK", "")) for flop in flops)
     chains.append((flops, inverted, domains))
 
-all_flops = [name for name, (kind, pins) in cells.items() if is_flop(kind)]
+# a spare cell has the spare prefix and drives no other cell than spares, its module's ties driving the
+# inputs; it is left out, and a cell with the prefix that drives logic or a port fails
+SPARE_PREFIX = "spare_"
+PORTS = set(re.findall(r"\b(?:input|output|inout)\b[^;]*?(\\?[\w$\[\]]+)\s*;", text))
+
+
+def drives(name):
+    kind, pins = cells[name]
+    for pin, net in pins.items():
+        if not (pin in OUTPUTS or pin.startswith("A_DOUT")):
+            continue
+        if net.split("[")[0] in PORTS or any(not load.startswith(SPARE_PREFIX) for load, _ in loads.get(net, [])):
+            return True
+    return False
+
+
+spares = [name for name in cells if name.startswith(SPARE_PREFIX)]
+driving = [name for name in spares if drives(name)]
+if driving:
+    problems.append("%d spare-named cells drive logic, such as %s" % (len(driving), ", ".join(driving[:3])))
+spare_flops = [name for name in spares if name not in driving and is_flop(cells[name][0])]
+all_flops = [name for name, (kind, pins) in cells.items() if is_flop(kind) and name not in spare_flops]
 missing = [name for name in all_flops if name not in on_chain]
 if missing:
     problems.append("%d scan flip-flops are on no chain, such as %s" % (len(missing), ", ".join(missing[:3])))
@@ -279,7 +300,8 @@ with open(args.report, "w") as report:
             flops[-1] if flops else "-"))
     report.write("\nclk chains: %d to %d flip-flops, spread %.1f%% (limit %.0f%%)\n"
                  % (min(clk_lengths), max(clk_lengths), 100 * spread, 100 * BALANCE))
-    report.write("scan flip-flops: %d, on chains: %d\n" % (len(all_flops), len(on_chain)))
+    report.write("scan flip-flops: %d, on chains: %d, spare flip-flops left out: %d\n"
+                 % (len(all_flops), len(on_chain), len(spare_flops)))
     report.write("\n| watched flip-flop | chain | position from scan_in |\n|---|---|---|\n")
     for rtl_name, name in watched:
         place = chain_of.get(name)
