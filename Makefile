@@ -24,6 +24,9 @@ SLOW_LIBS := $(PDK_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 # the SRAMs' fast view is characterized at -55 C
 FAST_LIBS := $(PDK_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 	$(foreach m,$(MACROS),$(PDK_REF)/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib)
+# typical views, for power
+TYPICAL_LIBS := $(PDK_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(foreach m,$(MACROS),$(PDK_REF)/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib)
 CELL_GDS := $(PDK_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach m,$(MACROS),$(PDK_REF)/sg13g2_sram/gds/$(m).gds)
 SDC := constraints/func.sdc
 SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/common.sdc
@@ -77,7 +80,7 @@ $(FLOW)/synth.v: $(FLOW)/synth.hash
 LAYOUT_COMMON := flow/settings.tcl $(SDC_FILES)
 
 $(FLOW)/floorplan.hash: $(FLOW)/synth.v FORCE
-	$(call input_hash,$(FLOW)/synth.v flow/floorplan.tcl $(LAYOUT_COMMON))
+	$(call input_hash,$(FLOW)/synth.v flow/floorplan.tcl views/$(TOP).lef $(LAYOUT_COMMON))
 
 $(FLOW)/1_floorplan.odb: $(FLOW)/floorplan.hash
 	$(call LAYOUT_RUN,flow/floorplan.tcl) > $(FLOW)/1_floorplan.log 2>&1 || { tail -30 $(FLOW)/1_floorplan.log; exit 1; }
@@ -95,7 +98,7 @@ $(FLOW)/3_grid.odb: $(FLOW)/grid.hash
 	$(call LAYOUT_RUN,flow/grid.tcl) > $(FLOW)/3_grid.log 2>&1 || { tail -30 $(FLOW)/3_grid.log; exit 1; }
 
 $(FLOW)/place.hash: $(FLOW)/3_grid.odb FORCE
-	$(call input_hash,$(FLOW)/3_grid.odb flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_COMMON))
+	$(call input_hash,$(FLOW)/3_grid.odb flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl $(LAYOUT_COMMON))
 
 $(FLOW)/4_place.def: $(FLOW)/place.hash
 	$(call LAYOUT_RUN,flow/place.tcl) > $(FLOW)/4_place.log 2>&1 || { tail -30 $(FLOW)/4_place.log; exit 1; }
@@ -120,7 +123,7 @@ $(FLOW)/6_global_route.odb: $(FLOW)/global_route.hash
 	head -4 $(FLOW)/6_global_route_timing.rpt
 
 $(FLOW)/route.hash: $(FLOW)/6_global_route.odb FORCE
-	$(call input_hash,$(FLOW)/6_global_route.odb flow/route.tcl $(LAYOUT_COMMON))
+	$(call input_hash,$(FLOW)/6_global_route.odb flow/route.tcl flow/decap.tcl $(LAYOUT_COMMON))
 
 $(FLOW)/6_route.odb: $(FLOW)/route.hash
 	THREADS=$(ROUTE_THREADS) $(call LAYOUT_RUN,flow/route.tcl) > $(FLOW)/6_route.log 2>&1 || { tail -30 $(FLOW)/6_route.log; exit 1; }
@@ -134,7 +137,7 @@ $(FLOW)/6_eco.odb: $(FLOW)/eco.hash
 	cat $(FLOW)/6_eco_timing.rpt | head -10
 
 $(FLOW)/final.hash: $(FLOW)/6_eco.odb FORCE
-	$(call input_hash,$(FLOW)/6_eco.odb flow/finish.tcl flow/final_slack.tcl $(LAYOUT_COMMON))
+	$(call input_hash,$(FLOW)/6_eco.odb flow/finish.tcl flow/fill.json flow/final_slack.tcl $(LAYOUT_COMMON))
 
 $(FLOW)/$(TOP).def: $(FLOW)/final.hash
 	THREADS=$(ROUTE_THREADS) $(call LAYOUT_RUN,flow/finish.tcl) > $(FLOW)/7_final.log 2>&1 || { tail -30 $(FLOW)/7_final.log; exit 1; }
@@ -153,104 +156,22 @@ $(FLOW)/$(TOP).def: $(FLOW)/final.hash
 	mv $@.part $@
 	tail -1 $*/gds.log
 
-# release 1.0, rebuilt from its own commit, is the start of release 1.1's functional ECO
+# release 1.0's commit; release 1.1's RTL is its RTL with the refit patch, and so is this commit's
 RELEASE_COMMIT := ecb2e3a5de3be37c737bf3e430c49d653b1d3f0c
-START := build/start
-START_FLOW := $(START)/src/build/flow
-START_VIEWS := $(START)/src/build/views
-
-$(START)/src/Makefile:
-	git cat-file -e $(RELEASE_COMMIT)^{commit} || { echo "release 1.0's commit $(RELEASE_COMMIT) is not in this clone"; exit 1; }
-	rm -rf $(START)/src && mkdir -p $(START)/src
-	git archive $(RELEASE_COMMIT) | tar -x -C $(START)/src
-
-# its own make, in a clean environment, with the threads of the release run
-$(START_FLOW)/$(TOP).def $(START_FLOW)/7_final.odb $(START_FLOW)/synth.v $(START_VIEWS)/$(TOP).lef: $(START)/src/Makefile
-	cd $(START)/src && env -i PATH="$$PATH" HOME="$$HOME" PDK_ROOT="$$PDK_ROOT" PDK="$$PDK" FLOW_HOME="$$FLOW_HOME" \
-	  PYTHON_EXE="$(PYTHON_EXE)" make gds views THREADS=4 ROUTE_THREADS=8 > ../make.log 2>&1 || { tail -20 $(START)/make.log; exit 1; }
-
-# the rebuilt start must be the signed-off layout: its database and DEF by hash, its views against those committed
-start: $(START_FLOW)/$(TOP).def
-	cd $(START_FLOW) && sha256sum --check $(CURDIR)/eco/release-1.0.sha256
-	for view in $(TOP).lef $(TOP)_slow.lib $(TOP)_fast.lib $(TOP)_balance.rpt sdc/func.sdc sdc/shift.sdc sdc/common.sdc; do \
-	  cmp $(START)/src/views/$$view $(START_VIEWS)/$$view || exit 1; done
-	@echo "PASS start: release 1.0 rebuilt from $(RELEASE_COMMIT)"
-
-# the RTL of release 1.1: release 1.0's sources with the ECO's patch, which must give this commit's RTL
-ECO := build/eco
 ECO_PATCH := eco/refit.patch
-ECO_SYNTH := $(ECO)/synth
-
-$(ECO)/source.hash: FORCE
-	$(call input_hash,$(ECO_PATCH) $(RTL_FILES) tools/synth.tcl $(SDC_FILES))
 
 eco-source:
-	rm -rf $(ECO)/source && mkdir -p $(ECO)/source
-	git archive $(RELEASE_COMMIT) $(RTL_FILES) $(RTL_INCLUDES) | tar -x -C $(ECO)/source
-	patch -p1 --forward --no-backup-if-mismatch -d $(ECO)/source < $(ECO_PATCH)
-	diff -r $(ECO)/source/rtl rtl
+	rm -rf build/eco/source && mkdir -p build/eco/source
+	git archive $(RELEASE_COMMIT) $(RTL_FILES) $(RTL_INCLUDES) | tar -x -C build/eco/source
+	patch -p1 --forward --no-backup-if-mismatch -d build/eco/source < $(ECO_PATCH)
+	diff -r build/eco/source/rtl rtl
 	@echo "PASS eco-source: release 1.0's RTL with $(ECO_PATCH) is this commit's RTL"
 
-$(ECO_SYNTH)/synth.v: $(ECO)/source.hash
-	$(MAKE) eco-source
-	mkdir -p $(ECO_SYNTH)
-	RTL_FILES="$(addprefix $(ECO)/source/,$(RTL_FILES))" RTL_INCLUDES="$(addprefix $(ECO)/source/,$(RTL_INCLUDES))" \
-	  SYNTH_OUT=$(ECO_SYNTH) $(SYNTH_RUN) > $(ECO_SYNTH)/synth.log 2>&1 || { tail -20 $(ECO_SYNTH)/synth.log; exit 1; }
-	python3 scripts/count_cells.py $@ > $(ECO_SYNTH)/synth_cells.rpt
+.PHONY: eco-source
 
-# registers whose next state changed, and the cones that the patch copies
-$(ECO)/changed.json: $(ECO_SYNTH)/synth.v $(START_FLOW)/synth.v
-	$(call ECO_CHANGED_RUN,$(ECO)/changed,$(START_FLOW)/synth.v,$(ECO_SYNTH)/synth.v,$@.part) > $(ECO)/changed.log 2>&1 \
-	  || { tail -20 $(ECO)/changed.log; exit 1; }
-	mv $@.part $@
-	tail -1 $(ECO)/changed.log
-
-$(ECO)/cones.tcl: $(ECO)/changed.json scripts/eco_cones.py $(START_FLOW)/$(TOP).def
-	python3 scripts/eco_cones.py --old $(START_FLOW)/synth.v --new $(ECO_SYNTH)/synth.v --layout $(START_FLOW)/$(TOP).v \
-	  --liberty $(SLOW_LIBS) --changed $< --tcl $@ --report $(ECO)/cones.json
-
-# the patch on the routed database, then the flow's own repair and finish stages in the ECO's folder
-$(ECO)/patch.hash: $(ECO)/cones.tcl FORCE
-	$(call input_hash,$(START_FLOW)/7_final.odb $(ECO)/cones.tcl flow/eco_patch.tcl $(LAYOUT_COMMON))
-
-$(ECO)/6_route.odb: $(ECO)/patch.hash
-	cp $(START_FLOW)/7_final.odb $(ECO)/start.odb
-	FLOW=$(ECO) ECO_CONES=$(ECO)/cones.tcl THREADS=$(ROUTE_THREADS) $(call LAYOUT_RUN,flow/eco_patch.tcl) \
-	  > $(ECO)/6_route.log 2>&1 || { tail -30 $(ECO)/6_route.log; exit 1; }
-	head -1 $(ECO)/patch.rpt
-
-$(ECO)/eco.hash: $(ECO)/6_route.odb FORCE
-	$(call input_hash,$(ECO)/6_route.odb flow/eco.tcl $(LAYOUT_COMMON))
-
-$(ECO)/6_eco.odb: $(ECO)/eco.hash
-	FLOW=$(ECO) THREADS=$(ROUTE_THREADS) $(call LAYOUT_RUN,flow/eco.tcl) > $(ECO)/6_eco.log 2>&1 || { tail -30 $(ECO)/6_eco.log; exit 1; }
-	cat $(ECO)/6_eco_timing.rpt | head -10
-
-$(ECO)/final.hash: $(ECO)/6_eco.odb FORCE
-	$(call input_hash,$(ECO)/6_eco.odb flow/finish.tcl flow/final_slack.tcl $(LAYOUT_COMMON))
-
-$(ECO)/$(TOP).def: $(ECO)/final.hash
-	FLOW=$(ECO) THREADS=$(ROUTE_THREADS) $(call LAYOUT_RUN,flow/finish.tcl) > $(ECO)/7_final.log 2>&1 || { tail -30 $(ECO)/7_final.log; exit 1; }
-	for corner in slow fast; do \
-	  FLOW=$(ECO) SLACK_CORNER=$$corner SLACK_OUT=$(ECO)/7_final_slack_$$corner.rpt $(call LAYOUT_RUN,flow/final_slack.tcl) \
-	    > $(ECO)/7_final_slack_$$corner.log 2>&1 || { tail -20 $(ECO)/7_final_slack_$$corner.log; exit 1; }; \
-	done
-	cat $(ECO)/7_final_slack_slow.rpt $(ECO)/7_final_slack_fast.rpt > $(ECO)/7_final_slack.rpt
-	cat $(ECO)/7_final_slack.rpt
-
-# the scan chains as stitched in release 1.0, less the flip-flops that the patch removed
-$(ECO)/stitch.log: $(ECO)/$(TOP).def scripts/eco_stitch.py scripts/scan_chains.py
-	python3 scripts/scan_chains.py $(START_FLOW)/$(TOP).v --stitch-log $(START_FLOW)/4_place.log --plusargs /dev/null \
-	  --order $(ECO)/start_chains.order --report $(ECO)/start_chains.rpt > /dev/null
-	python3 scripts/eco_stitch.py --order $(ECO)/start_chains.order --stitch-log $(START_FLOW)/4_place.log \
-	  --removed $(ECO)/cones.json --out $@
-
-eco: $(ECO)/$(TOP).gds $(ECO)/stitch.log
-
-.PHONY: start eco eco-source
-
-# the layout that the views, the checks and sign-off read
-LAYOUT := $(ECO)
+# the layout that the views, the checks and sign-off read, and the stitching log of its scan chains
+LAYOUT := $(FLOW)
+STITCH_LOG := $(LAYOUT)/4_place.log
 
 # hand-off views
 VIEWS := build/views
@@ -326,15 +247,13 @@ balance-fault: $(LAYOUT)/$(TOP).def
 equiv: $(FLOW)/4_place.def
 	$(call EQUIV_RUN,$(FLOW)/equiv,$(FLOW)/4_place.v)
 
-# the flow from the RTL has its own configuration; the release is the ECO's
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
-RELEASE_CONFIG ?= signoff/$(TOP)_eco.toml
 
 early: $(FLOW)/4_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/4_place.def
 
-# floorplan and scan rules on the placed layout; the released layout's placement is release 1.0's
-CHECK_FLOW ?= $(START_FLOW)
+# floorplan and scan rules on the placed layout
+CHECK_FLOW ?= $(FLOW)
 
 check: $(CHECK_FLOW)/4_place.def
 	CHECK_DEF=$(CHECK_FLOW)/2_scan.def CHECK_PART=floorplan $(call VIEW_RUN,scripts/check_floorplan.tcl) \
@@ -349,9 +268,18 @@ check-fault: $(CHECK_FLOW)/4_place.def
 	CHECK_DEF=$(CHECK_FLOW)/fault/turned_macro.def $(call VIEW_RUN,scripts/check_floorplan.tcl) > $(CHECK_FLOW)/fault/check.log 2>&1; \
 	  status=$$?; grep "^FAIL" $(CHECK_FLOW)/fault/check.log; test $$status -eq 1 && grep -q "^FAIL macro u_full_mem0 orientation" $(CHECK_FLOW)/fault/check.log
 
+# and one with a functional flip-flop under a spare cell's name
+check-spare-fault: $(CHECK_FLOW)/4_place.def
+	mkdir -p $(CHECK_FLOW)/fault
+	python3 scripts/spare_name.py $(CHECK_FLOW)/4_place.def $(CHECK_FLOW)/fault/spare_named.def --instance 'engine_idle$$_DFF_PP1_'
+	CHECK_DEF=$(CHECK_FLOW)/fault/spare_named.def $(call VIEW_RUN,scripts/check_floorplan.tcl) > $(CHECK_FLOW)/fault/spare.log 2>&1; \
+	  status=$$?; grep "^FAIL" $(CHECK_FLOW)/fault/spare.log; test $$status -eq 1 && grep -q "^FAIL spare cells .* 1 spare-named cells drive logic" $(CHECK_FLOW)/fault/spare.log
+
+.PHONY: check-spare-fault
+
 # one make run, so every check reads the same placed layout
 ci-flow: equiv early
-	$(MAKE) check check-fault CHECK_FLOW=$(FLOW)
+	$(MAKE) check check-fault check-spare-fault CHECK_FLOW=$(FLOW)
 
 # the small text views are committed, and sign-off compares them with the ones just built
 COMMITTED_VIEWS := views
@@ -364,17 +292,12 @@ update-views: views
 
 picture: $(LAYOUT)/$(TOP).png
 
-$(LAYOUT)/$(TOP).png: $(LAYOUT)/$(TOP).def flow/picture.tcl
-	PICTURE_DEF=$< PICTURE=$@ PICTURE_WIDTH=900 $(call PICTURE_RUN,flow/picture.tcl) > $(LAYOUT)/picture.log 2>&1 \
-	  || { tail -20 $(LAYOUT)/picture.log; exit 1; }
+SPARE_KEY := '\#ff0000=spare modules'
 
-# the region of release 1.1's patch, its new cells highlighted
-picture-eco: $(ECO)/$(TOP)_patch.png
-
-$(ECO)/$(TOP)_patch.png: $(ECO)/$(TOP).def flow/eco_picture.tcl
-	PICTURE_DEF=$< PICTURE=$@ PICTURE_WIDTH=600 $(call PICTURE_RUN,flow/eco_picture.tcl) > $(ECO)/picture.log 2>&1 \
-	  || { tail -20 $(ECO)/picture.log; exit 1; }
-	grep "patched region" $(ECO)/picture.log
+$(LAYOUT)/$(TOP).png: $(LAYOUT)/$(TOP).def flow/picture.tcl scripts/legend.sh
+	PICTURE_DEF=$< PICTURE=$(LAYOUT)/$(TOP)_plain.png PICTURE_WIDTH=900 PICTURE_SPARES='spare_*' \
+	  $(call PICTURE_RUN,flow/picture.tcl) > $(LAYOUT)/picture.log 2>&1 || { tail -20 $(LAYOUT)/picture.log; exit 1; }
+	scripts/legend.sh $(LAYOUT)/$(TOP)_plain.png $@ $(SPARE_KEY)
 
 # placement with cells coloured by unit, the colours those of the viewer's highlight groups 0 to 7
 UNIT_KEYS := '\#00ff00=lanes' '\#ffff00=window' '\#00ffff=sequencer' '\#ff00ff=pyramid and ingest' \
@@ -394,13 +317,33 @@ $(LAYOUT)/broadcast.rpt: $(LAYOUT)/$(TOP).def flow/broadcast.tcl
 	MEASURE_STAGE=7_final MEASURE_REPORT=$@ FLOW=$(LAYOUT) $(call LAYOUT_RUN,flow/broadcast.tcl) > $(LAYOUT)/broadcast.log 2>&1 \
 	  || { tail -20 $(LAYOUT)/broadcast.log; rm -f $@; exit 1; }
 
+# decap beside the cells' power, and the nets' own capacitance, on the routed layout
+decap-report: $(LAYOUT)/decap.rpt
+
+$(LAYOUT)/decap.rpt: $(LAYOUT)/$(TOP).def flow/decap_report.tcl
+	TYPICAL_LIBS="$(TYPICAL_LIBS)" DECAP_REPORT=$@ FLOW=$(LAYOUT) $(call LAYOUT_RUN,flow/decap_report.tcl) \
+	  > $(LAYOUT)/decap_report.log 2>&1 || { tail -20 $(LAYOUT)/decap_report.log; rm -f $@; exit 1; }
+	cat $@
+
+.PHONY: decap-report
+
+# timing with the metal fill extracted as grounded wires, against the extraction that leaves it out
+fill-timing: $(LAYOUT)/fill_timing.rpt
+
+$(LAYOUT)/fill_timing.rpt: $(LAYOUT)/$(TOP).def flow/fill_timing.tcl
+	FILL_REPORT=$@ FLOW=$(LAYOUT) THREADS=$(ROUTE_THREADS) $(call LAYOUT_RUN,flow/fill_timing.tcl) > $(LAYOUT)/fill_timing.log 2>&1 \
+	  || { tail -20 $(LAYOUT)/fill_timing.log; rm -f $@; exit 1; }
+	head -13 $@
+
+.PHONY: fill-timing
+
 # the ten worst setup paths at the slow corner and five worst hold paths at the fast one, with their units
 paths: $(LAYOUT)/paths.rpt
 
 $(LAYOUT)/paths.rpt: $(LAYOUT)/$(TOP).def flow/paths.tcl
 	PATHS_REPORT=$@ FLOW=$(LAYOUT) $(call LAYOUT_RUN,flow/paths.tcl) > $(LAYOUT)/paths.log 2>&1 || { tail -20 $(LAYOUT)/paths.log; rm -f $@; exit 1; }
 
-.PHONY: picture-units picture-eco measure paths
+.PHONY: picture-units measure paths
 
 clean:
 	rm -rf $(FLOW)
@@ -501,13 +444,38 @@ pin-table: $(VIEWS)/$(TOP).lef $(LAYOUT)/$(TOP).def
 	python3 scripts/pin_table.py --lef $(VIEWS)/$(TOP).lef --def $(LAYOUT)/$(TOP).def --tech-lef $(TECH_LEF) \
 	  --sdc constraints/func.sdc --out $(PIN_TABLE)
 
+# the LEF against release 1.1's, whose outline, pins and pin order the chip is floorplanned around
+RELEASE_1_1_COMMIT := cd6166fa4599d92757444ced9500f2aabb343388
+RELEASE_LEF := build/release-1.1/$(TOP).lef
+
+$(RELEASE_LEF):
+	@mkdir -p $(@D)
+	git show $(RELEASE_1_1_COMMIT):views/$(TOP).lef > $@.part
+	mv $@.part $@
+
+check-lef-release: $(VIEWS)/$(TOP).lef $(RELEASE_LEF)
+	@mkdir -p $(VIEW_CHECKS)
+	python3 scripts/lef_release.py --released $(RELEASE_LEF) --built $(VIEWS)/$(TOP).lef \
+	  --list $(VIEW_CHECKS)/lef_antenna.txt > $(VIEW_CHECKS)/lef_release.log 2>&1; \
+	  status=$$?; cat $(VIEW_CHECKS)/lef_release.log; test $$status -eq 0
+
+# the comparison must reject a LEF with pix_valid two tracks along its edge
+check-lef-release-fault: $(VIEWS)/$(TOP).lef $(RELEASE_LEF)
+	mkdir -p $(VIEW_CHECKS)/fault
+	python3 scripts/move_lef_pin.py $(VIEWS)/$(TOP).lef $(VIEW_CHECKS)/fault/moved_release_pin.lef pix_valid --dy 0.84
+	python3 scripts/lef_release.py --released $(RELEASE_LEF) --built $(VIEW_CHECKS)/fault/moved_release_pin.lef \
+	  > $(VIEW_CHECKS)/fault/lef_release.log 2>&1; status=$$?; grep "^FAIL" $(VIEW_CHECKS)/fault/lef_release.log; \
+	  test $$status -eq 1 && grep -q "^FAIL statements differ .* in pin pix_valid" $(VIEW_CHECKS)/fault/lef_release.log
+
+.PHONY: check-lef-release check-lef-release-fault
+
 # IR drop fed only where TopMetal2 straps of a chip grid (the kit's stock grid: 75.6 um, first VDD strap
 # 13.6 um up) would cross the block's TopMetal1 straps
 FEED_PITCH ?= 75.6
 FEED_OFFSET ?= 13.6
 
 signoff/$(TOP)_feed.toml: $(LAYOUT)/$(TOP).def scripts/strap_feed.py
-	python3 scripts/strap_feed.py --def $< --pitch $(FEED_PITCH) --offset $(FEED_OFFSET) --include $(RELEASE_CONFIG) --out $@
+	python3 scripts/strap_feed.py --def $< --pitch $(FEED_PITCH) --offset $(FEED_OFFSET) --include $(SIGNOFF_CONFIG) --out $@
 
 ir-feed: signoff/$(TOP)_feed.toml
 	signoff run $< --only ir -D layout=$(LAYOUT) --out $(OWN)/ir-feed
@@ -516,22 +484,22 @@ ir-feed: signoff/$(TOP)_feed.toml
 	check-views-fault pin-table ir-feed
 
 scan-sim: $(LAYOUT)/$(TOP).def
-	scripts/scan_sim.sh $(LAYOUT)/$(TOP).v $(LAYOUT)/stitch.log $(OWN)/scan
+	scripts/scan_sim.sh $(LAYOUT)/$(TOP).v $(STITCH_LOG) $(OWN)/scan
 
 # the check must reject a netlist with chain 3 cut in the middle
 scan-sim-fault: $(LAYOUT)/$(TOP).def
 	mkdir -p $(OWN)/scan-fault
-	python3 scripts/scan_chains.py $(LAYOUT)/$(TOP).v --stitch-log $(LAYOUT)/stitch.log --plusargs /dev/null \
+	python3 scripts/scan_chains.py $(LAYOUT)/$(TOP).v --stitch-log $(STITCH_LOG) --plusargs /dev/null \
 	  --order $(OWN)/scan-fault/good.order --report $(OWN)/scan-fault/good.rpt > /dev/null || true
 	python3 scripts/break_chain.py $(LAYOUT)/$(TOP).v $(OWN)/scan-fault/good.order 3 $(OWN)/scan-fault/cut.v
-	scripts/scan_sim.sh $(OWN)/scan-fault/cut.v $(LAYOUT)/stitch.log $(OWN)/scan-fault > $(OWN)/scan-fault/check.log 2>&1; \
+	scripts/scan_sim.sh $(OWN)/scan-fault/cut.v $(STITCH_LOG) $(OWN)/scan-fault > $(OWN)/scan-fault/check.log 2>&1; \
 	  status=$$?; grep -E "FAIL|chain 3" $(OWN)/scan-fault/check.log; test $$status -eq 1 \
 	  && grep -q "^FAIL chain 3" $(OWN)/scan-fault/chains.rpt && grep -q "chain 3: .* bits wrong" $(OWN)/scan-fault/sim.log
 
 # a planted fault for sign-off: chain 3 of the final netlist cut in the middle, in place
 plant-cut-chain:
 	mkdir -p $(OWN)/plant
-	python3 scripts/scan_chains.py $(LAYOUT)/$(TOP).v --stitch-log $(LAYOUT)/stitch.log --plusargs /dev/null \
+	python3 scripts/scan_chains.py $(LAYOUT)/$(TOP).v --stitch-log $(STITCH_LOG) --plusargs /dev/null \
 	  --order $(OWN)/plant/good.order --report $(OWN)/plant/good.rpt > /dev/null || true
 	python3 scripts/break_chain.py $(LAYOUT)/$(TOP).v $(OWN)/plant/good.order 3 $(OWN)/plant/cut.v
 	mv $(OWN)/plant/cut.v $(LAYOUT)/$(TOP).v
@@ -577,7 +545,7 @@ formal-fault:
 # the watch of the reset sequencing flip-flops must reject a shift of zeros alone
 scan-sim-zeros: $(LAYOUT)/$(TOP).def
 	mkdir -p $(OWN)/scan-zeros
-	scripts/scan_sim.sh $(LAYOUT)/$(TOP).v $(LAYOUT)/stitch.log $(OWN)/scan-zeros +zeros > $(OWN)/scan-zeros/check.log 2>&1; \
+	scripts/scan_sim.sh $(LAYOUT)/$(TOP).v $(STITCH_LOG) $(OWN)/scan-zeros +zeros > $(OWN)/scan-zeros/check.log 2>&1; \
 	  status=$$?; grep -E "hold|FAIL" $(OWN)/scan-zeros/check.log; test $$status -eq 1 \
 	  && grep -q "^PASS structure" $(OWN)/scan-zeros/chains.rpt \
 	  && grep -q "hold u_reset_sync.core_q: .* never 1" $(OWN)/scan-zeros/sim.log
@@ -604,13 +572,13 @@ xcheck-fault:
 SIGNOFF_STEPS := $(OWN)/signoff_steps.txt
 
 SIGNOFF_ARGS ?=
-OWN_CHECKS := scan-sim xcheck balance-check check check-lef check-liberty check-slack
+OWN_CHECKS := scan-sim xcheck balance-check check check-lef check-lef-release check-liberty check-slack
 
 signoff:
 	@mkdir -p $(OWN) && rm -f $(SIGNOFF_STEPS)
-	$(MAKE) start eco views measure paths; echo "layout $$?" >> $(SIGNOFF_STEPS)
-	signoff run $(RELEASE_CONFIG) $(SIGNOFF_ARGS); echo "signoff $$?" >> $(SIGNOFF_STEPS)
+	$(MAKE) gds views measure paths fill-timing decap-report; echo "layout $$?" >> $(SIGNOFF_STEPS)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS); echo "signoff $$?" >> $(SIGNOFF_STEPS)
 	for check in $(OWN_CHECKS); do $(MAKE) $$check; echo "$$check $$?" >> $(SIGNOFF_STEPS); done
-	@awk '{ print ($$2 == 0 ? "PASS " : "FAIL ") $$1 } $$2 != 0 { failed++ } END { exit (NR != 9 || failed > 0) }' $(SIGNOFF_STEPS)
+	@awk '{ print ($$2 == 0 ? "PASS " : "FAIL ") $$1 } $$2 != 0 { failed++ } END { exit (NR != 10 || failed > 0) }' $(SIGNOFF_STEPS)
 
 .PHONY: signoff

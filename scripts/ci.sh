@@ -45,7 +45,7 @@ step eco_source make eco-source
 step accuracy_release_1_0 make accuracy-release-1.0
 
 # sign-off of the sources: lock, design, bench, coverage and mutants
-step signoff_function signoff run signoff/pam_eco.toml --only lock,design,bench,coverage,mutants
+step signoff_function signoff run signoff/pam.toml --only lock,design,bench,coverage,mutants
 
 # the flow through placement, its equivalence proof, the early sign-off and the floorplan rules
 step flow make ci-flow

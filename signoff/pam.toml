@@ -9,6 +9,9 @@ synth = "$layout/synth.v"
 def = "$layout/pam.def"
 gds = "$layout/pam.gds"
 
+[decks]
+density = true
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
@@ -83,6 +86,7 @@ built = "build/views/pam_balance.rpt"
 name = "cut_scan_chain"
 build = "make -o build/flow/pam.def plant-cut-chain"
 command = "make -o build/flow/pam.def scan-sim"
+needs = ["build/flow/pam.v", "build/flow/4_place.log"]
 says = "FAIL chain 3"
 release = true
 
@@ -90,6 +94,7 @@ release = true
 name = "result_count_without_reset"
 patch = "tests/faults/result_count_reset.patch"
 command = "make -o build/flow/pam.def xcheck"
+needs = ["build/flow/pam.v"]
 says = "res_valid is x"
 release = true
 
@@ -97,6 +102,7 @@ release = true
 name = "heavy_divisor_nets"
 build = "python3 scripts/load_nets.py build/flow/pam_slow.spef 'u_normalizer\\.stage5_divisor' 0.3 build/flow/heavy.spef && mv build/flow/heavy.spef build/flow/pam_slow.spef"
 command = "make balance-check"
+needs = ["build/flow/pam.v", "build/flow/pam_slow.spef"]
 says = "FAIL 1 of 10 stages"
 release = true
 
@@ -104,20 +110,39 @@ release = true
 name = "turned_macro"
 build = "python3 scripts/turn_macro.py build/flow/4_place.def build/flow/turned.def && mv build/flow/turned.def build/flow/4_place.def"
 command = "make -o build/flow/4_place.def check"
+needs = ["build/flow/4_place.def", "build/flow/2_scan.def"]
 says = "FAIL macro u_full_mem0 orientation"
+release = true
+
+[[fault]]
+name = "spare_named_flop"
+build = "python3 scripts/spare_name.py build/flow/4_place.def build/flow/spare_named.def --instance 'engine_idle$_DFF_PP1_' && mv build/flow/spare_named.def build/flow/4_place.def"
+command = "make -o build/flow/4_place.def check"
+needs = ["build/flow/4_place.def", "build/flow/2_scan.def"]
+says = "spare-named cells drive logic"
 release = true
 
 [[fault]]
 name = "moved_lef_pin"
 build = "python3 scripts/move_lef_pin.py build/views/pam.lef build/views/moved.lef pix_valid --dy 0.84 && mv build/views/moved.lef build/views/pam.lef"
 command = "make -o build/flow/pam.def -o build/views/pam.lef check-lef"
+needs = ["build/flow/pam.def", "build/views/pam.lef"]
 says = "FAIL pin pix_valid shapes differ"
+release = true
+
+[[fault]]
+name = "moved_release_pin"
+build = "python3 scripts/move_lef_pin.py build/views/pam.lef build/views/moved.lef pix_valid --dy 0.84 && mv build/views/moved.lef build/views/pam.lef"
+command = "make -o build/flow/pam.def -o build/views/pam.lef -o build/release-1.1/pam.lef check-lef-release"
+needs = ["build/views/pam.lef", "build/release-1.1/pam.lef"]
+says = "FAIL statements differ"
 release = true
 
 [[fault]]
 name = "skewed_liberty_arc"
 build = "python3 scripts/skew_liberty_arc.py build/views/pam_slow.lib build/views/skewed.lib pix_valid setup_rising 0.02 && mv build/views/skewed.lib build/views/pam_slow.lib && rm -f build/own/views/model_slow.txt"
 command = "make -o build/flow/pam.def -o build/views/pam.v -o build/views/pam_slow.spef -o build/views/pam_fast.spef -o build/views/pam_slow.lib -o build/views/pam_fast.lib check-liberty"
+needs = ["build/views/pam.v", "build/views/pam_slow.spef", "build/views/pam_fast.spef", "build/views/pam_slow.lib", "build/views/pam_fast.lib"]
 says = "FAIL slow input pix_valid setup"
 release = true
 
@@ -125,5 +150,6 @@ release = true
 name = "heavy_worst_net"
 build = "python3 scripts/scale_spef_net.py --report build/flow/7_final_timing.rpt --scene func_slow --factor 2 build/views/pam_slow.spef build/views/heavy.spef && mv build/views/heavy.spef build/views/pam_slow.spef"
 command = "make -o build/flow/pam.def -o build/views/pam.v -o build/views/pam_slow.spef -o build/views/pam_fast.spef check-slack"
+needs = ["build/views/pam.v", "build/views/pam_slow.spef", "build/views/pam_fast.spef", "build/flow/7_final_timing.rpt"]
 says = "FAIL func_slow setup"
 release = true
