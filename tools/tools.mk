@@ -32,7 +32,3 @@ SIM_TOOL := poppy
 RTL_SIM = $(SIM_TOOL) sim --threads $(THREADS) --timescale 1ns/1ps -DFUNCTIONAL
 GATE_SIM = $(SIM_TOOL) sim --threads $(THREADS) --timescale 1ns/1ps -DFUNCTIONAL -nospecify
 export RTL_SIM GATE_SIM
-
-# registers whose next state differs between two netlists: $(call ECO_CHANGED_RUN,folder,released,changed,output)
-ECO_CHANGED_RUN = python3 tools/eco_changed.py --folder $(1) --released $(2) --changed $(3) --top $(TOP) \
-	--libs "$(SLOW_LIBS)" --threads $(THREADS) --out $(4)
