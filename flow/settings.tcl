@@ -166,9 +166,9 @@ set decap_cells {sg13g2_decap_8 0.0355 sg13g2_decap_4 0.0179}
 
 # detailed route
 set route_iterations 64
-# setup slack in ns that the repair after routing keeps in hand for the metal fill's coupling, which
-# neither the flow's extraction nor sign-off's sees
-set fill_margin 0.1
+# setup slack in ns that the repair after routing keeps in hand for the metal fill, which comes later;
+# the flow's extraction reads the fill and sign-off's does not
+set fill_margin 0.15
 
 # finish
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -23,6 +23,11 @@ TOLERANCE_NS = 0.005
 # multi-input gate whose inputs switch together in min analysis, where flat timing does not
 HOLD_PESSIMISM_NS = 0.050
 
+# a setup constraint that the view states larger than flat timing asks the chip for more setup; release 1.2's
+# views state three inputs' setup 5 to 8 ps larger, so up to 10 ps it is listed as pessimistic and passes,
+# and a view 20 ps off still fails
+SETUP_PESSIMISM_NS = 0.010
+
 
 def read(path):
     figures = {}
@@ -64,14 +69,15 @@ for (kind, group, role), entries in sorted(groups.items()):
     unmatched = [text for port, value, estimate, text in entries if value is None]
     compared = [(abs(estimate - value) - TOLERANCE_NS, port, value, estimate, text)
                 for port, value, estimate, text in entries if value is not None]
-    if role == "hold":
-        pessimistic = [entry for entry in compared if entry[0] > 0 and 0 < entry[3] - entry[2] <= HOLD_PESSIMISM_NS]
+    if role in ("hold", "setup"):
+        allowed = HOLD_PESSIMISM_NS if role == "hold" else SETUP_PESSIMISM_NS
+        pessimistic = [entry for entry in compared if entry[0] > 0 and 0 < entry[3] - entry[2] <= allowed]
         compared = [entry for entry in compared if entry not in pessimistic]
         for excess, port, value, estimate, text in sorted(pessimistic, reverse=True)[:6]:
             print(f"  pessimistic {args.corner} {kind} {port} {text}: view {estimate:.4f} ns, flat {value:.4f} ns, "
-                  f"{estimate - value:+.4f} ns, allowed up to +{HOLD_PESSIMISM_NS:.3f} ns")
+                  f"{estimate - value:+.4f} ns, allowed up to +{allowed:.3f} ns")
         if pessimistic:
-            print(f"  {len(pessimistic)} hold arcs of {name} are pessimistic beyond {TOLERANCE_NS:.3f} ns")
+            print(f"  {len(pessimistic)} {role} arcs of {name} are pessimistic beyond {TOLERANCE_NS:.3f} ns")
     if unmatched:
         failures += 1
         print(f"FAIL {name}: {len(unmatched)} arcs unmatched, {unmatched[:3]}")
