@@ -57,49 +57,56 @@ analysis), which only asks the chip for more hold. The hand-off netlist,
 SPEF and SDC, read into a fresh timer session, must give the flow's worst
 setup and hold slack at each corner within 5 ps or 0.1% of the period.
 
-Release 1.1
------------
+Releases
+--------
 
-Release 1.1 changes only the refit's one-sided rule (specification,
-section Refit). It is a functional ECO on the routed layout of release
-1.0, so the chip can take it without placing the macro again. The
-outline, every pin and the pins' order, the LEF, the placement of every
-cell of release 1.0 and the clock tree are kept, except for one clock
-sink. The Liberty views, the netlist, the SPEF files and the GDS are
-renewed.
+Release 1.2 is the tape-out base. It is placed and routed again from
+release 1.1's RTL, with spare cells, decap and metal fill designed in,
+and keeps release 1.1's outline, pins, pin order and LEF, so the chip
+keeps its floorplan and takes a new GDS, Liberty views, netlist and SPEF.
+The LEF differs from release 1.1's only in the pins' antenna figures,
+since the wires inside the block are new; ``make check-lef-release``
+compares every other statement of the two files and lists the pins whose
+antenna figures changed. Release 1.1 was a functional ECO on the routed
+layout of release 1.0, which changed the refit's one-sided rule
+(specification, section Refit).
 
-``make start`` rebuilds release 1.0 from its own commit (ecb2e3a) in
-``build/start`` and fails unless its database, DEF and netlist have the
-hashes of the signed-off layout (``eco/release-1.0.sha256``) and its
-views equal the ones committed with it. ``make eco`` then builds release
-1.1 in ``build/eco``:
+Each release is built from its own commit with ``make signoff`` in a
+clean checkout. Release 1.2 is built by the flow (``make gds views``)
+with ``signoff/pam.toml``. Release 1.1 is built at its commit, where
+``make signoff`` first rebuilds release 1.0 from that release's commit and
+then applies the ECO.
 
-#. The patch in ``eco/refit.patch`` is applied to release 1.0's RTL, which
-   must then equal ``rtl/``, and the result is synthesized.
-#. The netlists of the two RTL versions are compared register by
-   register. The registers whose next state differs (the refit's
-   ``flat``, ``negative`` and both ``fraction`` fields) and the one that
-   the new netlist lacks (``u_refit.falling``) are listed.
-#. The fan-in cones of the changed registers are copied from the new
-   netlist into the routed database, and the cells that then drive
-   nothing are removed, ``u_refit.falling`` with its cone. Its scan chain
-   is joined around it. The new cells start at the mean position of the
-   cells that they connect to and are legalized into free sites with
-   every other cell locked.
-#. Only the nets whose pins changed are routed again. The flow's own
-   repair and finish stages follow on the patched database, and repair
-   only where a check fails.
+Spare cells, decap and fill
+---------------------------
 
-Sign-off judges the result against release 1.0 with its own
-configuration (``signoff/pam_eco.toml``), which holds the same limits and
-a ``[frozen]`` table. It keeps the ports, the pins and their order, the
-outline, the placement and the clock tree, and lists by name the cells
-that the patch removed. Equivalence proves the patched layout against the
-new RTL's netlist. The ECO has three targets of its own: no cell of
-release 1.0 moves, and the patch adds at most 600 cells and routes at
-most 610 nets again, 1% of release 1.0's 60,442 placed cells and 61,005
-nets. A change beyond that is better made by placing and routing the
-block again.
+Spare cells stand in 166 modules of 46 cells, one on each 130 um tile of
+the core that holds rows (specification, section Spare cells). Each
+module has inverters, nand2, nor2, o21ai, a21oi, mux2 and xor2 gates, two
+``sg13g2_buf_4`` and two scan flip-flops, every input tied low through
+``sg13g2_tielo`` cells and every output open. Their instance names start
+with ``spare_`` and the tile, such as ``spare_x03_y02_nand2_1_4``, so a
+metal-only fix finds them by that prefix. The spare flip-flops are held
+in reset with the clock tied low, on no clock tree and no chain. Every
+functional register has a full module within 150 um.
+
+Decap cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``, instance names
+``decap_N``) stand beside the cells that draw the most power, 1.65 nF in
+all at the typical corner, placed before detailed routing. The gaps left
+at the finish hold plain filler cells.
+
+The block draws its own fill on Metal1 to Metal5 and TopMetal1, as
+shapes in the layout's database and on each layer's fill datatype (22)
+in the GDS, at least 2 um inside the outline on Metal1 to Metal5 and
+5 um on TopMetal1. The chip must not add fill on those layers inside the
+outline, since the block's fill already meets the kit's density rules
+there and the block's timing allows for it. It may add TopMetal2 fill
+over the block, and must: the block draws no TopMetal2, so the kit's
+TopMetal2 density minimum (25%) over the block's area is the chip's to
+meet, with its grid straps and fill. The block needs no Activ or GatPoly
+fill; its decap cells bring both over the kit's minimums. The densities
+that the kit's rules measure on the block's GDS alone are in the
+release record.
 
 Placement and pins
 ------------------

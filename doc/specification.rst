@@ -568,9 +568,90 @@ Metal4 and Metal5 runs horizontally, so no signal crosses a macro row,
 and traffic between the bands goes round the west end through the west
 column. The west column is the core width less a row of two 256x64
 macros (1,569 um). The two bands share the height left by the macro
-rows in proportion to their logic, which gave band A 710 um and band B
-208 um at three lanes. Each macro has a 20 um halo that the placer may
-not use.
+rows in proportion to their logic, which gave band A 709.39 um and band
+B 207.91 um at three lanes. These heights are fixed from release 1.2 on,
+so the macros keep their places whatever a later netlist's share would
+give. Each macro has a 20 um halo that the placer may not use.
+
+The pins are those of release 1.1: each signal pin is placed where the
+block's LEF has it, and the floorplan stops if a port has no pin there
+or its pin lies outside the edge and range of its group. The groups are
+the pixel port on the west edge, the result port on the east edge
+between the heights of band B, ``clk`` on the south edge below the west
+column, and the other ports on the south edge west of the coarse memory.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells let a later logic fix be made in the metal layers alone.
+They stand in modules, one in each 130 x 130 um tile of the core whose
+rows cover at least a fifth of the tile, at the centre of those rows, and
+every spare cell's name starts with ``spare_`` followed by its tile. A
+module holds 46 cells on 504 um².
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - use
+   * - ``sg13g2_inv_1``, ``sg13g2_inv_4``
+     - 6, 2
+     - inversions, and a stronger driver
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 7, 7
+     - two-input logic, and any inversion with both inputs joined
+   * - ``sg13g2_o21ai_1``, ``sg13g2_a21oi_1``
+     - 3, 3
+     - and-or logic of three inputs
+   * - ``sg13g2_mux2_1``, ``sg13g2_xor2_1``
+     - 2, 2
+     - selection and parity
+   * - ``sg13g2_buf_4``
+     - 2
+     - a long wire or a high fanout
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - a fix that adds state
+   * - ``sg13g2_tielo``
+     - 10
+     - tie every input low, eight inputs at most each
+
+The mix follows release 1.1's fix, whose 80 cells were 19 inverters,
+21 nand2 and nor2 gates (plain and with one input inverted), 8 o21ai and
+a21oi gates, 4 xor and xnor gates, 5 buffers and 23 wider gates (a21o,
+and3, or2, or3, nor3, and4, nand3b, nand4, a22oi, a221oi). Built from the
+module's kinds, each wider gate from two to four of them, that fix takes
+about 133 gates, so four modules (136 gates) carry it. The grid is chosen
+so that four full modules lie within the reach of the registers of every
+unit, the refit's included. The reach is 150 um (Manhattan distance) from
+any functional register to the nearest full module. At the slow corner
+150 um of Metal2 to Metal5 wire (0.31 kOhm and 26 fF) adds 0.25 ns to a
+path through a spare ``sg13g2_nand2_1`` against a short connection, of
+which the wire's own delay is 4 ps, so a fix on a path with less slack
+drives the wire from the module's ``sg13g2_buf_4``.
+
+The modules are placed after global placement and the scan stitching,
+and then legalized with the other cells. Every input is tied low and
+every output is left open, so every spare gate holds a constant output.
+The spare flip-flops are scan flip-flops with their clock, data, scan
+data, scan enable and reset pins tied low, so they stay in reset, are no
+clock sinks and are on no chain. The spare logic cells and their tie nets
+are marked dont_touch so that no repair changes them; the flip-flops are
+not, since the clock tree builder stops on a dont_touch flip-flop. A
+metal-only fix that needs a flip-flop joins its clock pin to a clock-tree
+leaf net of the same clock nearby that drives fewer than eight sinks (or
+through the module's ``sg13g2_buf_4`` to one), its reset pin to that
+domain's reset net, and its scan pins into the chain whose link passes
+nearest: the flip-flop before it in the chain then drives the spare's
+scan data pin, the spare's output drives the next flip-flop's scan data
+pin, and the scan enable pin joins ``scan_en``. The chain's length in the
+scan-shift test grows by one.
+
+The scan and floorplan checks tell spares by a rule: a cell whose name
+starts with ``spare_`` and whose outputs reach only other spare cells is
+a spare and is left out of the scan rules. A cell with that prefix whose
+output reaches any other cell or a port fails the check.
 
 Power grid and clock trees
 --------------------------
@@ -585,6 +666,115 @@ The clk pin sits on the south edge below the west column. Its tree runs
 up the west column and branches into both bands, with the SRAM clock
 pins on the same tree as the flip-flops. The hclk tree serves only the
 AHB front end in band B.
+
+Decoupling capacitance
+~~~~~~~~~~~~~~~~~~~~~~
+
+The workload draws 52.73 mW at the typical corner, 1.2 V and 143 MHz,
+which is 307.6 pC a cycle, the charge of 256 pF switched from rail to
+rail. Most of it is drawn in the first half of the cycle, behind the clock
+edge. Taking the whole charge as drawn in that half, at twice the mean
+current, the supply grid and the chip deliver the mean current and the
+capacitance inside the block must deliver the rest, half the cycle's
+charge or 153.8 pC.
+
+The droop that this may cause is held to 5% of the supply (60 mV). The
+slow corner is characterized at 1.08 V, 10% below the nominal supply; the
+static drop may take 3% (36 mV), the block's own droop 5%, and 2% is left
+to the chip's supply. The block therefore needs 153.8 pC / 60 mV =
+2.56 nF between its rails.
+
+Part of it is already there: the nets that keep their value in a cycle
+hold their charge between the rails through the cells that drive them.
+With every net toggling once a cycle, the power analysis of release
+1.1's routed layout gave 1.18 nF of wire and pin capacitance on all
+nets, 1.08 nF of it on data nets (``flow/decap_report.tcl``). Less the
+0.26 nF switched in a cycle, about 0.92 nF stays idle. The decap cells
+make up the remaining 1.65 nF.
+The capacitance of the wells and of the SRAMs' own arrays is left out,
+as margin.
+
+Each decap cell's capacitance comes from the kit's transistor netlist
+with its device models, by a small-signal analysis between the supplies
+(``scripts/decap_capacitance.py``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - width
+     - typical (1.2 V, 25 C)
+     - slow (1.08 V, 125 C)
+     - fast (1.32 V, -40 C)
+     - leakage, typical
+   * - ``sg13g2_decap_8``
+     - 3.36 um
+     - 35.47 fF
+     - 33.77 fF
+     - 36.87 fF
+     - 0.67 nA
+   * - ``sg13g2_decap_4``
+     - 1.92 um
+     - 17.92 fF
+     - 17.07 fF
+     - 18.62 fF
+     - 0.33 nA
+
+The 1.65 nF is therefore about 46,500 ``sg13g2_decap_8`` cells, 0.59 mm²,
+about half of the free row area after placement. It goes where the
+current is: the core is cut into 50 um tiles, each tile gets a share of
+the target in proportion to the power of its cells at the slow corner,
+and a tile whose free sites are full passes the rest on to the others in
+proportion to their power. The lanes, the normalizer and the clock tree
+buffers hold most of the power, so most of the decap stands beside them.
+Decap is placed after global routing and before detailed routing, so the
+router keeps its Metal1 clear of the cells' plates. The plates reach
+from the rails to the middle of the cell on Metal1, and a decap cell that
+is placed after routing into a gap that the router has already crossed
+on Metal1 breaks the Metal1 spacing rule (M1.b) against that wire; the
+cells placed at the finish of releases 1.0 and 1.1 were plain filler
+cells for that reason. A repair after routing removes the decap under
+the cells that it adds or resizes, so that legalizing moves no other
+cell, and the gaps left at the finish take plain filler cells.
+
+Metal fill
+~~~~~~~~~~
+
+The kit's density rules hold Metal1 to Metal5 between 35% and 60% of the
+block's area, and each of them between 25% and 75% in every 800 um
+window; TopMetal1 and TopMetal2 between 25% and 70%; Activ between 35%
+and 55% (25% to 65% in a window); and GatPoly at 15% or more. The
+routed layout of release 1.1 had Metal1 at 27.4%, Metal2 to Metal5 at
+13.8% to 17.0%, TopMetal1 at 16.5%, Activ at 33.1% and GatPoly at 22.8%.
+
+The block fills Metal1 to Metal5 and TopMetal1 itself, as the last step
+of the flow, with shapes in the database that the GDS carries on each
+layer's fill datatype. Metal fill squares are 5 um wide where they fit,
+then strips 2 um and 1 um wide and 5 um long along the layer's
+direction. On Metal1 to Metal3, which the cells' pins and most wires
+crowd, they stand 0.42 um apart and 0.42 um from any other shape, the
+kit's minimums (MFil.b, MFil.c); on Metal4 and Metal5 1 um apart and
+0.6 um from other shapes. TopMetal1 fill is 10 um square where it fits,
+else 5 um wide, 3 um apart and 4.9 um from the straps, as the kit's fill
+rules (TM1Fil) ask. No fill comes within 2 um of the outline on
+Metal1 to Metal5, or within 5 um on TopMetal1, so the chip's own shapes
+outside the block keep their spacing. The decap cells bring Activ and
+GatPoly over their minimums, so the block draws no front-end fill.
+TopMetal2 stays with the chip, so the block cannot meet the TopMetal2
+minimum alone; the chip's grid and fill over the block do.
+
+The flow's extraction reads the fill shapes of the database, so the
+flow's final timing and the SPEF files handed off include them; sign-off's
+extraction leaves them out. ``make fill-timing`` times the finished layout
+three ways: with the fill as drawn, without it, and with every fill
+shape made a grounded wire of ``VSS``, an upper bound for floating fill.
+On a trial layout with this fill, the fill added 6% to the wire
+capacitance and took 0.125 ns of setup slack at the slow corner as
+drawn and 0.211 ns as grounded wires, and left hold at the fast corner
+within 2 ps. The fill comes after the last repair, so that repair keeps
+0.15 ns of setup slack in hand at the slow corner for it. The release
+record gives the figures of the released layout, and sign-off's setup
+slack, measured without fill, must exceed the grounded bound.
 
 Budgets
 -------
