@@ -6,7 +6,8 @@ set_dont_use $dont_use_cells
 set ::clock_tree_built 1
 read_modes
 
-read_extraction $flow_dir/6_eco_before
+# extracted by the routing stage after it saved its database, since extraction drops the router's patches
+read_extracted $flow_dir/6_eco_before
 set report $flow_dir/6_eco_timing.rpt
 set summary [open $report w]
 puts $summary "before\n[slack_summary]"

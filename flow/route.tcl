@@ -18,3 +18,6 @@ detailed_route -output_drc $flow_dir/6_route_drc.rpt -bottom_routing_layer Metal
 check_antennas -report_file $flow_dir/6_route_antenna.rpt
 
 write_db $flow_dir/6_route.odb
+
+# extracted after the database is saved, since extraction drops the router's patches; the ECO stage reads it
+read_extraction $flow_dir/6_eco_before

@@ -192,6 +192,13 @@ proc read_extraction {stem} {
     set file [open ${stem}_$corner.spef w]
     puts -nonewline $file [string map [list "*C_UNIT @ PF" "*C_UNIT $unit PF"] $text]
     close $file
+  }
+  read_extracted $stem
+}
+
+# parasitics that an earlier stage extracted, read without a new extraction, so the router's patches stay
+proc read_extracted {stem} {
+  dict for {corner unit} $::capacitance_unit {
     foreach mode {func shift} { read_spef -corner ${mode}_$corner ${stem}_$corner.spef }
   }
 }
