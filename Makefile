@@ -327,6 +327,20 @@ $(LAYOUT)/decap.rpt: $(LAYOUT)/$(TOP).def flow/decap_report.tcl
 
 .PHONY: decap-report
 
+# every net of the hand-off parasitics joins its pins in one piece
+check-spef: $(VIEWS)/$(TOP)_slow.spef $(VIEWS)/$(TOP)_fast.spef
+	status=0; for corner in slow fast; do \
+	  python3 scripts/spef_connected.py $(VIEWS)/$(TOP)_$$corner.spef || status=1; done; exit $$status
+
+# a planted fault for the check: the first resistor of one spare tie net is taken out of the slow parasitics
+plant-split-spef:
+	awk 'BEGIN { id = "" } $$2 == "spare_x11_y06_low_5" && id == "" { id = $$1 } \
+	  $$1 == "*D_NET" && $$2 == id { inside = 1 } inside && $$1 == "*RES" { res = 1; print; next } \
+	  res && !done && NF >= 4 { done = 1; next } $$1 == "*END" { inside = 0; res = 0 } { print }' \
+	  $(VIEWS)/$(TOP)_slow.spef > $(VIEWS)/split.spef && mv $(VIEWS)/split.spef $(VIEWS)/$(TOP)_slow.spef
+
+.PHONY: check-spef plant-split-spef
+
 # timing with the metal fill extracted as grounded wires, against the extraction that leaves it out
 fill-timing: $(LAYOUT)/fill_timing.rpt
 
@@ -572,13 +586,13 @@ xcheck-fault:
 SIGNOFF_STEPS := $(OWN)/signoff_steps.txt
 
 SIGNOFF_ARGS ?=
-OWN_CHECKS := scan-sim xcheck balance-check check check-lef check-lef-release check-liberty check-slack
+OWN_CHECKS := scan-sim xcheck balance-check check check-lef check-lef-release check-liberty check-slack check-spef
 
 signoff:
 	@mkdir -p $(OWN) && rm -f $(SIGNOFF_STEPS)
 	$(MAKE) gds views measure paths fill-timing decap-report; echo "layout $$?" >> $(SIGNOFF_STEPS)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS); echo "signoff $$?" >> $(SIGNOFF_STEPS)
 	for check in $(OWN_CHECKS); do $(MAKE) $$check; echo "$$check $$?" >> $(SIGNOFF_STEPS); done
-	@awk '{ print ($$2 == 0 ? "PASS " : "FAIL ") $$1 } $$2 != 0 { failed++ } END { exit (NR != 10 || failed > 0) }' $(SIGNOFF_STEPS)
+	@awk '{ print ($$2 == 0 ? "PASS " : "FAIL ") $$1 } $$2 != 0 { failed++ } END { exit (NR != 11 || failed > 0) }' $(SIGNOFF_STEPS)
 
 .PHONY: signoff

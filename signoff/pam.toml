@@ -153,3 +153,11 @@ command = "make -o build/flow/pam.def -o build/views/pam.v -o build/views/pam_sl
 needs = ["build/views/pam.v", "build/views/pam_slow.spef", "build/views/pam_fast.spef", "build/flow/7_final_timing.rpt"]
 says = "FAIL func_slow setup"
 release = true
+
+[[fault]]
+name = "split_spef_net"
+build = "make -o build/flow/pam.def -o build/views/pam_slow.spef plant-split-spef"
+command = "make -o build/flow/pam.def -o build/views/pam_slow.spef -o build/views/pam_fast.spef check-spef"
+needs = ["build/views/pam_slow.spef", "build/views/pam_fast.spef"]
+says = "spare_x11_y06_low_5: "
+release = true
