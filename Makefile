@@ -341,6 +341,26 @@ plant-split-spef:
 
 .PHONY: check-spef plant-split-spef
 
+# an experiment beside the flow: decap placed into the routed layout's gaps after routing, checked by the
+# router's checker and by the kit's Metal1 rules over the whole die, with the released GDS as the control
+DECAP_AFTER := build/decap-after-route
+decap-after-route: $(FLOW)/6_eco.odb $(FLOW)/$(TOP).gds flow/decap_after_route.tcl
+	rm -rf $(DECAP_AFTER) && mkdir -p $(DECAP_AFTER)/fault
+	DECAP_OUT=$(DECAP_AFTER) $(call LAYOUT_RUN,flow/decap_after_route.tcl) > $(DECAP_AFTER)/place.log 2>&1 \
+	  || { tail -30 $(DECAP_AFTER)/place.log; exit 1; }
+	grep "decap after routing" $(DECAP_AFTER)/place.log
+	$(MAKE) $(DECAP_AFTER)/$(TOP).gds
+	$(PYTHON_EXE) scripts/metal1_spacing_fault.py $(DECAP_AFTER)/fault/$(TOP).gds $(TOP)
+	for gds in $(DECAP_AFTER)/$(TOP).gds $(FLOW)/$(TOP).gds $(DECAP_AFTER)/fault/$(TOP).gds; do \
+	  run=$(DECAP_AFTER)/metal1_$$(basename $$(dirname $$gds)); \
+	  $(PYTHON_EXE) $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py --path $$gds --topcell $(TOP) \
+	    --table metal1 --mp 4 --no_density --run_dir $$run > $$run.log 2>&1; \
+	  ls $$run/*.lyrdb > /dev/null || exit 1; done
+	$(PYTHON_EXE) scripts/lyrdb_count.py $(DECAP_AFTER)/metal1_*/*.lyrdb | tee $(DECAP_AFTER)/metal1.txt
+	grep -q "M1.b: 1$$" $(DECAP_AFTER)/metal1.txt || { echo "FAIL the Metal1 run found no M1.b marker in its bad input"; exit 1; }
+
+.PHONY: decap-after-route
+
 # timing with the metal fill extracted as grounded wires, against the extraction that leaves it out
 fill-timing: $(LAYOUT)/fill_timing.rpt
 

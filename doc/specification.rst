@@ -728,14 +728,19 @@ and a tile whose free sites are full passes the rest on to the others in
 proportion to their power. The lanes, the normalizer and the clock tree
 buffers hold most of the power, so most of the decap stands beside them.
 Decap is placed after global routing and before detailed routing, so the
-router keeps its Metal1 clear of the cells' plates. The plates reach
-from the rails to the middle of the cell on Metal1, and a decap cell that
-is placed after routing into a gap that the router has already crossed
-on Metal1 breaks the Metal1 spacing rule (M1.b) against that wire; the
-cells placed at the finish of releases 1.0 and 1.1 were plain filler
-cells for that reason. A repair after routing removes the decap under
-the cells that it adds or resizes, so that legalizing moves no other
-cell, and the gaps left at the finish take plain filler cells.
+router sees the cells' Metal1 plates, which reach from the rails to the
+middle of the cell, and keeps its wires clear of them. Sign-off's notes
+on the kit say that decap placed after routing can break the Metal1
+spacing rule (M1.b), and the finish of releases 1.0 and 1.1 placed plain
+filler cells for that reason; no such marker was seen in this project's
+runs. On release 1.2's routed layout, 35,874 decap cells placed into the
+gaps after routing gave no marker of the router's checker and none of
+the kit's Metal1 rules over the whole die (record of release 1.2,
+section Decap placed after routing). Their plates could break M1.b only
+against Metal1 that the router drew across an empty gap, and the checks
+found none. A repair after routing removes the decap under the cells
+that it adds or resizes, so that legalizing moves no other cell, and the
+gaps left at the finish take plain filler cells.
 
 Metal fill
 ~~~~~~~~~~

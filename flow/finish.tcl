@@ -6,8 +6,9 @@ set ::clock_tree_built 1
 read_modes
 set block [ord::get_db_block]
 
-# plain filler cells in the gaps that decap left; decap placed now would break the Metal1 spacing rule M1.b
-# against the wires that the router drew over the empty rows
+# plain filler cells in the gaps that decap left: the decap is placed before routing, and decap placed after
+# routing is what sign-off's notes on the kit say can break the Metal1 spacing rule M1.b (make
+# decap-after-route places it on this layout and runs the kit's Metal1 rules)
 filler_placement $fill_cells
 global_connect
 foreach net {VDD VSS} { check_power_grid -net $net }
