@@ -332,6 +332,15 @@ check-spef: $(VIEWS)/$(TOP)_slow.spef $(VIEWS)/$(TOP)_fast.spef
 	status=0; for corner in slow fast; do \
 	  python3 scripts/spef_connected.py $(VIEWS)/$(TOP)_$$corner.spef || status=1; done; exit $$status
 
+# the same check on OpenROAD's extraction of the finished layout read as DEF, with the same rules as the flow's
+check-spef-def: $(LAYOUT)/$(TOP).def scripts/def_extract.tcl
+	mkdir -p $(OWN)/spef-def
+	EXTRACT_DEF=$< EXTRACT_SPEF=$(OWN)/spef-def/$(TOP).spef \
+	  EXTRACTION_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules \
+	  $(VIEWER) -exit -no_splash scripts/def_extract.tcl > $(OWN)/spef-def/extract.log 2>&1 \
+	  || { tail -20 $(OWN)/spef-def/extract.log; exit 1; }
+	python3 scripts/spef_connected.py $(OWN)/spef-def/$(TOP).spef
+
 # a planted fault for the check: the first resistor of one spare tie net is taken out of the slow parasitics
 plant-split-spef:
 	awk 'BEGIN { id = "" } $$2 == "spare_x11_y06_low_5" && id == "" { id = $$1 } \
@@ -339,7 +348,7 @@ plant-split-spef:
 	  res && !done && NF >= 4 { done = 1; next } $$1 == "*END" { inside = 0; res = 0 } { print }' \
 	  $(VIEWS)/$(TOP)_slow.spef > $(VIEWS)/split.spef && mv $(VIEWS)/split.spef $(VIEWS)/$(TOP)_slow.spef
 
-.PHONY: check-spef plant-split-spef
+.PHONY: check-spef check-spef-def plant-split-spef
 
 # an experiment beside the flow: decap placed into the routed layout's gaps after routing, checked by the
 # router's checker and by the kit's Metal1 rules over the whole die, with the released GDS as the control
