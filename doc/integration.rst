@@ -50,10 +50,11 @@ every pin's name, direction, layer and shape, carry the supply pins on
 TopMetal1 and obstruct every layer that the block uses. Each Liberty view,
 timed as the chip would time it, must give every port's setup, hold and
 clock-to-output delay within 5 ps of flat timing on the routed netlist
-and SPEF. The one exception is listed there: hold constraints on the AHB
-inputs that the view states up to 40 ps larger than flat timing (the
-view's writer takes delay off a gate whose inputs switch together in min
-analysis), which only asks the chip for more hold. The hand-off netlist,
+and SPEF. Two exceptions are listed there, and both only ask the chip
+for more margin: hold constraints on the AHB inputs that the view states
+up to 40 ps larger than flat timing (the view's writer takes delay off a
+gate whose inputs switch together in min analysis), and setup
+constraints that it states up to 10 ps larger. The hand-off netlist,
 SPEF and SDC, read into a fresh timer session, must give the flow's worst
 setup and hold slack at each corner within 5 ps or 0.1% of the period.
 
@@ -104,7 +105,8 @@ there and the block's timing allows for it. It may add TopMetal2 fill
 over the block, and must: the block draws no TopMetal2, so the kit's
 TopMetal2 density minimum (25%) over the block's area is the chip's to
 meet, with its grid straps and fill. The block needs no Activ or GatPoly
-fill; its decap cells bring both over the kit's minimums. The densities
+fill; the cells' own diffusion and poly, decap included, bring both over
+the kit's minimums (Activ 35.99% against 35%, GatPoly 22.93% against 15%). The densities
 that the kit's rules measure on the block's GDS alone are in the
 release record.
 
@@ -180,13 +182,13 @@ The block's supply pins are its TopMetal1 straps, 37 for ``VDD`` and 38
 for ``VSS``, each running the full height. The static IR-drop limit is 3%
 of the supply on each rail, and the block's own grid takes a small share
 of it. Sign-off feeds every strap along its whole length, as a chip grid
-that joins the straps from above would, and gave 0.041% (0.50 mV) in the
-closing sign-off run. Fed only where
+that joins the straps from above would, and gave 0.051% (0.61 mV, on
+``VSS``) in whole sign-off run 8 of release 1.2. Fed only where
 TopMetal2 straps of a chip grid cross the block's straps, at the kit's
 stock TopMetal2 pitch of 75.6 um (one strap of each net every 75.6 um, the
 first ``VDD`` strap 13.6 um above the block's lower edge, ``VSS`` half a
-pitch above it), the drop was 0.042% (0.50 mV, on ``VSS``; layout of
-commit 4a6880a, ``signoff run signoff/pam_feed.toml --only ir``). A chip
+pitch above it), the drop was 0.051% (0.62 mV, on ``VSS``; layout of
+release 1.2, ``signoff run signoff/pam_feed.toml --only ir``). A chip
 grid of that pitch or closer therefore keeps the block well within its
 share, and the chip's own drop comes on top.
 
@@ -203,19 +205,19 @@ without cell delays, so glitches are left out.
      - leakage
      - source
    * - typical (1.20 V, 25 C)
-     - 52.73 mW
-     - 39.57 mW and 13.15 mW
-     - 0.015 mW
-     - the closing sign-off run
+     - 53.38 mW
+     - 40.56 mW and 12.76 mW
+     - 0.053 mW
+     - whole sign-off run 8 of release 1.2
    * - slow (1.08 V, 125 C)
-     - 43.95 mW
-     - 32.97 mW and 10.91 mW
-     - 0.071 mW
+     - 44.43 mW
+     - 33.72 mW and 10.62 mW
+     - 0.084 mW
      - ``signoff run signoff/pam_slow_power.toml --only power``, layout
-       of commit 4a6880a
+       of release 1.2
 
 The SRAM macros take 4.72 mW of the slow figure and the clock network
-7.71 mW.
+8.35 mW.
 
 Timing exceptions
 -----------------
@@ -271,9 +273,17 @@ What the views leave out or estimate
   larger than flat timing, which is pessimistic.
 * The LEF's obstructions cover each routing layer over the block's whole
   extent, so the chip can route nothing across the block below
-  TopMetal2. Via layers and antenna figures in the LEF were not checked.
+  TopMetal2. Via layers and antenna figures in the LEF were not checked
+  against the layout; the antenna figures of 160 pins differ from
+  release 1.1's.
 * The SPEF files scale one nominal extraction to the slow and fast corners
-  through their capacitance unit. Wire resistance is nominal at both.
+  through their capacitance unit. Wire resistance is nominal at both. The
+  extraction reads the metal fill as the layout holds it, so the files
+  carry its capacitance; sign-off's own extraction leaves the fill out
+  (specification, section Metal fill).
+* The Liberty views state the setup of a few inputs up to 10 ps larger
+  than flat timing (``ahb_hready``, ``ahb_htrans[1]`` and ``scan_in[4]`` at
+  release 1.2), which only asks the chip for more setup.
 * The GDS holds the SRAMs as the kit ships them, which sign-off's DRC and
   LVS read as black boxes.
 * Power is the workload's, without glitches, and the IR drop is static.
