@@ -119,7 +119,7 @@ name = "spare_named_flop"
 build = "python3 scripts/spare_name.py build/flow/4_place.def build/flow/spare_named.def --instance 'engine_idle$_DFF_PP1_' && mv build/flow/spare_named.def build/flow/4_place.def"
 command = "make -o build/flow/4_place.def check"
 needs = ["build/flow/4_place.def", "build/flow/2_scan.def"]
-says = "spare-named cells drive logic"
+says = "FAIL spare cells"
 release = true
 
 [[fault]]
