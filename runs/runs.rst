@@ -149,3 +149,63 @@ placed or routed layout, macros aside.
      - 0 (router and deck)
      - 1,110,326
      - ``release-1.1.rst``
+   * - release 1.2 trial A: spares, tool-placed decap, sparse fill
+     - uncommitted work, before 606e658
+     - GDS, sign-off's logic, layout, timing and decks groups
+     - +0.368
+     - 0
+     - +0.078
+     -
+     - density rules only (M2.j to M5.j, M2Fil.h, M3Fil.h, TM2.c)
+     - -
+     - ``release-1.2.rst``
+   * - release 1.2 trial B: decap shared by power, four fills
+     - uncommitted work, before 606e658
+     - GDS, fill measured on the GDS
+     - -
+     -
+     -
+     -
+     - Metal2 at 26.3% to 37.8% by fill
+     - -
+     - ``release-1.2.rst``
+   * - release 1.2 trial C: the released settings
+     - uncommitted work, before 606e658
+     - GDS, the kit's density deck, fill timing
+     - +0.008 (flow's timing, fill drawn)
+     -
+     -
+     -
+     - density: TM2.c only
+     - -
+     - ``release-1.2.rst``
+   * - whole sign-off 7, make signoff from a clean checkout
+     - 90d3bb1
+     - SIGNOFF FAIL: parasitics on one spare tie net; TopMetal2 density open
+     - +0.378
+     - 0
+     - +0.078
+     -
+     - TM2.c only (density)
+     - 1,196,896
+     - ``release-1.2.rst``
+   * - whole sign-off 8, make signoff from a clean checkout
+     - a9c74e2
+     - SIGNOFF OPEN (TopMetal2 density; tool item on one net's extraction), every own check passed
+     - +0.378
+     - 0
+     - +0.078
+     -
+     - TM2.c only (density)
+     - 1,196,896
+     - ``release-1.2.rst``
+   * - release 1.2, signoff run --release on run 8's build
+     - a9c74e2, a83b3ea
+     - SIGNOFF FAIL on the two open items; 9 of 10 faults, then 10 of 10 after the fault's text was mended
+     - +0.378
+     - 0
+     - +0.078
+     -
+     - TM2.c only (density)
+     - 1,196,896
+     - ``release-1.2.rst``
