@@ -235,10 +235,14 @@ in that GDS and none in the released one:
 
    decap after routing: 51687 placed before routing, 35874 added after it, 0 router markers
    build/decap-after-route/metal1_decap-after-route/pam_pam_metal1.lyrdb: 0 markers
+   build/decap-after-route/metal1_fault/pam_pam_metal1.lyrdb: 1 markers
+     M1.b: 1
+       edge-pair: (2.1,0;2.1,1)|(2,1;2,0)
    build/decap-after-route/metal1_flow/pam_pam_metal1.lyrdb: 0 markers
 
-The same Metal1 run on a GDS with two Metal1 shapes 0.10 um apart gave
-one M1.b marker, so the run does see the rule. A decap cell's plates
+The same Metal1 run on the target's bad input, a GDS with two Metal1
+shapes 0.10 um apart, gave one M1.b marker, so the run does see the
+rule. A decap cell's plates
 could break M1.b only against Metal1 that the router drew across an empty
 gap, and on this layout the checks found none. The cause of the markers that the
 notes describe was therefore not found here; the flow keeps decap ahead
