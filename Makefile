@@ -327,6 +327,8 @@ $(LAYOUT)/decap.rpt: $(LAYOUT)/$(TOP).def flow/decap_report.tcl
 
 .PHONY: decap-report
 
+RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
 # every net of the hand-off parasitics joins its pins in one piece
 check-spef: $(VIEWS)/$(TOP)_slow.spef $(VIEWS)/$(TOP)_fast.spef
 	status=0; for corner in slow fast; do \
@@ -336,7 +338,7 @@ check-spef: $(VIEWS)/$(TOP)_slow.spef $(VIEWS)/$(TOP)_fast.spef
 check-spef-def: $(LAYOUT)/$(TOP).def scripts/def_extract.tcl
 	mkdir -p $(OWN)/spef-def
 	EXTRACT_DEF=$< EXTRACT_SPEF=$(OWN)/spef-def/$(TOP).spef \
-	  EXTRACTION_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules \
+	  EXTRACTION_RULES=$(RCX_RULES) \
 	  $(VIEWER) -exit -no_splash scripts/def_extract.tcl > $(OWN)/spef-def/extract.log 2>&1 \
 	  || { tail -20 $(OWN)/spef-def/extract.log; exit 1; }
 	python3 scripts/spef_connected.py $(OWN)/spef-def/$(TOP).spef
@@ -348,7 +350,36 @@ plant-split-spef:
 	  res && !done && NF >= 4 { done = 1; next } $$1 == "*END" { inside = 0; res = 0 } { print }' \
 	  $(VIEWS)/$(TOP)_slow.spef > $(VIEWS)/split.spef && mv $(VIEWS)/split.spef $(VIEWS)/$(TOP)_slow.spef
 
-.PHONY: check-spef check-spef-def plant-split-spef
+# The finding behind the parasitics row of signoff/pending, made again from the finished layout: the
+# one net that OpenROAD's extraction of the DEF leaves in pieces is cut out alone, written once as the
+# layout tool wrote it and once with its paths and vias in the opposite order, and each copy is
+# extracted by OpenROAD and by the layout tool. Expected: OpenROAD splits the net as written and joins
+# it reversed, and the layout tool joins it as written. A step that can't run fails; the four verdicts
+# are printed either way and the target fails if the finding is not seen.
+ORDER_NET := spare_x11_y06_low_5
+ORDER := $(OWN)/extract-order
+extract-order: $(LAYOUT)/$(TOP).def scripts/def_one_net.py scripts/def_extract.tcl scripts/spef_connected.py
+	rm -rf $(ORDER) && mkdir -p $(ORDER)
+	python3 scripts/def_one_net.py $< $(ORDER_NET) $(ORDER)/written.def
+	python3 scripts/def_one_net.py $< $(ORDER_NET) $(ORDER)/reversed.def --reverse
+	for copy in written reversed; do \
+	  EXTRACT_DEF=$(ORDER)/$$copy.def EXTRACT_SPEF=$(ORDER)/$$copy.openroad.spef EXTRACTION_RULES=$(RCX_RULES) \
+	    $(VIEWER) -exit -no_splash scripts/def_extract.tcl > $(ORDER)/$$copy.openroad.log 2>&1 \
+	    || { tail -5 $(ORDER)/$$copy.openroad.log; exit 1; }; \
+	  EXTRACT_DEF=$(ORDER)/$$copy.def EXTRACT_SPEF=$(ORDER)/$$copy.layout.spef EXTRACTION_RULES=$(RCX_RULES) \
+	    $(call LAYOUT_RUN,scripts/def_extract.tcl) > $(ORDER)/$$copy.layout.log 2>&1 \
+	    || { tail -5 $(ORDER)/$$copy.layout.log; exit 1; }; \
+	done
+	for spef in written.openroad reversed.openroad written.layout reversed.layout; do \
+	  python3 scripts/spef_connected.py $(ORDER)/$$spef.spef > $(ORDER)/$$spef.txt; \
+	  grep -q '^[A-Z]* spef ' $(ORDER)/$$spef.txt || { cat $(ORDER)/$$spef.txt; exit 1; }; \
+	  echo "$$spef: $$(tail -1 $(ORDER)/$$spef.txt)"; done | tee $(ORDER)/verdicts.txt
+	grep -q '^written.openroad: FAIL' $(ORDER)/verdicts.txt && grep -q '^reversed.openroad: PASS' $(ORDER)/verdicts.txt \
+	  && grep -q '^written.layout: PASS' $(ORDER)/verdicts.txt && grep -q '^reversed.layout: PASS' $(ORDER)/verdicts.txt \
+	  || { echo "FAIL extract-order: the finding is not seen"; exit 1; }
+	echo "PASS extract-order: OpenROAD's extraction of $(ORDER_NET) depends on the order of its paths in the DEF"
+
+.PHONY: check-spef check-spef-def plant-split-spef extract-order
 
 # an experiment beside the flow: decap placed into the routed layout's gaps after routing, checked by the
 # router's checker and by the kit's Metal1 rules over the whole die, with the released GDS as the control

@@ -127,6 +127,57 @@ Runs
    chip, and sign-off's extraction of one spare tie net for a sign-off
    that joins it.
 
+5. ``signoff run signoff/pam.toml --only parasitics`` on run 8's build,
+   from a checkout of commit a83b3ea, with the same sign-off version
+   (1.6d), to try the tool item again: the same net, in the same two
+   pieces, at all three corners (225 s):
+
+   .. code-block:: text
+
+      OPEN  parasitics   0 of 3 items passed, 225 s
+              fail slow_1p08V_125C: 1 of 62460 loaded nets have no or partial parasitics (unrouted or open?): spare_x11_y06_low_5 [open: tool: ...]
+      SIGNOFF PARTIAL pam (not signed off): 0 passed; open: parasitics; not run: ...
+
+   ``make extract-order`` then cut the net out of run 8's DEF alone and
+   extracted it twice, once in the order that the layout tool writes its
+   paths and vias and once in the opposite order, with OpenROAD (whose
+   extraction sign-off runs) and with the layout tool (section
+   Extraction and the order of the DEF).
+
+
+Extraction and the order of the DEF
+-----------------------------------
+
+``make extract-order`` (``scripts/def_one_net.py``,
+``scripts/def_extract.tcl``) writes two copies of the finished DEF in
+which ``spare_x11_y06_low_5`` is the only routed signal net, with its
+shapes as drawn: in the first its twelve paths and ten vias stand in the
+order written, in the second in the opposite order. The kit's calibrated
+rules extract each copy in OpenROAD and in the layout tool. On run 8's
+layout (2026-12-21, 26 s):
+
+.. code-block:: text
+
+   written.openroad: FAIL spef 1 of 1 nets in pieces, in build/own/extract-order/written.openroad.spef
+   reversed.openroad: PASS spef 0 of 1 nets in pieces, in build/own/extract-order/reversed.openroad.spef
+   written.layout: PASS spef 0 of 210 nets in pieces, in build/own/extract-order/written.layout.spef
+   reversed.layout: PASS spef 0 of 210 nets in pieces, in build/own/extract-order/reversed.layout.spef
+   PASS extract-order: OpenROAD's extraction of spare_x11_y06_low_5 depends on the order of its paths in the DEF
+
+OpenROAD's split copy has the same two pieces as sign-off's SPEF. By
+the resistor values, the tie cell's side runs up Metal2, along Metal3
+and down the Metal2 path to the T at (1502.88, 856.38) um (46.2 and
+23.8 ohm; the reversed copy has 46.0 and 23.7 ohm to the same T), and
+ends there in a node of its own, while the three other Metal2 paths and
+the Via1 that meet at that T form a second node that joins the eight
+loads. The net's shapes are the same in both
+copies, so the split follows the order of the statements in the file,
+not the layout. The layout tool joins the net in both copies. Run with
+``ORDER_NET=spare_x11_y06_low_6``, a net that OpenROAD joins in both
+orders, the target prints ``FAIL extract-order: the finding is not
+seen`` and fails, as it should. The tool item in ``signoff/pending``
+quotes this finding; the DEF is left as the layout tool writes it.
+
 
 Trial builds
 ------------

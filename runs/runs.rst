@@ -209,3 +209,13 @@ placed or routed layout, macros aside.
      - TM2.c only (density)
      - 1,196,896
      - ``release-1.2.rst``
+   * - parasitics alone, signoff run --only parasitics on run 8's build, then make extract-order
+     - a83b3ea
+     - SIGNOFF PARTIAL: the tool item as before (same sign-off version); OpenROAD splits the net as the DEF orders it and joins it reversed
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``release-1.2.rst``
