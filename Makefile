@@ -156,18 +156,50 @@ $(FLOW)/$(TOP).def: $(FLOW)/final.hash
 	mv $@.part $@
 	tail -1 $*/gds.log
 
-# release 1.0's commit; release 1.1's RTL is its RTL with the refit patch, and so is this commit's
+# release 1.0's commit; release 1.1's RTL is its RTL with the refit patch, and release 1.2 kept that RTL
 RELEASE_COMMIT := ecb2e3a5de3be37c737bf3e430c49d653b1d3f0c
 ECO_PATCH := eco/refit.patch
+RELEASE_1_2_COMMIT := a9c74e2c8b4400c948c05f74d27eb23aca15c720
+IDLE_PATCH := eco/idle.patch
 
+# release 1.0's RTL with the refit patch is release 1.2's, and release 1.2's with the idle patch is this commit's
 eco-source:
-	rm -rf build/eco/source && mkdir -p build/eco/source
-	git archive $(RELEASE_COMMIT) $(RTL_FILES) $(RTL_INCLUDES) | tar -x -C build/eco/source
-	patch -p1 --forward --no-backup-if-mismatch -d build/eco/source < $(ECO_PATCH)
-	diff -r build/eco/source/rtl rtl
-	@echo "PASS eco-source: release 1.0's RTL with $(ECO_PATCH) is this commit's RTL"
+	rm -rf build/eco-source && mkdir -p build/eco-source/1.0 build/eco-source/1.2
+	git archive $(RELEASE_COMMIT) $(RTL_FILES) $(RTL_INCLUDES) | tar -x -C build/eco-source/1.0
+	git archive $(RELEASE_1_2_COMMIT) $(RTL_FILES) $(RTL_INCLUDES) | tar -x -C build/eco-source/1.2
+	patch -p1 --forward --no-backup-if-mismatch -d build/eco-source/1.0 < $(ECO_PATCH)
+	diff -r build/eco-source/1.0/rtl build/eco-source/1.2/rtl
+	patch -p1 --forward --no-backup-if-mismatch -d build/eco-source/1.2 < $(IDLE_PATCH)
+	diff -r build/eco-source/1.2/rtl rtl
+	@echo "PASS eco-source: release 1.0's RTL with $(ECO_PATCH) is release 1.2's, and with $(IDLE_PATCH) this commit's"
 
 .PHONY: eco-source
+
+# release 1.2, rebuilt from its own commit, is the start of release 1.3's metal ECO
+START := build/start
+START_FLOW := $(START)/src/build/flow
+START_VIEWS := $(START)/src/build/views
+
+$(START)/src/Makefile:
+	git cat-file -e $(RELEASE_1_2_COMMIT)^{commit} || { echo "release 1.2's commit $(RELEASE_1_2_COMMIT) is not in this clone"; exit 1; }
+	rm -rf $(START)/src && mkdir -p $(START)/src
+	git archive $(RELEASE_1_2_COMMIT) | tar -x -C $(START)/src
+
+# its own make, in a clean environment, with the threads of the release run
+$(START_FLOW)/$(TOP).def $(START_FLOW)/7_final.odb $(START_FLOW)/$(TOP).gds $(START_VIEWS)/$(TOP).lef: $(START)/src/Makefile
+	cd $(START)/src && env -i PATH="$$PATH" HOME="$$HOME" PDK_ROOT="$$PDK_ROOT" PDK="$$PDK" FLOW_HOME="$$FLOW_HOME" \
+	  PYTHON_EXE="$(PYTHON_EXE)" make gds views THREADS=4 ROUTE_THREADS=8 > ../make.log 2>&1 || { tail -20 $(START)/make.log; exit 1; }
+
+# the rebuilt start must be the signed-off layout: its database, DEF, netlist and Liberty views by hash against
+# the signed-off build, its other views against those committed; the committed Liberty views came from an
+# earlier build of the same layout and differ from the signed-off build in the fifth digit
+start: $(START_FLOW)/$(TOP).def
+	cd $(START_FLOW) && sha256sum --check $(CURDIR)/eco/release-1.2.sha256
+	for view in $(TOP).lef $(TOP)_balance.rpt sdc/func.sdc sdc/shift.sdc sdc/common.sdc; do \
+	  cmp $(START)/src/views/$$view $(START_VIEWS)/$$view || exit 1; done
+	@echo "PASS start: release 1.2 rebuilt from $(RELEASE_1_2_COMMIT)"
+
+.PHONY: start
 
 # the layout that the views, the checks and sign-off read, and the stitching log of its scan chains
 LAYOUT := $(FLOW)
@@ -600,6 +632,22 @@ accuracy-release-1.0:
 	@echo "PASS accuracy-release-1.0: the run fails on release 1.0's refit, as it must"
 
 .PHONY: accuracy accuracy-release-1.0
+
+# the refit_idle run, whose STATUS reads meet every clk cycle of the refit hand-over, and the assertion that
+# engine_idle is 0 while a tile is in the engine, on this RTL and on release 1.2's sequencer, where both must fail
+idle:
+	tests/idle/run.sh build/idle/current
+
+idle-release-1.2:
+	mkdir -p build/idle/release-1.2
+	git show $(RELEASE_1_2_COMMIT):rtl/pam_sequencer.sv > build/idle/release-1.2/pam_sequencer.sv
+	tests/idle/run.sh build/idle/release-1.2 build/idle/release-1.2/pam_sequencer.sv \
+	  > build/idle/release-1.2/check.log 2>&1; status=$$?; cat build/idle/release-1.2/check.log; \
+	  test $$status -eq 1 && grep -q "^BENCH FAIL STATUS.IDLE 1 before the record of tile 14 reached the result port" build/idle/release-1.2/check.log \
+	  && grep -q "^busy_never_idle failed 13 times" build/idle/release-1.2/check.log
+	@echo "PASS idle-release-1.2: the run and the assertion fail on release 1.2's sequencer, as they must"
+
+.PHONY: idle idle-release-1.2
 
 # the two surviving mutants of the last draw, each proved equal to the RTL in a miter
 FORMAL := $(OWN)/formal

@@ -730,4 +730,9 @@ module pam #(
     end
   end
 
+  // never idle while a tile is received, held, searched or refitted
+  // reception is checked from its second cycle, since tile_receiving rises with the first pixel taken
+  busy_never_idle: assert property (@(posedge clk) disable iff (!core_rst_n)
+    owned_any || sequencer_busy || refit_start || refit_busy || $past(tile_receiving) |-> !engine_idle);
+
 endmodule

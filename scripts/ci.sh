@@ -38,8 +38,11 @@ step lanes make lanes
 step formal make formal FORMAL_CASES=mutant16
 step formal_fault make formal-fault
 
-# release 1.0's RTL with the ECO's patch must be this commit's RTL
+# release 1.0's RTL with the refit patch must be release 1.2's, and that with the idle patch this commit's
 step eco_source make eco-source
+
+# the idle run and assertion must fail on release 1.2's sequencer
+step idle_release_1_2 make idle-release-1.2
 
 # the refit accuracy run must fail on release 1.0's refit
 step accuracy_release_1_0 make accuracy-release-1.0

@@ -1339,10 +1339,15 @@ module pam_tb #(
       wait_clk(4);
       if (res_valid !== 1'b0)
         fail("bench error: output register not empty before the refit probe");
+      // the tile starts k clk cycles after an hclk edge and the reads a fixed time after that edge, so
+      // the hand-over moves one clk cycle a tile against the reads
+      // stepping the reads alone leaves gaps, because at 7 and 20 ns a read samples only 7 fixed clk
+      // cycles of every 20 after a clk-side event
+      @(posedge hclk);
+      wait_clk(k);
       send(tile);
       wait (tiles_received == records_taken + 1 && partial == 0);
-      // the read phase steps by one clk cycle a tile, so some read samples every cycle of the hand-over
-      wait_clk(schedule_total - 300 + k);
+      wait_clk(schedule_total - 300 - k);
       done_time = 0;
       while (res_valid !== 1'b1) begin
         bus_read(STATUS, resp, data);
@@ -1401,7 +1406,7 @@ module pam_tb #(
 
   task automatic run_refit_idle();
     start(0, ENABLE);
-    idle_through_refit(PERFECT, 24);
+    idle_through_refit(PERFECT, 32);
   endtask
 
   task automatic run_clk_reset();

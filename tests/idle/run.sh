@@ -1,0 +1,52 @@
+#!/usr/bin/env bash
+# usage: tests/idle/run.sh WORK [SEQUENCER_RTL]
+# runs the top-level testbench's refit_idle run, with SEQUENCER_RTL in place of rtl/pam_sequencer.sv if given;
+# RTL_SIM is the simulator's command, which takes -f LIST --top TOP
+set -uo pipefail
+
+work=${1:?work folder}
+sequencer=${2:-rtl/pam_sequencer.sv}
+cd "$(dirname "$0")/../.."
+
+if [ -z "${RTL_SIM:-}" ]; then
+  echo "FAIL idle: RTL_SIM gives no simulator"
+  exit 1
+fi
+read -r simulator _ <<< "$RTL_SIM"
+command -v "$simulator" > /dev/null || { echo "FAIL idle: no simulator $simulator"; exit 1; }
+
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+mkdir -p "$work"
+{
+  for macro in RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist \
+               RM_IHPSG13_1P_core_behavioral_bm_bist; do
+    echo "$sram/$macro.v"
+  done
+  echo "$cells/sg13g2_stdcell.v"
+  echo "$cells/sg13g2_udp.v"
+  python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + d["bench"]["files"]))' \
+    | sed "s|^rtl/pam_sequencer.sv$|$sequencer|"
+} > "$work/files.f"
+while read -r file; do
+  [ -s "$file" ] || { echo "FAIL idle: $file is missing"; exit 1; }
+done < "$work/files.f"
+
+start=$(date +%s)
+timeout 600 $RTL_SIM -f "$work/files.f" --top pam_tb +test=refit_idle +period_ns=7.0 > "$work/sim.log" 2>&1
+status=$?
+echo "refit_idle: exit $status after $(( $(date +%s) - start )) s"
+
+failures=$(grep -c "busy_never_idle" "$work/sim.log")
+if [ "$failures" -gt 0 ]; then
+  echo "busy_never_idle failed $failures times, first:"
+  grep -m 1 "busy_never_idle" "$work/sim.log"
+fi
+grep -E "STATUS read end|^(ERROR at|BENCH)" "$work/sim.log" | head -20
+if [ $status -eq 0 ] && [ "$failures" -eq 0 ] && [ "$(grep -E '^BENCH (PASS|FAIL)' "$work/sim.log" | tail -1)" = "BENCH PASS" ] \
+   && ! grep -q -E "BENCH FAIL|^ERROR" "$work/sim.log"; then
+  echo "PASS idle: STATUS.IDLE stayed 0 through every refit, with $sequencer"
+else
+  echo "FAIL idle (exit $status, log $work/sim.log), with $sequencer"
+  exit 1
+fi
