@@ -10,7 +10,8 @@ plan as it then stood, and the plan was corrected. A further reading of
 the parts that those fixes changed (the clk reset sequencing, the AHB
 front end's reset and busy flag, and the refit's one-sided fit) brought
 R-5 to R-9, and each was worked through the RTL. R-10 and R-11 concern
-release 1.0 and are fixed in release 1.1. The last column names the
+release 1.0 and are fixed in release 1.1. R-12 concerns release 1.2 and
+is fixed in release 1.3 by a metal ECO on its spare cells. The last column names the
 test or run that covers each case, and its state.
 
 .. list-table::
@@ -282,6 +283,35 @@ test or run that covers each case, and its state.
        have 10.
      - testbench run ``clk_reset_long``, which checks exactly 11 cycles
        for that transfer
+   * - R-12
+     - ENABLE is cleared after the last tile, and the host polls STATUS
+       until IDLE is 1 and then writes a template word. In the cycle in
+       which the sequencer's registered ``refit_start`` is high,
+       ``winner_held`` has just fallen, ``tiles_open`` is 0 and the
+       refit is still in IDLE, so both busy terms are 0 and
+       ``engine_idle`` is loaded with 1. STATUS.IDLE reads 1 for that one
+       clk cycle while the refit still has a record to finish, and the
+       template write that follows a read of it is answered ERROR, with
+       STATUS.ERROR and the error interrupt set. The refit probe stepped
+       its reads over 24 clk cycles, and at 7 ns against 20 ns a read
+       only meets 7 fixed clk cycles in every 20 after a clk-side event,
+       so it never sampled the cycle.
+     - serious
+     - ``refit_start`` joins the sequencer's ``busy`` (``eco/idle.patch``
+       against release 1.2's RTL). In the layout, one spare mux2 with
+       ``refit_start`` on its select and A1 input and the old next state
+       on A0 gives the OR, so no cell is added. The other paths into
+       ``engine_idle`` were read, and the clk reset and the clearing of
+       ENABLE in the ``refit_start`` cycle were also run, and none has
+       the gap. The first pixel of a tile reaches STATUS.IDLE one clk cycle
+       late, because ``tile_receiving`` is a register. That can only
+       happen while ENABLE is 1, when template writes are refused
+       anyway, and the interface specification states it.
+     - assertion ``busy_never_idle`` in the top level; testbench run
+       ``refit_idle``, whose 32 tiles move the hand-over one clk cycle a
+       tile against hclk-aligned STATUS reads. Both fail on release
+       1.2's sequencer in the cycle after ``refit_start``
+       (``make idle-release-1.2``, in CI) and pass on release 1.3.
 
 Checked and found sound
 -----------------------

@@ -241,7 +241,9 @@ to the read-only registers are ignored and get OKAY.
 
 STATUS.IDLE is 1 when no tile is partly received, held for search or
 being searched and the refit has no record to finish. Records may still
-wait in the output buffer. STATUS.DONE is set when a record is taken on
+wait in the output buffer. IDLE is a clk register, so it falls one clk
+cycle after the first pixel of a tile is taken. A tile can only start
+while ENABLE is 1, when template writes are refused anyway. STATUS.DONE is set when a record is taken on
 the result stream. When a set and a write-1-to-clear meet in one cycle,
 the set wins. ``irq`` is (ERROR and ERROR_IE) or (DONE and DONE_IE),
 passed to hclk through a synchronizer and a register.

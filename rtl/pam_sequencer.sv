@@ -309,7 +309,8 @@ module pam_sequencer #(
     end
   end
 
-  assign busy = state != ISSUE_IDLE | tiles_open != 2'd0 | winner_held;
+  // refit_start covers the one cycle between the held winner and the refit leaving IDLE
+  assign busy = state != ISSUE_IDLE | tiles_open != 2'd0 | winner_held | refit_start;
 
   // scores of a tile in search order
   always_comb begin
