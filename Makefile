@@ -201,9 +201,71 @@ start: $(START_FLOW)/$(TOP).def
 
 .PHONY: start
 
-# the layout that the views, the checks and sign-off read, and the stitching log of its scan chains
-LAYOUT := $(FLOW)
-STITCH_LOG := $(LAYOUT)/4_place.log
+# release 1.3: the idle fix as a metal ECO on release 1.2's spare cells, with cells, places and every other
+# net left as they are; the choice of spare is its own stage, since its trials reorder tie nets' pins
+ECO := build/eco
+ECO_ATTEMPTS := 4
+
+$(ECO)/choose.hash: $(START_FLOW)/$(TOP).def FORCE
+	$(call input_hash,$(START_FLOW)/7_final.odb flow/eco_choose.tcl $(LAYOUT_COMMON))
+
+$(ECO)/eco_choice.tcl: $(ECO)/choose.hash
+	$(MAKE) start
+	cp $(START_FLOW)/7_final.odb $(ECO)/start.odb
+	FLOW=$(ECO) $(call LAYOUT_RUN,flow/eco_choose.tcl) > $(ECO)/choose.log 2>&1 || { tail -20 $(ECO)/choose.log; exit 1; }
+	cat $(ECO)/choice.rpt
+
+# the candidates in their order, the first whose route closes without moving another net taken
+$(ECO)/patch.hash: $(ECO)/eco_choice.tcl FORCE
+	$(call input_hash,$(ECO)/start.odb $(ECO)/eco_choice.tcl flow/eco_spare.tcl flow/fill.json flow/final_slack.tcl $(LAYOUT_COMMON))
+
+$(ECO)/$(TOP).def: $(ECO)/patch.hash
+	rm -f $@
+	for attempt in $$(seq 0 $$(($(ECO_ATTEMPTS) - 1))); do \
+	  FLOW=$(ECO) ECO_ATTEMPT=$$attempt THREADS=$(ROUTE_THREADS) $(call LAYOUT_RUN,flow/eco_spare.tcl) \
+	    > $(ECO)/7_final_$$attempt.log 2>&1 && break; \
+	  tail -3 $(ECO)/7_final_$$attempt.log; done
+	test -s $@ || { echo "no candidate of $(ECO)/choice.rpt routed clean"; exit 1; }
+	cat $(ECO)/patch.rpt
+	for corner in slow fast; do \
+	  FLOW=$(ECO) SLACK_CORNER=$$corner SLACK_OUT=$(ECO)/7_final_slack_$$corner.rpt $(call LAYOUT_RUN,flow/final_slack.tcl) \
+	    > $(ECO)/7_final_slack_$$corner.log 2>&1 || { tail -20 $(ECO)/7_final_slack_$$corner.log; exit 1; }; \
+	done
+	cat $(ECO)/7_final_slack_slow.rpt $(ECO)/7_final_slack_fast.rpt > $(ECO)/7_final_slack.rpt
+	cat $(ECO)/7_final_slack.rpt
+
+# what the patch changed against the start, by cell, net and layer
+$(ECO)/changes.rpt: $(ECO)/$(TOP).def scripts/def_changes.py
+	python3 scripts/def_changes.py $(START_FLOW)/$(TOP).def $< --tech-lef $(TECH_LEF) --report $@.part > /dev/null
+	mv $@.part $@
+	cat $@
+
+# the spare rules on the patched layout, with the cell that the patch used counted as logic; the scan
+# checks take the same list
+ECO_USED_SPARES = $(shell sed -n 's/^mux \([^ ]*\) .*/\1/p' $(ECO)/patch.rpt 2> /dev/null)
+export USED_SPARES = $(ECO_USED_SPARES)
+
+check-spares: $(ECO)/$(TOP).def
+	mkdir -p $(OWN)
+	CHECK_DEF=$(ECO)/$(TOP).def CHECK_PART=spares CHECK_USED_SPARES="$(ECO_USED_SPARES)" FLOW=$(ECO) \
+	  $(call VIEW_RUN,scripts/check_floorplan.tcl) > $(OWN)/check_spares.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL)" $(OWN)/check_spares.log; test $$status -eq 0
+
+# the patched region, with the changed nets drawn over it
+picture-eco: $(ECO)/$(TOP)_patch.png
+
+$(ECO)/$(TOP)_patch.png: $(ECO)/$(TOP).def flow/eco_picture.tcl
+	PICTURE_DEF=$< PICTURE=$@ PICTURE_WIDTH=900 PICTURE_REPORT=$(ECO)/patch.rpt $(call PICTURE_RUN,flow/eco_picture.tcl) \
+	  > $(ECO)/picture.log 2>&1 || { tail -20 $(ECO)/picture.log; exit 1; }
+
+eco: $(ECO)/$(TOP).gds $(ECO)/changes.rpt
+
+.PHONY: eco check-spares picture-eco
+
+# the layout that the views, the checks and sign-off read, and the stitching log of its scan chains, which
+# the metal ECO left as release 1.2 stitched them
+LAYOUT := $(ECO)
+STITCH_LOG := $(START_FLOW)/4_place.log
 
 # hand-off views
 VIEWS := build/views
@@ -284,8 +346,8 @@ SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 early: $(FLOW)/4_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/4_place.def
 
-# floorplan and scan rules on the placed layout
-CHECK_FLOW ?= $(FLOW)
+# floorplan and scan rules on the placed layout, by default release 1.2's, which the metal ECO keeps
+CHECK_FLOW ?= $(START_FLOW)
 
 check: $(CHECK_FLOW)/4_place.def
 	CHECK_DEF=$(CHECK_FLOW)/2_scan.def CHECK_PART=floorplan $(call VIEW_RUN,scripts/check_floorplan.tcl) \
@@ -694,13 +756,13 @@ xcheck-fault:
 SIGNOFF_STEPS := $(OWN)/signoff_steps.txt
 
 SIGNOFF_ARGS ?=
-OWN_CHECKS := scan-sim xcheck balance-check check check-lef check-lef-release check-liberty check-slack check-spef
+OWN_CHECKS := scan-sim xcheck balance-check check check-spares check-lef check-lef-release check-liberty check-slack check-spef
 
 signoff:
 	@mkdir -p $(OWN) && rm -f $(SIGNOFF_STEPS)
-	$(MAKE) gds views measure paths fill-timing decap-report; echo "layout $$?" >> $(SIGNOFF_STEPS)
+	$(MAKE) synth eco views measure paths fill-timing decap-report picture-eco; echo "layout $$?" >> $(SIGNOFF_STEPS)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS); echo "signoff $$?" >> $(SIGNOFF_STEPS)
 	for check in $(OWN_CHECKS); do $(MAKE) $$check; echo "$$check $$?" >> $(SIGNOFF_STEPS); done
-	@awk '{ print ($$2 == 0 ? "PASS " : "FAIL ") $$1 } $$2 != 0 { failed++ } END { exit (NR != 11 || failed > 0) }' $(SIGNOFF_STEPS)
+	@awk '{ print ($$2 == 0 ? "PASS " : "FAIL ") $$1 } $$2 != 0 { failed++ } END { exit (NR != $(words layout signoff $(OWN_CHECKS)) || failed > 0) }' $(SIGNOFF_STEPS)
 
 .PHONY: signoff

@@ -61,6 +61,20 @@ setup and hold slack at each corner within 5 ps or 0.1% of the period.
 Releases
 --------
 
+Release 1.3 fixes STATUS.IDLE, which read 1 for one clk cycle as a
+tile's winner passed to the refit (design review, R-12), by a metal-only
+ECO on release 1.2's routed layout. One spare ``sg13g2_mux2_1`` is wired
+in as an OR gate ahead of the ``engine_idle`` register. No cell is added,
+removed, moved or resized, and four nets change: the register's old next
+state, ``u_sequencer.refit_start``, which keeps its wires and gains a
+branch, the new next state, and the mux's tie net. Sign-off judges the
+result against release 1.2 with at most five changed nets, changed fill
+counted as one. The changed masks are Metal1, Via1, Metal2, Via2 and
+Metal3, and every base layer and every layer from Via3 up is release
+1.2's. The chip takes those five masks, and a new GDS, netlist, SPEF and
+Liberty views. The LEF, the outline, the pins and the scan chains are
+release 1.2's.
+
 Release 1.2 is the tape-out base. It is placed and routed again from
 release 1.1's RTL, with spare cells, decap and metal fill designed in,
 and keeps release 1.1's outline, pins, pin order and LEF, so the chip
@@ -73,10 +87,12 @@ layout of release 1.0, which changed the refit's one-sided rule
 (specification, section Refit).
 
 Each release is built from its own commit with ``make signoff`` in a
-clean checkout. Release 1.2 is built by the flow (``make gds views``)
-with ``signoff/pam.toml``. Release 1.1 is built at its commit, where
-``make signoff`` first rebuilds release 1.0 from that release's commit and
-then applies the ECO.
+clean checkout. Release 1.3 is built by ``make eco``, which rebuilds
+release 1.2 from that release's commit (``make start``, checked by hash)
+and then applies the metal ECO, with ``signoff/pam.toml``. Release 1.2
+is built by the flow (``make gds views``) at its commit. Release 1.1 is
+built at its commit, where ``make signoff`` first rebuilds release 1.0
+from that release's commit and then applies the ECO.
 
 Spare cells, decap and fill
 ---------------------------

@@ -651,7 +651,26 @@ scan-shift test grows by one.
 The scan and floorplan checks tell spares by a rule: a cell whose name
 starts with ``spare_`` and whose outputs reach only other spare cells is
 a spare and is left out of the scan rules. A cell with that prefix whose
-output reaches any other cell or a port fails the check.
+output reaches any other cell or a port fails the check, unless a metal
+fix names it as used. A used cell is logic, and its module counts as
+used rather than full, so the reach and cover rules are measured over the
+modules that remain full.
+
+A metal-only fix is made on the routed layout of the release it fixes,
+rebuilt from that release's commit and checked against it by hash. The
+fix finds its cells by query. The module is the full one nearest to the
+registers that the fix joins, by the sum of Manhattan distances from the
+spare cell to each register. Modules within 10 um of the nearest count as
+equal and their cells are ranked by the setup slack left on the changed
+paths, taken from placement estimates with the cell trial-wired in. The
+first cell in that order whose wiring routes without moving another net
+is used. Its inputs leave their tie nets and join the logic, and only the
+nets whose pins change are routed, on Metal1 to Metal3 with every other
+net's wires fixed, so the masks above Via2 are unchanged. A net that only
+gains a load keeps its wires, and a branch to its nearest load is added.
+Fill on Metal1 to Metal3 that comes within a layer's fill-to-wire
+spacing of a routed net is removed, and those windows are filled again
+with the same rules. No cell is added, removed, moved or resized.
 
 Power grid and clock trees
 --------------------------

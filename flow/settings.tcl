@@ -215,3 +215,8 @@ proc utilization {} {
   set core [$block getCoreArea]
   expr {100.0 * $used / (double([$core dx]) * [$core dy])}
 }
+
+# metal ECO on spare cells
+# the patch's wires keep to the lowest three metals, which a local connection and a row-long run take
+set eco_layers Metal1-Metal3
+set eco_guide_margin 10.0

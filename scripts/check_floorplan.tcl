@@ -12,7 +12,9 @@ proc verdict {name ok detail} {
 # one layout a run: the floorplan after the scan swap for utilization, else the placed one
 set flow $::env(FLOW)
 set part [expr {[info exists ::env(CHECK_PART)] ? $::env(CHECK_PART) : "placed"}]
-set default [dict get {floorplan 2_scan.def placed 4_place.def} $part]
+set default [dict get {floorplan 2_scan.def placed 4_place.def spares 7_final.def} $part]
+# spare cells that a metal ECO has wired into the logic, which then count as logic
+set used_spares [expr {[info exists ::env(CHECK_USED_SPARES)] ? $::env(CHECK_USED_SPARES) : {}}]
 set layout [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$flow/$default"}]
 foreach file [list $layout flow/settings.tcl] {
   if {![file exists $file]} { puts "FAIL input $file is missing"; exit 1 }
@@ -217,10 +219,13 @@ set loose_enable {}
 set spares 0
 set spare_flops 0
 set driving {}
+set wired {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match ${spare_prefix}* [$inst getName]]} {
-    if {[drives_net $inst]} {
+    if {[drives_net $inst] && [$inst getName] in $used_spares} {
+      lappend wired [$inst getName]
+    } elseif {[drives_net $inst]} {
       lappend driving [$inst getName]
     } else {
       incr spares
@@ -234,8 +239,9 @@ foreach inst [$block getInsts] {
     if {[through_buffers [[$inst findITerm SCE] getNet]] ne {port scan_en}} { lappend loose_enable [$inst getName] }
   }
 }
-verdict "spare cells" [expr {![llength $driving]}] \
-  "$spares spare cells, $spare_flops of them flip-flops, left out of the scan rules; [llength $driving] spare-named cells drive logic or a port [lrange $driving 0 4]"
+verdict "spare cells" [expr {![llength $driving] && [llength $wired] == [llength $used_spares]}] \
+  "$spares spare cells, $spare_flops of them flip-flops, left out of the scan rules; [llength $driving] spare-named cells drive logic or a port [lrange $driving 0 4]; [llength $wired] of [llength $used_spares] cells used by an ECO drive logic"
+if {$part ne "spares"} {
 verdict "scan flops" [expr {![llength $plain] && [llength $scan_flops]}] \
   "[llength $scan_flops] scan flip-flops, [llength $plain] others [lrange $plain 0 4]"
 verdict "scan enable" [expr {![llength $loose_enable]}] "[llength $loose_enable] scan flip-flops not on scan_en [lrange $loose_enable 0 4]"
@@ -304,14 +310,20 @@ foreach net [$block getNets] {
 }
 verdict "layers" [expr {![llength $high]}] "[llength $high] faults [lrange $high 0 4]"
 
-# spare modules: each holds the whole mix, and every functional register has a full module within one pitch
-if {$part eq "placed"} {
+}
+
+# spare modules: each holds the whole mix, and every functional register has a full module within one pitch;
+# a module that an ECO used lacks exactly its used cells
+if {$part in {placed spares}} {
   set modules [dict create]
+  set used_modules [dict create]
   set registers {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     lassign [$inst getLocation] x y
-    if {[regexp "^${spare_prefix}(x\\d+_y\\d+)_(.*)_\\d+\$" $name -> module kind] && ![drives_net $inst]} {
+    if {[regexp "^${spare_prefix}(x\\d+_y\\d+)_(.*)_\\d+\$" $name -> module kind] && $name in $used_spares} {
+      dict lappend used_modules $module sg13g2_$kind
+    } elseif {[regexp "^${spare_prefix}(x\\d+_y\\d+)_(.*)_\\d+\$" $name -> module kind] && ![drives_net $inst]} {
       dict lappend modules $module [list sg13g2_$kind $x $y]
     } elseif {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
       lappend registers [list $name $x $y]
@@ -319,6 +331,7 @@ if {$part eq "placed"} {
   }
   set full {}
   set partial {}
+  set used_full {}
   dict for {module cells} $modules {
     set counts [dict create]
     set sum_x 0.0
@@ -330,17 +343,21 @@ if {$part eq "placed"} {
       set sum_y [expr {$sum_y + $y}]
     }
     set whole 1
+    set used [expr {[dict exists $used_modules $module] ? [dict get $used_modules $module] : {}}]
+    foreach master $used { dict incr counts $master }
     dict for {master count} $spare_mix {
       if {![dict exists $counts $master] || [dict get $counts $master] != $count} { set whole 0 }
     }
-    if {$whole} {
+    if {$whole && ![llength $used]} {
       lappend full [list [expr {$sum_x / [llength $cells]}] [expr {$sum_y / [llength $cells]}]]
+    } elseif {$whole} {
+      lappend used_full $module
     } else {
       lappend partial $module
     }
   }
   verdict "spare modules" [expr {[llength $full] && ![llength $partial]}] \
-    "[llength $full] full modules, [llength $partial] incomplete [lrange $partial 0 4]"
+    "[llength $full] full modules, [llength $used_full] used by an ECO [lrange $used_full 0 4], [llength $partial] incomplete [lrange $partial 0 4]"
   set worst 0.0
   set far ""
   foreach register $registers {

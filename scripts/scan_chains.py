@@ -19,6 +19,7 @@ parser.add_argument("--stitch-log", required=True)
 parser.add_argument("--plusargs", required=True)
 parser.add_argument("--order", required=True)
 parser.add_argument("--report", required=True)
+parser.add_argument("--used-spares", nargs="*", default=[], help="spare cells that a metal ECO wired into the logic")
 parser.add_argument("--watch-module", help="module that hands the watched flip-flops' outputs to the testbench")
 parser.add_argument("--watch", nargs="*", default=SEQUENCING, help="RTL names of the watched flip-flops")
 args = parser.parse_args()
@@ -203,9 +204,13 @@ def drives(name):
 
 
 spares = [name for name in cells if name.startswith(SPARE_PREFIX)]
-driving = [name for name in spares if drives(name)]
+driving = [name for name in spares if drives(name) and name not in args.used_spares]
 if driving:
     problems.append("%d spare-named cells drive logic, such as %s" % (len(driving), ", ".join(driving[:3])))
+unused = [name for name in args.used_spares if name not in spares or not drives(name)]
+if unused:
+    problems.append("%d cells named as used by an ECO are no driving spares, such as %s" % (len(unused), ", ".join(unused[:3])))
+spares = [name for name in spares if name not in args.used_spares]
 spare_flops = [name for name in spares if name not in driving and is_flop(cells[name][0])]
 all_flops = [name for name, (kind, pins) in cells.items() if is_flop(kind) and name not in spare_flops]
 missing = [name for name in all_flops if name not in on_chain]

@@ -18,7 +18,8 @@ command -v "$simulator" > /dev/null || { echo "FAIL scan-sim: no simulator $simu
 
 # chains in the netlist, against the stitching log
 python3 scripts/scan_chains.py "$netlist" --stitch-log "$stitch_log" --plusargs "$work/chains.args" \
-  --order "$work/chains.order" --report "$work/chains.rpt" --watch-module "$work/watch.sv" ${SCAN_WATCH:+--watch $SCAN_WATCH}
+  --order "$work/chains.order" --report "$work/chains.rpt" --watch-module "$work/watch.sv" ${SCAN_WATCH:+--watch $SCAN_WATCH} \
+  ${USED_SPARES:+--used-spares $USED_SPARES}
 structure=$?
 
 # shift through every chain with the traced lengths
