@@ -240,6 +240,16 @@ $(ECO)/changes.rpt: $(ECO)/$(TOP).def scripts/def_changes.py
 	mv $@.part $@
 	cat $@
 
+# the GDS of the start and of the patch, layer by layer, flattened: the masks that the patch changes
+eco-masks: $(ECO)/masks.rpt
+
+$(ECO)/masks.rpt: $(ECO)/$(TOP).gds scripts/gds_layers_changed.py
+	$(PYTHON_EXE) scripts/gds_layers_changed.py $(START_FLOW)/$(TOP).gds $< --top $(TOP) > $@.part
+	mv $@.part $@
+	tail -1 $@
+
+.PHONY: eco-masks
+
 # the spare rules on the patched layout, with the cell that the patch used counted as logic; the scan
 # checks take the same list
 ECO_USED_SPARES = $(shell sed -n 's/^mux \([^ ]*\) .*/\1/p' $(ECO)/patch.rpt 2> /dev/null)
@@ -254,9 +264,12 @@ check-spares: $(ECO)/$(TOP).def
 # the patched region, with the changed nets drawn over it
 picture-eco: $(ECO)/$(TOP)_patch.png
 
-$(ECO)/$(TOP)_patch.png: $(ECO)/$(TOP).def flow/eco_picture.tcl
-	PICTURE_DEF=$< PICTURE=$@ PICTURE_WIDTH=900 PICTURE_REPORT=$(ECO)/patch.rpt $(call PICTURE_RUN,flow/eco_picture.tcl) \
-	  > $(ECO)/picture.log 2>&1 || { tail -20 $(ECO)/picture.log; exit 1; }
+PATCH_KEYS := '\#7cfc00=next-state and tie nets' '\#ffff00=refit_start' '\#ff0000=spare mux2'
+
+$(ECO)/$(TOP)_patch.png: $(ECO)/$(TOP).def flow/eco_picture.tcl scripts/legend.sh
+	PICTURE_DEF=$< PICTURE=$(ECO)/patch_plain.png PICTURE_WIDTH=900 PICTURE_REPORT=$(ECO)/patch.rpt \
+	  $(call PICTURE_RUN,flow/eco_picture.tcl) > $(ECO)/picture.log 2>&1 || { tail -20 $(ECO)/picture.log; exit 1; }
+	scripts/legend.sh $(ECO)/patch_plain.png $@ $(PATCH_KEYS)
 
 eco: $(ECO)/$(TOP).gds $(ECO)/changes.rpt
 

@@ -2,7 +2,8 @@ read_lef $::env(TECH_LEF)
 foreach lef $::env(CELL_LEFS) { read_lef $lef }
 read_def $::env(PICTURE_DEF)
 
-# the patched region: cells, the patch's nets in highlight groups 0 to 3 and its spare cell in group 4
+# the patched region: cells, refit_start in highlight group 1, the patch's other nets in group 0 and its
+# spare cell in group 4
 gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Instances/*" visible true
@@ -13,14 +14,12 @@ set file [open $::env(PICTURE_REPORT)]
 set report [read $file]
 close $file
 if {![regexp {^mux (\S+)} $report -> mux]} { error "$::env(PICTURE_REPORT) names no spare cell" }
-set group 0
 set xs {}
 set ys {}
 foreach {line name} [regexp -all -inline -line {^net (\S+)$} $report] {
   set net [$block findNet $name]
   if {$net eq "NULL"} { error "the layout has no net $name" }
-  select -type Net -name $name -highlight [expr {min($group, 3)}]
-  incr group
+  select -type Net -name $name -highlight [expr {$name eq "u_sequencer.refit_start" ? 1 : 0}]
   foreach iterm [$net getITerms] {
     set box [[$iterm getInst] getBBox]
     lappend xs [$box xMin] [$box xMax]

@@ -12,12 +12,12 @@ pam,hold_slack_ns,0.07801
 pam,max_delays_ns,47
 pam,multicycles,3
 pam,period_ns,7
-pam,power_mw,53.3751
+pam,power_mw,53.3761
 pam,setup_slack_ns,0.37768
-pam,synth_cells,49035
+pam,synth_cells,49124
 pam,tile_cycles_headroom,208
 pam,timed_endpoints,42437
-pam,wire_length_um,3.97615e+06
+pam,wire_length_um,3.97682e+06
 pam_eco,bench_edge_flag_pct,18
 pam_eco,bench_lanes,3
 pam_eco,bench_search_cycles,3632
