@@ -219,3 +219,23 @@ placed or routed layout, macros aside.
      -
      -
      - ``release-1.2.rst``
+   * - whole sign-off 9, make signoff from a clean checkout (release 1.2 rebuilt, metal ECO)
+     - 512b578
+     - SIGNOFF OPEN (TopMetal2 density; tool item on one net's extraction), frozen 14 of 14, every own check passed
+     - +0.378
+     - 0
+     - +0.078
+     -
+     - TM2.c only (density)
+     - 1,196,896
+     - ``release-1.3.rst``, ``eco-1.3.rst``
+   * - release 1.3, signoff run --release on run 9's build
+     - 512b578, 0a64063
+     - SIGNOFF FAIL on the two open items; 11 of 11 faults, 21 of 21 recorded figures
+     - +0.378
+     - 0
+     - +0.078
+     -
+     - TM2.c only (density)
+     - 1,196,896
+     - ``release-1.3.rst``
