@@ -32,3 +32,8 @@ SIM_TOOL := poppy
 RTL_SIM = $(SIM_TOOL) sim --threads $(THREADS) --timescale 1ns/1ps -DFUNCTIONAL
 GATE_SIM = $(SIM_TOOL) sim --threads $(THREADS) --timescale 1ns/1ps -DFUNCTIONAL -nospecify
 export RTL_SIM GATE_SIM
+
+# power of a placed netlist on a gate-level run of the workload; the open timer stands in for the layout
+# tool here, whose power on a clocked flip-flop came out at half of sign-off's from the same run
+POWER_RUN = $(VIEWER) -exit -no_splash -threads $(THREADS)
+export POWER_RUN
