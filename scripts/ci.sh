@@ -38,7 +38,12 @@ step lanes make lanes
 step formal make formal FORMAL_CASES=mutant16
 step formal_fault make formal-fault
 
-# release 1.0's RTL with the refit patch must be release 1.2's, and that with the idle patch this commit's
+# every testbench run with release 1.3's RTL beside this RTL, outputs compared at every change, and the
+# comparison seen to fail on two planted faults
+step shadow make shadow
+step shadow_fault make shadow-fault
+
+# release 1.0's RTL with the refit patch must be release 1.2's, and that with the idle patch release 1.3's
 step eco_source make eco-source
 
 # the idle run and assertion must fail on release 1.2's sequencer
