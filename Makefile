@@ -161,17 +161,26 @@ RELEASE_COMMIT := ecb2e3a5de3be37c737bf3e430c49d653b1d3f0c
 ECO_PATCH := eco/refit.patch
 RELEASE_1_2_COMMIT := a9c74e2c8b4400c948c05f74d27eb23aca15c720
 IDLE_PATCH := eco/idle.patch
+# release 1.3 is release 1.2's RTL with the idle patch; the checks that belong to releases up to 1.3 run on
+# its RTL, and the RTL of this commit adds the clock gates of release 1.4
+RELEASE_1_3_COMMIT := 512b578935423c38cef16e2ffbafbcb2252ec0fe
+RELEASE_1_3_RTL := build/release-1.3/rtl
+
+$(RELEASE_1_3_RTL)/pam.sv:
+	rm -rf $(dir $(RELEASE_1_3_RTL)) && mkdir -p $(dir $(RELEASE_1_3_RTL))
+	git archive $(RELEASE_1_3_COMMIT) rtl | tar -x -C $(dir $(RELEASE_1_3_RTL))
 
 # release 1.0's RTL with the refit patch is release 1.2's, and release 1.2's with the idle patch is this commit's
 eco-source:
-	rm -rf build/eco-source && mkdir -p build/eco-source/1.0 build/eco-source/1.2
+	rm -rf build/eco-source && mkdir -p build/eco-source/1.0 build/eco-source/1.2 build/eco-source/1.3
 	git archive $(RELEASE_COMMIT) $(RTL_FILES) $(RTL_INCLUDES) | tar -x -C build/eco-source/1.0
 	git archive $(RELEASE_1_2_COMMIT) $(RTL_FILES) $(RTL_INCLUDES) | tar -x -C build/eco-source/1.2
 	patch -p1 --forward --no-backup-if-mismatch -d build/eco-source/1.0 < $(ECO_PATCH)
 	diff -r build/eco-source/1.0/rtl build/eco-source/1.2/rtl
 	patch -p1 --forward --no-backup-if-mismatch -d build/eco-source/1.2 < $(IDLE_PATCH)
-	diff -r build/eco-source/1.2/rtl rtl
-	@echo "PASS eco-source: release 1.0's RTL with $(ECO_PATCH) is release 1.2's, and with $(IDLE_PATCH) this commit's"
+	git archive $(RELEASE_1_3_COMMIT) $(RTL_FILES) $(RTL_INCLUDES) | tar -x -C build/eco-source/1.3
+	diff -r build/eco-source/1.2/rtl build/eco-source/1.3/rtl
+	@echo "PASS eco-source: release 1.0's RTL with $(ECO_PATCH) is release 1.2's, and with $(IDLE_PATCH) release 1.3's"
 
 .PHONY: eco-source
 
@@ -698,10 +707,10 @@ lanes:
 accuracy:
 	tests/accuracy/run.sh build/accuracy/current
 
-accuracy-release-1.0:
+accuracy-release-1.0: $(RELEASE_1_3_RTL)/pam.sv
 	mkdir -p build/accuracy/release-1.0
 	git show $(RELEASE_COMMIT):rtl/pam_refit.sv > build/accuracy/release-1.0/pam_refit.sv
-	tests/accuracy/run.sh build/accuracy/release-1.0 build/accuracy/release-1.0/pam_refit.sv \
+	tests/accuracy/run.sh build/accuracy/release-1.0 build/accuracy/release-1.0/pam_refit.sv $(RELEASE_1_3_RTL) \
 	  > build/accuracy/release-1.0/check.log 2>&1; status=$$?; cat build/accuracy/release-1.0/check.log; \
 	  test $$status -eq 1 && grep -q "^BENCH FAIL 10 of 38 fits off the true position" build/accuracy/release-1.0/check.log
 	@echo "PASS accuracy-release-1.0: the run fails on release 1.0's refit, as it must"
@@ -713,10 +722,10 @@ accuracy-release-1.0:
 idle:
 	tests/idle/run.sh build/idle/current
 
-idle-release-1.2:
+idle-release-1.2: $(RELEASE_1_3_RTL)/pam.sv
 	mkdir -p build/idle/release-1.2
 	git show $(RELEASE_1_2_COMMIT):rtl/pam_sequencer.sv > build/idle/release-1.2/pam_sequencer.sv
-	tests/idle/run.sh build/idle/release-1.2 build/idle/release-1.2/pam_sequencer.sv \
+	tests/idle/run.sh build/idle/release-1.2 build/idle/release-1.2/pam_sequencer.sv $(RELEASE_1_3_RTL) \
 	  > build/idle/release-1.2/check.log 2>&1; status=$$?; cat build/idle/release-1.2/check.log; \
 	  test $$status -eq 1 && grep -q "^BENCH FAIL STATUS.IDLE 1 before the record of tile 14 reached the result port" build/idle/release-1.2/check.log \
 	  && grep -q "^busy_never_idle failed 13 times" build/idle/release-1.2/check.log

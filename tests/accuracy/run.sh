@@ -1,11 +1,13 @@
 #!/usr/bin/env bash
-# usage: tests/accuracy/run.sh WORK [REFIT_RTL]
-# runs the top-level testbench's refit_accuracy run, with REFIT_RTL in place of rtl/pam_refit.sv if given;
+# usage: tests/accuracy/run.sh WORK [REFIT_RTL [RTL_FOLDER]]
+# runs the top-level testbench's refit_accuracy run, with REFIT_RTL in place of rtl/pam_refit.sv and the
+# other RTL taken from RTL_FOLDER in place of rtl/ if given;
 # RTL_SIM is the simulator's command, which takes -f LIST --top TOP
 set -uo pipefail
 
 work=${1:?work folder}
 refit=${2:-rtl/pam_refit.sv}
+rtl_folder=${3:-rtl}
 cd "$(dirname "$0")/../.."
 
 if [ -z "${RTL_SIM:-}" ]; then
@@ -26,7 +28,7 @@ mkdir -p "$work"
   echo "$cells/sg13g2_stdcell.v"
   echo "$cells/sg13g2_udp.v"
   python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + d["bench"]["files"]))' \
-    | sed "s|^rtl/pam_refit.sv$|$refit|"
+    | sed "s|^rtl/pam_refit.sv$|$refit|; s|^rtl/|$rtl_folder/|"
 } > "$work/files.f"
 while read -r file; do
   [ -s "$file" ] || { echo "FAIL accuracy: $file is missing"; exit 1; }

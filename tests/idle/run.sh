@@ -1,11 +1,13 @@
 #!/usr/bin/env bash
-# usage: tests/idle/run.sh WORK [SEQUENCER_RTL]
-# runs the top-level testbench's refit_idle run, with SEQUENCER_RTL in place of rtl/pam_sequencer.sv if given;
+# usage: tests/idle/run.sh WORK [SEQUENCER_RTL [RTL_FOLDER]]
+# runs the top-level testbench's refit_idle run, with SEQUENCER_RTL in place of rtl/pam_sequencer.sv and the
+# other RTL taken from RTL_FOLDER in place of rtl/ if given;
 # RTL_SIM is the simulator's command, which takes -f LIST --top TOP
 set -uo pipefail
 
 work=${1:?work folder}
 sequencer=${2:-rtl/pam_sequencer.sv}
+rtl_folder=${3:-rtl}
 cd "$(dirname "$0")/../.."
 
 if [ -z "${RTL_SIM:-}" ]; then
@@ -26,7 +28,7 @@ mkdir -p "$work"
   echo "$cells/sg13g2_stdcell.v"
   echo "$cells/sg13g2_udp.v"
   python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + d["bench"]["files"]))' \
-    | sed "s|^rtl/pam_sequencer.sv$|$sequencer|"
+    | sed "s|^rtl/pam_sequencer.sv$|$sequencer|; s|^rtl/|$rtl_folder/|"
 } > "$work/files.f"
 while read -r file; do
   [ -s "$file" ] || { echo "FAIL idle: $file is missing"; exit 1; }
