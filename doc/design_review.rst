@@ -329,3 +329,136 @@ with the supply pins on TopMetal1.
 The fixes for R-1 to R-4 changed the plan's reset scheme and refit, and
 R-5 to R-9 come from a reading of those parts. R-10 replaces the rule
 that R-8 gave the one-sided refit.
+
+Clock gating, release 1.4
+-------------------------
+
+The change plan of release 1.4 (``runs/power-1.4.rst``, sections 1 and
+2) was reviewed before its RTL was written, by a reviewer who had no
+part in it and had the requirements, the plan and release 1.3's RTL. The
+review traced each case by hand through the RTL, the SRAM model and the
+clock gate's cell model, and ran no simulation. Its findings CG-1 to
+CG-5 were serious and each changed the RTL as written. The shadow run
+(``make shadow``) compares every output of the gated RTL with release
+1.3's RTL at every change in all twelve testbench runs, and covers every
+case below in addition to the tests named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - CG-1
+     - Pulse registers that a default assignment clears every cycle
+       (``level_start``, ``search_release``, ``sort_clear``,
+       ``tmpl_valid``) are merged into the gated group whose condition
+       sets them. The gate stays shut the cycle after, so the pulse
+       sticks at 1. A stuck ``level_start`` resets the window's loads at
+       every edge and the first tile hangs, and a stuck ``sort_clear``
+       leaves only the last insert in the sorter.
+     - serious
+     - A register with a default assignment loads every cycle and stays
+       on the ungated clk. Every gated register keeps its own condition
+       inside the gated block.
+     - assertions ``start_pulse``, ``release_pulse`` and ``clear_pulse``
+       in the sequencer, each seen to fail on the stuck pulse; every
+       testbench run
+   * - CG-2
+     - ``drain_wait`` loads at a block's last row and also counts down
+       while it is not zero. Gated on the last-row condition alone, it
+       never reaches zero, no block is drained and the tile hangs.
+     - serious
+     - ``drain_wait``, ``drain_pending`` and ``drain_sums_missing`` stay
+       ungated. Only the drain's level, type and block are gated.
+     - assertions ``drain_countdown`` and ``drain_taken`` in the
+       sequencer, each seen to fail on the narrowed enable
+   * - CG-3
+     - The refit's ``axis`` is cleared in READ and set in RESULT. Gated
+       on RESULT, it is never cleared, and from the second tile on the
+       record is offered after one axis with the first tile's x fraction.
+     - serious
+     - The refit's gate is open whenever the refit is not idle, and
+       every register keeps its own condition.
+     - testbench runs ``refit_accuracy`` and ``subpixel`` (consecutive
+       tiles with different fractions); a gate without READ was seen to
+       fail the comparison with release 1.3's RTL
+   * - CG-4
+     - The window's transport registers load one edge after the SRAM
+       wrapper's read-data register. Gated by the wrapper's
+       ``read_pending``, they load one edge too early, so a host
+       template read returns the previous word and the last word of
+       each template row is lost.
+     - serious
+     - The template transport stays ungated. The image transport is
+       gated by the read tag one edge behind ``read_pending``
+       (``tag_valid[1]`` outside the full level), at which its word is
+       always loaded.
+     - shadow run, all twelve runs; the wrapper gate opened one edge
+       early was seen to fail the bench (0 of 16 records)
+   * - CG-5
+     - The ingest's port registers load every cycle and have no load
+       condition. Gated on ``pix_valid``, ``port_valid`` never falls and
+       one beat is written several times. The enable would also come
+       from an input port with 2.2 ns left.
+     - serious
+     - The west-edge port registers and the beat registers stay
+       ungated.
+     - every testbench run, ``stalls`` and ``long_stall`` with the
+       port held and released
+   * - CG-6
+     - The middle and coarse macros already idle with ``A_REN`` low, so
+       the plan's SRAM idle saving is about 0.25 mW, not 0.34 mW.
+     - minor
+     - The estimate is corrected. The pin encoding is kept as in release
+       1.3 for the reason given in ``runs/power-1.4.rst``.
+     - none (power figure)
+   * - CG-7
+     - About 250 flip-flops load every cycle and cannot be gated, and
+       the refit's read counters are cleared in every idle cycle. The
+       plan's bound of 10.9 mW counts them.
+     - minor
+     - The saving is taken from the gates' measured enable duty and the
+       power estimate (``runs/power-1.4.rst``, section 3).
+     - power estimate at placement and the clock tree; sign-off's power
+       check
+   * - CG-8
+     - In the registers unit, dropping the ``if (start)`` of the
+       template and read-data registers because the gate carries
+       ``start`` could hide the qualified crossing from the crossing
+       check.
+     - minor
+     - Each register keeps its ``if``.
+     - sign-off's ``crossings`` check on release 1.4
+   * - CG-9
+     - The cell model passes an X enable as a clock edge, so a gated
+       register without its own condition loads where release 1.3's
+       held.
+     - minor
+     - Every gated register keeps its own condition.
+     - four-state run ``make xcheck`` (RTL and netlist)
+   * - CG-10
+     - The result buffer's gate takes ``res_ready`` from the port
+       through the pop condition, about 3.2 ns before the gate's setup.
+     - minor
+     - none needed if the slow corner meets it
+     - sign-off's ``slack`` check at the slow corner
+   * - CG-11
+     - ``read_pending`` on the port reset would clear before the
+       memories are blocked, so a read at the edge after ``rst_n`` falls
+       would miss its load.
+     - minor
+     - ``read_pending`` takes the core reset.
+     - shadow run of ``clk_reset``, ``clk_reset_sweep`` and
+       ``clk_reset_long``
+
+Found in the work that followed: an asynchronously reset register behind
+a gate is not reset in simulation when its reset is low from time zero
+with no falling edge and the gate stays shut. The sorter's unit bench
+starts that way and reads ``list_valid`` as X after reset where release
+1.3 read 0. Its check treats X as a match, so it passes. In the top
+level the core reset falls from X at the synchronizer, and silicon
+resets on the level.

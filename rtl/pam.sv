@@ -176,6 +176,7 @@ module pam #(
   ) u_regs (
     .clk                 (clk),
     .rst_n               (core_rst_n),
+    .scan_en             (scan_en),
     .host_req            (host_req),
     .host_write          (host_write),
     .host_addr           (host_addr),
@@ -226,6 +227,7 @@ module pam #(
     .clk            (clk),
     .rst_n          (core_rst_n),
     .port_rst_n     (port_rst_n),
+    .scan_en        (scan_en),
     .pix_valid      (pix_valid),
     .pix_ready      (pix_ready),
     .pix_data       (pix_data),
@@ -293,6 +295,7 @@ module pam #(
   pam_tilebuf u_tilebuf (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .fill_free       (fill_free),
     .fill_set        (fill_set),
     .full_wr_en      (full_wr_en),
@@ -338,7 +341,9 @@ module pam #(
   // memories
   pam_sram_256x64 u_full_mem0 (
     .clk       (clk),
+    .rst_n     (core_rst_n),
     .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .mem_block (mem_block),
     .req       (full_req[0]),
     .write     (full_write[0]),
@@ -350,7 +355,9 @@ module pam #(
 
   pam_sram_256x64 u_full_mem1 (
     .clk       (clk),
+    .rst_n     (core_rst_n),
     .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .mem_block (mem_block),
     .req       (full_req[1]),
     .write     (full_write[1]),
@@ -362,7 +369,9 @@ module pam #(
 
   pam_sram_256x64 u_full_mem2 (
     .clk       (clk),
+    .rst_n     (core_rst_n),
     .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .mem_block (mem_block),
     .req       (full_req[2]),
     .write     (full_write[2]),
@@ -374,7 +383,9 @@ module pam #(
 
   pam_sram_256x64 u_full_mem3 (
     .clk       (clk),
+    .rst_n     (core_rst_n),
     .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .mem_block (mem_block),
     .req       (full_req[3]),
     .write     (full_write[3]),
@@ -386,7 +397,9 @@ module pam #(
 
   pam_sram_256x64 u_mid_mem (
     .clk       (clk),
+    .rst_n     (core_rst_n),
     .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .mem_block (mem_block),
     .req       (mid_req),
     .write     (mid_write),
@@ -398,7 +411,9 @@ module pam #(
 
   pam_sram_64x64 u_coarse_mem (
     .clk       (clk),
+    .rst_n     (core_rst_n),
     .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .mem_block (mem_block),
     .req       (coarse_req),
     .write     (coarse_write),
@@ -417,7 +432,9 @@ module pam #(
 
   pam_sram_256x64 u_tmpl_mem (
     .clk       (clk),
+    .rst_n     (core_rst_n),
     .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .mem_block (mem_block),
     .req       (tmpl_mem_req),
     .write     (tmpl_mem_write),
@@ -435,7 +452,9 @@ module pam #(
 
   pam_sram_256x32 u_cand_mem (
     .clk       (clk),
+    .rst_n     (core_rst_n),
     .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .mem_block (mem_block),
     .req       (cand_req),
     .write     (cand_write),
@@ -516,6 +535,7 @@ module pam #(
   ) u_sequencer (
     .clk                 (clk),
     .rst_n               (core_rst_n),
+    .scan_en             (scan_en),
     .tile_ready          (tile_ready),
     .search_release      (search_release),
     .busy                (sequencer_busy),
@@ -677,6 +697,7 @@ module pam #(
   pam_sorter u_sorter (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .clear        (sort_clear),
     .insert_valid (sort_valid),
     .insert_score (sort_score),
@@ -691,6 +712,7 @@ module pam #(
   pam_refit u_refit (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .start        (refit_start),
     .winner_score (winner_score),
     .winner_x     (winner_x),
@@ -710,6 +732,7 @@ module pam #(
   pam_result u_result (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .port_rst_n   (port_rst_n),
     .in_valid     (record_valid),
     .in_ready     (record_ready),

@@ -2,6 +2,7 @@ module pam_ingest (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        port_rst_n,
+  input  logic        scan_en,
   input  logic        pix_valid,
   output logic        pix_ready,
   input  logic [31:0] pix_data,
@@ -40,6 +41,11 @@ module pam_ingest (
   logic        tile_room;
   logic        tile_start;
   logic        room;
+  logic        skid_load;
+  logic        skid_clk;
+  logic        count_clk;
+  logic        left_clk;
+  logic        address_clk;
 
   // west edge registers
   always_ff @(posedge clk) begin
@@ -63,7 +69,16 @@ module pam_ingest (
   assign take            = head_valid & ~builder_stall;
   assign skid_count_next = skid_count + {1'b0, arrive} - {1'b0, take};
 
-  always_ff @(posedge clk) begin
+  assign skid_load = (take & (skid_count == 2'd2)) | (arrive & ((skid_count_next == 2'd1) | (skid_count_next == 2'd2)));
+
+  pam_clock_gate u_gate_skid (
+    .clk     (clk),
+    .enable  (skid_load),
+    .scan_en (scan_en),
+    .gclk    (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
     if (take && skid_count == 2'd2) begin
       skid_data[0] <= skid_data[1];
     end
@@ -101,7 +116,6 @@ module pam_ingest (
       port_full      <= 1'b0;
       tile_receiving <= 1'b0;
       full_wr_set    <= 1'b0;
-      beat_count     <= 10'd0;
       beat_valid     <= 1'b0;
       full_wr_en     <= 1'b0;
     end else begin
@@ -112,11 +126,24 @@ module pam_ingest (
       if (arrive && !tile_receiving) begin
         full_wr_set <= fill_set;
       end
-      if (take) begin
-        beat_count <= beat_count + 10'd1;
-      end
       beat_valid <= take;
       full_wr_en <= take & beat_count[0];
+    end
+  end
+
+  // beat count
+  pam_clock_gate u_gate_count (
+    .clk     (clk),
+    .enable  (take),
+    .scan_en (scan_en),
+    .gclk    (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_count <= 10'd0;
+    end else if (take) begin
+      beat_count <= beat_count + 10'd1;
     end
   end
 
@@ -124,9 +151,29 @@ module pam_ingest (
   always_ff @(posedge clk) begin
     beat_data  <= head_data;
     beat_first <= beat_count == 10'd0;
+  end
+
+  pam_clock_gate u_gate_left (
+    .clk     (clk),
+    .enable  (take & ~beat_count[0]),
+    .scan_en (scan_en),
+    .gclk    (left_clk)
+  );
+
+  always_ff @(posedge left_clk) begin
     if (take && !beat_count[0]) begin
       left_half <= head_data;
     end
+  end
+
+  pam_clock_gate u_gate_address (
+    .clk     (clk),
+    .enable  (take & beat_count[0]),
+    .scan_en (scan_en),
+    .gclk    (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
     if (take && beat_count[0]) begin
       full_wr_addr <= beat_count[9:1];
     end

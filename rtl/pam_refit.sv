@@ -1,6 +1,7 @@
 module pam_refit (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        start,
   input  logic [15:0] winner_score,
   input  logic [5:0]  winner_x,
@@ -133,7 +134,17 @@ module pam_refit (
   assign magnitude = quotient[3] ? 5'sd8 : 5'(quotient[2:0]);
   assign result = flat ? 5'sd0 : negative ? -magnitude : magnitude;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // open from a start until idle
+  logic gclk_busy;
+
+  pam_clock_gate u_gate_busy (
+    .clk     (clk),
+    .enable  (start || state != IDLE),
+    .scan_en (scan_en),
+    .gclk    (gclk_busy)
+  );
+
+  always_ff @(posedge gclk_busy or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
     end else begin
@@ -163,7 +174,7 @@ module pam_refit (
   end
 
   // winner, held for the record
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk_busy) begin
     if (state == IDLE && start) begin
       score <= winner_score;
       centre_x <= winner_x;
@@ -173,6 +184,18 @@ module pam_refit (
   end
 
   // reads of the full level's scores
+  always_ff @(posedge gclk_busy) begin
+    if (state == READ && rd_valid) begin
+      for (int k = 0; k < 4; k++) begin
+        if (word_y == centre_y && word_x == offset_x[k])
+          near_score[0][k] <= word_score;
+        if (word_x == centre_x && word_y == offset_y[k])
+          near_score[1][k] <= word_score;
+      end
+    end
+  end
+
+  // cleared in every idle cycle, so these stay on clk
   always_ff @(posedge clk) begin
     if (state == IDLE) begin
       requested <= '0;
@@ -186,12 +209,6 @@ module pam_refit (
         requested <= requested + 5'd1;
       if (rd_valid) begin
         received <= received + 5'd1;
-        for (int k = 0; k < 4; k++) begin
-          if (word_y == centre_y && word_x == offset_x[k])
-            near_score[0][k] <= word_score;
-          if (word_x == centre_x && word_y == offset_y[k])
-            near_score[1][k] <= word_score;
-        end
         for (int axis_index = 0; axis_index < 2; axis_index++) begin
           if (matches_minus[axis_index])
             minus_found[axis_index] <= 1'b1;
@@ -206,7 +223,7 @@ module pam_refit (
   assign rd_addr = FIRST_WORD + 8'(requested);
 
   // fit, x axis first
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk_busy) begin
     case (state)
       READ: begin
         axis <= 1'b0;

@@ -4,6 +4,7 @@ module pam_regs #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        host_req,
   input  logic        host_write,
   input  logic [11:0] host_addr,
@@ -54,6 +55,8 @@ module pam_regs #(
   logic [31:0] tiles;
   logic [15:0] cycles;
   logic [8:0]  window_index;
+  logic        access_clk;
+  logic        count_clk;
 
   // the request is tracked through a clk reset, so its level is known in the first cycle out of reset
   pam_sync #(
@@ -128,6 +131,17 @@ module pam_regs #(
   always_ff @(posedge clk) begin
     host_ack   <= ack_next;
     host_error <= error_next;
+  end
+
+  // access and control registers
+  pam_clock_gate u_gate_access (
+    .clk     (clk),
+    .enable  (start | finish),
+    .scan_en (scan_en),
+    .gclk    (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
     if (finish) begin
       host_rdata <= tmpl_rdata;
     end else if (start) begin
@@ -155,7 +169,7 @@ module pam_regs #(
   end
 
   // template access, held until done
-  always_ff @(posedge clk) begin
+  always_ff @(posedge access_clk) begin
     if (start) begin
       tmpl_write <= host_write;
       tmpl_index <= window_index;
@@ -163,35 +177,54 @@ module pam_regs #(
     end
   end
 
-  // control and status
+  // control
+  always_ff @(posedge access_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enable   <= 1'b0;
+      done_ie  <= 1'b0;
+      error_ie <= 1'b0;
+    end else if (reg_write && is_ctrl) begin
+      enable   <= host_wdata[0];
+      done_ie  <= host_wdata[1];
+      error_ie <= host_wdata[2];
+    end
+  end
+
+  // status
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      enable       <= 1'b0;
-      done_ie      <= 1'b0;
-      error_ie     <= 1'b0;
       status_error <= 1'b0;
       status_done  <= 1'b0;
-      tiles        <= '0;
-      cycles       <= '0;
       irq_level    <= 1'b0;
       record_seen  <= 1'b0;
     end else begin
       // res_ready arrives late in the cycle, so the count follows one edge after the transfer
-      record_seen <= record_taken;
-      if (reg_write && is_ctrl) begin
-        enable   <= host_wdata[0];
-        done_ie  <= host_wdata[1];
-        error_ie <= host_wdata[2];
-      end
+      record_seen  <= record_taken;
       status_error <= (status_error & ~(reg_write & is_status & host_wdata[1])) | (start & refused);
       status_done  <= (status_done & ~(reg_write & is_status & host_wdata[2])) | record_seen;
+      irq_level    <= (status_error & error_ie) | (status_done & done_ie);
+    end
+  end
+
+  // tile count and search cycles
+  pam_clock_gate u_gate_count (
+    .clk     (clk),
+    .enable  (record_seen | search_cycles_valid),
+    .scan_en (scan_en),
+    .gclk    (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tiles  <= '0;
+      cycles <= '0;
+    end else begin
       if (record_seen) begin
         tiles <= tiles + 32'd1;
       end
       if (search_cycles_valid) begin
         cycles <= search_cycles;
       end
-      irq_level <= (status_error & error_ie) | (status_done & done_ie);
     end
   end
 

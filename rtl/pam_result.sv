@@ -2,6 +2,7 @@ module pam_result (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        port_rst_n,
+  input  logic        scan_en,
 
   input  logic        in_valid,
   output logic        in_ready,
@@ -28,7 +29,16 @@ module pam_result (
   assign in_ready = count != 2'd2;
   assign space    = count != 2'd2;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic gclk_buffer;
+
+  pam_clock_gate u_gate_buffer (
+    .clk     (clk),
+    .enable  (push | pop),
+    .scan_en (scan_en),
+    .gclk    (gclk_buffer)
+  );
+
+  always_ff @(posedge gclk_buffer or negedge rst_n) begin
     if (!rst_n) begin
       count <= '0;
     end else begin
@@ -36,7 +46,7 @@ module pam_result (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk_buffer) begin
     if (pop) begin
       entry[0] <= entry[1];
     end
@@ -58,7 +68,7 @@ module pam_result (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk_buffer) begin
     if (pop) begin
       res_data <= entry[0];
     end

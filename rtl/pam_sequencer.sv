@@ -4,6 +4,7 @@ module pam_sequencer #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   input  logic                  tile_ready,
   output logic                  search_release,
@@ -255,23 +256,24 @@ module pam_sequencer #(
   assign row_sums_last = block == 4'd0 & row_v == rows_last;
   assign next_first    = row_v == 5'd0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // issue state
+  logic gclk_issue;
+
+  pam_clock_gate u_gate_issue (
+    .clk     (clk),
+    .enable  (row_start | can_take | centres_taken),
+    .scan_en (scan_en),
+    .gclk    (gclk_issue)
+  );
+
+  always_ff @(posedge gclk_issue or negedge rst_n) begin
     if (!rst_n) begin
-      state          <= ISSUE_IDLE;
-      level          <= '0;
-      block          <= '0;
-      row_v          <= '0;
-      row_remaining  <= '0;
-      level_start    <= 1'b0;
-      search_release <= 1'b0;
+      state <= ISSUE_IDLE;
+      level <= '0;
+      block <= '0;
+      row_v <= '0;
     end else begin
-      level_start    <= 1'b0;
-      search_release <= 1'b0;
-      if (row_remaining != 5'd0) begin
-        row_remaining <= row_remaining - 5'd1;
-      end
       if (row_start) begin
-        row_remaining <= row_cycles - 5'd1;
         if (row_v != rows_last) begin
           row_v <= row_v + 5'd1;
         end else begin
@@ -281,21 +283,37 @@ module pam_sequencer #(
           end else begin
             block <= '0;
             state <= level == 2'd2 ? ISSUE_IDLE : ISSUE_WAIT;
-            // every row of the tile is in the window once its last row starts
-            search_release <= level == 2'd2;
           end
         end
       end
       if (can_take) begin
-        state       <= ISSUE_ROWS;
-        level       <= 2'd0;
-        block       <= '0;
-        row_v       <= '0;
-        level_start <= 1'b1;
+        state <= ISSUE_ROWS;
+        level <= 2'd0;
+        block <= '0;
+        row_v <= '0;
       end else if (centres_taken) begin
-        state       <= ISSUE_ROWS;
-        level       <= level + 2'd1;
-        level_start <= 1'b1;
+        state <= ISSUE_ROWS;
+        level <= level + 2'd1;
+      end
+    end
+  end
+
+  // row countdown and pulses
+  // the pulses load at every edge and stay on clk, since a gate shut after the set would hold them high
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_remaining  <= '0;
+      level_start    <= 1'b0;
+      search_release <= 1'b0;
+    end else begin
+      level_start <= can_take | centres_taken;
+      // every row of the tile is in the window once its last row starts
+      search_release <= row_start & row_last & block == level_blocks - 4'd1 & level == 2'd2;
+      if (row_remaining != 5'd0) begin
+        row_remaining <= row_remaining - 5'd1;
+      end
+      if (row_start) begin
+        row_remaining <= row_cycles - 5'd1;
       end
     end
   end
@@ -317,32 +335,61 @@ module pam_sequencer #(
     score_last = score_index == 8'd80 | score_index == 8'd152 | score_index == 8'd170;
   end
 
+  // score position
+  logic gclk_score;
+
+  pam_clock_gate u_gate_score (
+    .clk     (clk),
+    .enable  (score_valid),
+    .scan_en (scan_en),
+    .gclk    (gclk_score)
+  );
+
+  always_ff @(posedge gclk_score or negedge rst_n) begin
+    if (!rst_n) begin
+      score_index <= '0;
+      end_level   <= '0;
+    end else if (score_valid) begin
+      score_index <= score_index == 8'd170 ? 8'd0 : score_index + 8'd1;
+      end_level   <= score_index == 8'd80 ? 2'd0 : score_index == 8'd152 ? 2'd1 : 2'd2;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      score_index   <= '0;
-      level_end     <= 1'b0;
-      end_level     <= '0;
+      level_end   <= 1'b0;
+      sort_clear  <= 1'b0;
+      refit_start <= 1'b0;
+    end else begin
+      level_end   <= score_valid & score_last;
+      sort_clear  <= level_end;
+      refit_start <= winner_held & ~refit_busy;
+    end
+  end
+
+  // level results
+  logic gclk_list;
+
+  pam_clock_gate u_gate_list (
+    .clk     (clk),
+    .enable  (level_end | centres_taken | winner_held | refit_start),
+    .scan_en (scan_en),
+    .gclk    (gclk_list)
+  );
+
+  always_ff @(posedge gclk_list or negedge rst_n) begin
+    if (!rst_n) begin
       centres_ready <= 1'b0;
-      sort_clear    <= 1'b0;
       winner_held   <= 1'b0;
-      refit_start   <= 1'b0;
       tile_seq      <= '0;
       winner_score  <= '0;
       winner_x      <= '0;
       winner_y      <= '0;
     end else begin
-      sort_clear  <= 1'b0;
-      refit_start <= 1'b0;
-      level_end   <= score_valid & score_last;
-      if (score_valid) begin
-        score_index <= score_index == 8'd170 ? 8'd0 : score_index + 8'd1;
-        end_level   <= score_index == 8'd80 ? 2'd0 : score_index == 8'd152 ? 2'd1 : 2'd2;
-      end
       if (centres_taken) begin
         centres_ready <= 1'b0;
       end
       if (level_end) begin
-        sort_clear <= 1'b1;
         if (end_level == 2'd2) begin
           winner_held  <= 1'b1;
           winner_score <= list_score[15:0];
@@ -354,7 +401,6 @@ module pam_sequencer #(
       end
       if (winner_held && !refit_busy) begin
         winner_held <= 1'b0;
-        refit_start <= 1'b1;
       end
       if (refit_start) begin
         tile_seq <= tile_seq + 8'd1;
@@ -377,7 +423,7 @@ module pam_sequencer #(
     return doubled[4:0];
   endfunction
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk_list) begin
     if (level_end && end_level == 2'd0) begin
       for (int j = 0; j < 8; j++) begin
         centre_x[j] <= centre(list_x[6*j +: 6], 5'd15);
@@ -392,22 +438,34 @@ module pam_sequencer #(
   end
 
   // template sums once a level, ahead of its first offset
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic gclk_template;
+
+  pam_clock_gate u_gate_template (
+    .clk     (clk),
+    .enable  (level_start | sums_valid & sums_pending),
+    .scan_en (scan_en),
+    .gclk    (gclk_template)
+  );
+
+  always_ff @(posedge gclk_template or negedge rst_n) begin
     if (!rst_n) begin
       sums_pending <= 1'b0;
-      tmpl_valid   <= 1'b0;
-    end else begin
-      tmpl_valid <= 1'b0;
-      if (level_start) begin
-        sums_pending <= 1'b1;
-      end else if (sums_valid && sums_pending) begin
-        sums_pending <= 1'b0;
-        tmpl_valid   <= 1'b1;
-      end
+    end else if (level_start) begin
+      sums_pending <= 1'b1;
+    end else if (sums_valid && sums_pending) begin
+      sums_pending <= 1'b0;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tmpl_valid <= 1'b0;
+    end else begin
+      tmpl_valid <= ~level_start & sums_valid & sums_pending;
+    end
+  end
+
+  always_ff @(posedge gclk_template) begin
     if (sums_valid && sums_pending) begin
       tmpl_level  <= level;
       tmpl_sum_t  <= sum_t;
@@ -468,14 +526,12 @@ module pam_sequencer #(
   assign drain_split = drain_item + {4'd0, drain_groups} - 8'd1 >= drain_bound;
   assign drain_origin = block_origin(drain_level, drain_block, int'(drain_window), 1'b0);
 
+  // the wait counts down and the flags clear on conditions a row-start gate would miss, so all three stay on clk
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       drain_pending      <= 1'b0;
       drain_sums_missing <= 1'b0;
       drain_wait         <= '0;
-      drain_level   <= '0;
-      drain_type    <= '0;
-      drain_block   <= '0;
     end else begin
       if (drain_wait != 5'd0) begin
         drain_wait <= drain_wait - 5'd1;
@@ -486,17 +542,37 @@ module pam_sequencer #(
       if (row_start && row_last) begin
         drain_pending      <= 1'b1;
         drain_sums_missing <= sums_pending;
-        drain_wait    <= row_cycles + 5'd1;
-        drain_level   <= level;
-        drain_type    <= block_type;
-        drain_block   <= block;
+        drain_wait         <= row_cycles + 5'd1;
       end else if (drain_start) begin
         drain_pending <= 1'b0;
       end
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // block to drain, taken as its last row starts
+  always_ff @(posedge gclk_issue or negedge rst_n) begin
+    if (!rst_n) begin
+      drain_level <= '0;
+      drain_type  <= '0;
+      drain_block <= '0;
+    end else if (row_start && row_last) begin
+      drain_level <= level;
+      drain_type  <= block_type;
+      drain_block <= block;
+    end
+  end
+
+  // drain walk and normalizer inputs
+  logic gclk_drain;
+
+  pam_clock_gate u_gate_drain (
+    .clk     (clk),
+    .enable  (drain_start | drain_running),
+    .scan_en (scan_en),
+    .gclk    (gclk_drain)
+  );
+
+  always_ff @(posedge gclk_drain or negedge rst_n) begin
     if (!rst_n) begin
       drain_running <= 1'b0;
       drain_offset  <= '0;
@@ -578,7 +654,7 @@ module pam_sequencer #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk_drain) begin
     if (drain_running) begin
       norm_level  <= drain_level;
       norm_sum_i  <= drain_total[69:52];
@@ -617,25 +693,42 @@ module pam_sequencer #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       now                 <= '0;
-      take_parity         <= 1'b0;
-      score_parity        <= 1'b0;
-      search_cycles       <= '0;
       search_cycles_valid <= 1'b0;
     end else begin
       now                 <= now + 16'd1;
-      search_cycles_valid <= 1'b0;
-      if (can_take) begin
-        take_parity <= ~take_parity;
-      end
-      if (score_valid && score_index == 8'd170) begin
-        score_parity        <= ~score_parity;
-        search_cycles       <= now - stamp[score_parity];
-        search_cycles_valid <= 1'b1;
-      end
+      search_cycles_valid <= score_valid & score_index == 8'd170;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk_score or negedge rst_n) begin
+    if (!rst_n) begin
+      score_parity  <= 1'b0;
+      search_cycles <= '0;
+    end else if (score_valid && score_index == 8'd170) begin
+      score_parity  <= ~score_parity;
+      search_cycles <= now - stamp[score_parity];
+    end
+  end
+
+  // start stamps
+  logic gclk_take;
+
+  pam_clock_gate u_gate_take (
+    .clk     (clk),
+    .enable  (can_take),
+    .scan_en (scan_en),
+    .gclk    (gclk_take)
+  );
+
+  always_ff @(posedge gclk_take or negedge rst_n) begin
+    if (!rst_n) begin
+      take_parity <= 1'b0;
+    end else if (can_take) begin
+      take_parity <= ~take_parity;
+    end
+  end
+
+  always_ff @(posedge gclk_take) begin
     if (can_take) begin
       stamp[take_parity] <= now;
     end
@@ -649,5 +742,10 @@ module pam_sequencer #(
   sums_first: assert property (@(posedge clk) disable iff (!rst_n) tmpl_valid |-> !drain_running);
   two_tiles: assert property (@(posedge clk) disable iff (!rst_n) can_take |-> tiles_open != 2'd2);
   drain_clear: assert property (@(posedge clk) disable iff (!rst_n) row_start && row_last |-> !drain_pending && !drain_running);
+  drain_taken: assert property (@(posedge clk) disable iff (!rst_n) $fell(drain_pending) |-> $past(drain_start));
+  drain_countdown: assert property (@(posedge clk) disable iff (!rst_n) drain_wait != 5'd0 |=> drain_wait == $past(drain_wait) - 5'd1);
+  start_pulse: assert property (@(posedge clk) disable iff (!rst_n) level_start |=> !level_start);
+  release_pulse: assert property (@(posedge clk) disable iff (!rst_n) search_release |=> !search_release);
+  clear_pulse: assert property (@(posedge clk) disable iff (!rst_n) sort_clear |=> !sort_clear);
 
 endmodule

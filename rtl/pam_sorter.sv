@@ -1,6 +1,7 @@
 module pam_sorter (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         clear,
   input  logic         insert_valid,
   input  logic [15:0]  insert_score,
@@ -51,7 +52,16 @@ module pam_sorter (
 
   assign store = insert_valid && (clear || !duplicate);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic gclk_list;
+
+  pam_clock_gate u_gate_list (
+    .clk     (clk),
+    .enable  (clear || store),
+    .scan_en (scan_en),
+    .gclk    (gclk_list)
+  );
+
+  always_ff @(posedge gclk_list or negedge rst_n) begin
     if (!rst_n) begin
       entry_valid <= '0;
     end else if (clear) begin
@@ -68,7 +78,7 @@ module pam_sorter (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk_list) begin
     if (store && (clear || take_insert[0])) begin
       entry_score[0] <= insert_score;
       entry_x[0] <= insert_x;
@@ -92,6 +102,10 @@ module pam_sorter (
     entries_sorted : assert property (@(posedge clk)
       entry_valid[i] |-> entry_valid[i-1] && entry_score[i-1] >= entry_score[i]);
   end
+
+  // a clear with no insert empties the list
+  clear_empties : assert property (@(posedge clk)
+    clear && !insert_valid |=> entry_valid == '0);
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin

@@ -1,6 +1,8 @@
 module pam_sram_256x32 (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        scan_mode,
+  input  logic        scan_en,
   input  logic        mem_block,
   input  logic        req,
   input  logic        write,
@@ -11,6 +13,8 @@ module pam_sram_256x32 (
 );
 
   logic        enable;
+  logic        read_pending;
+  logic        rdata_clk;
   logic [31:0] macro_dout;
 
   // scan shift and reset entry must never disturb the array
@@ -36,8 +40,23 @@ module pam_sram_256x32 (
     .A_BIST_BM   ('0)
   );
 
-  // capture at the pins with no enable, because the macro holds its output between reads
-  always_ff @(posedge clk) begin
+  // the macro's output moves only at a read, so its register loads only at the edge after one
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pending <= 1'b0;
+    end else begin
+      read_pending <= enable & ~write;
+    end
+  end
+
+  pam_clock_gate u_gate_rdata (
+    .clk     (clk),
+    .enable  (read_pending),
+    .scan_en (scan_en),
+    .gclk    (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
     rdata <= macro_dout;
   end
 

@@ -1,6 +1,7 @@
 module pam_tilebuf (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   output logic         fill_free,
   output logic         fill_set,
@@ -61,7 +62,16 @@ module pam_tilebuf (
   assign tile_start   = beat_valid & beat_first;
   assign tile_written = full_wr_en & full_wr_addr == 9'd511;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic gclk_owner;
+
+  pam_clock_gate u_gate_owner (
+    .clk     (clk),
+    .enable  (tile_start | tile_written | tile_built | search_release),
+    .scan_en (scan_en),
+    .gclk    (gclk_owner)
+  );
+
+  always_ff @(posedge gclk_owner or negedge rst_n) begin
     if (!rst_n) begin
       owned          <= '0;
       written        <= '0;

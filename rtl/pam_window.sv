@@ -70,9 +70,22 @@ module pam_window #(
   // transport registers on the band B memories
   logic [63:0] image_transport;
   logic [63:0] template_transport;
+  logic [2:0]  tag_valid;
+  logic        gclk_image;
+
+  // the image word is only read as it arrives, one edge behind its read tag, so the register loads only then
+  pam_clock_gate u_gate_image (
+    .clk     (clk),
+    .enable  (tag_valid[1] & level != 2'd2),
+    .scan_en (scan_en),
+    .gclk    (gclk_image)
+  );
+
+  always_ff @(posedge gclk_image) begin
+    image_transport <= level == 2'd0 ? coarse_rdata : mid_rdata;
+  end
 
   always_ff @(posedge clk) begin
-    image_transport    <= level == 2'd0 ? coarse_rdata : mid_rdata;
     template_transport <= tmpl_mem_rdata;
   end
 
@@ -148,7 +161,17 @@ module pam_window #(
 
   assign load_issue    = load_running & (load_word != 3'd0 | window_room);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // row load state
+  logic gclk_load;
+
+  pam_clock_gate u_gate_load (
+    .clk     (clk),
+    .enable  (level_start | load_issue),
+    .scan_en (scan_en),
+    .gclk    (gclk_load)
+  );
+
+  always_ff @(posedge gclk_load or negedge rst_n) begin
     if (!rst_n) begin
       load_running    <= 1'b0;
       load_row_block  <= '0;
@@ -208,7 +231,6 @@ module pam_window #(
   assign coarse_addr = {read_y[3:0], read_word[0]};
 
   // read tags, two cycles behind for the full memories and three through the transport register
-  logic [2:0]             tag_valid;
   logic [2:0]             tag_first;
   logic [2:0]             tag_last;
   logic [2:0]             tag_shift [3];
@@ -286,11 +308,27 @@ module pam_window #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      flush        <= 1'b0;
+      flush <= 1'b0;
+    end else begin
+      flush <= arrive_valid & arrive_last & arrive_index + 3'd1 == words_needed;
+    end
+  end
+
+  // word alignment state
+  logic gclk_align;
+
+  pam_clock_gate u_gate_align (
+    .clk     (clk),
+    .enable  (arrive_valid | flush),
+    .scan_en (scan_en),
+    .gclk    (gclk_align)
+  );
+
+  always_ff @(posedge gclk_align or negedge rst_n) begin
+    if (!rst_n) begin
       arrive_index <= '0;
       emit_index   <= '0;
     end else begin
-      flush <= arrive_valid & arrive_last & arrive_index + 3'd1 == words_needed;
       if (arrive_valid) begin
         arrive_index <= arrive_last ? 3'd0 : arrive_index + 3'd1;
       end
@@ -300,7 +338,7 @@ module pam_window #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk_align) begin
     if (arrive_valid) begin
       previous_word   <= arrive_data;
       previous_shift  <= arrive_shift;
@@ -430,7 +468,17 @@ module pam_window #(
 
   assign tload_issue = tload_running & (tload_word != 2'd0 | tnext_state == TNEXT_EMPTY | row_start);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // template load state
+  logic gclk_tload;
+
+  pam_clock_gate u_gate_tload (
+    .clk     (clk),
+    .enable  (level_start | tload_issue),
+    .scan_en (scan_en),
+    .gclk    (gclk_tload)
+  );
+
+  always_ff @(posedge gclk_tload or negedge rst_n) begin
     if (!rst_n) begin
       tload_running <= 1'b0;
       tload_block   <= '0;
@@ -558,9 +606,6 @@ module pam_window #(
       sums_group    <= '0;
       sums_add      <= 1'b0;
       sums_add_last <= 1'b0;
-      sums_valid    <= 1'b0;
-      sum_t         <= '0;
-      sum_tt        <= '0;
     end else begin
       sums_add      <= sums_running;
       sums_add_last <= sums_running & sums_final & sums_group == sums_group_last;
@@ -574,15 +619,32 @@ module pam_window #(
           sums_running <= 1'b0;
         end
       end
-      if (level_start) begin
-        sums_valid <= 1'b0;
-        sum_t      <= '0;
-        sum_tt     <= '0;
-      end else if (sums_add) begin
-        sum_t  <= sum_t + 18'(group_sum_held);
-        sum_tt <= sum_tt + 26'(group_square_held);
-        sums_valid <= sums_add_last;
-      end
+    end
+  end
+
+  // template sum totals
+  logic gclk_sums;
+
+  pam_clock_gate u_gate_sums (
+    .clk     (clk),
+    .enable  (level_start | sums_add),
+    .scan_en (scan_en),
+    .gclk    (gclk_sums)
+  );
+
+  always_ff @(posedge gclk_sums or negedge rst_n) begin
+    if (!rst_n) begin
+      sums_valid <= 1'b0;
+      sum_t      <= '0;
+      sum_tt     <= '0;
+    end else if (level_start) begin
+      sums_valid <= 1'b0;
+      sum_t      <= '0;
+      sum_tt     <= '0;
+    end else if (sums_add) begin
+      sum_t      <= sum_t + 18'(group_sum_held);
+      sum_tt     <= sum_tt + 26'(group_square_held);
+      sums_valid <= sums_add_last;
     end
   end
 

@@ -87,6 +87,7 @@ module pam_host_tb;
   pam_regs u_regs (
     .clk                 (clk),
     .rst_n               (core_rst_n),
+    .scan_en             (1'b0),
     .host_req            (host_req),
     .host_write          (host_write),
     .host_addr           (host_addr),

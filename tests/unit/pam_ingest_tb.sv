@@ -54,6 +54,7 @@ module pam_ingest_tb;
     .clk            (clk),
     .rst_n          (core_rst_n),
     .port_rst_n     (port_rst_n),
+    .scan_en        (1'b0),
     .pix_valid      (pix_valid),
     .pix_ready      (pix_ready),
     .pix_data       (pix_data),

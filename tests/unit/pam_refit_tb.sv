@@ -37,6 +37,7 @@ module pam_refit_tb;
   pam_refit dut (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (1'b0),
     .start        (start),
     .winner_score (winner_score),
     .winner_x     (winner_x),

@@ -25,6 +25,7 @@ module pam_sorter_tb;
   pam_sorter dut (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (1'b0),
     .clear        (clear),
     .insert_valid (insert_valid),
     .insert_score (insert_score),

@@ -4,6 +4,7 @@ module pam_sram_tb;
   timeprecision 1ps;
 
   logic        clk = 1'b0;
+  logic        rst_n = 1'b0;
   logic        scan_mode = 1'b0;
   logic        mem_block = 1'b0;
   logic        req = 1'b0;
@@ -21,7 +22,9 @@ module pam_sram_tb;
 
   pam_sram_256x64 u_wide (
     .clk       (clk),
+    .rst_n     (rst_n),
     .scan_mode (scan_mode),
+    .scan_en   (1'b0),
     .mem_block (mem_block),
     .req       (req),
     .write     (write),
@@ -33,7 +36,9 @@ module pam_sram_tb;
 
   pam_sram_64x64 u_short (
     .clk       (clk),
+    .rst_n     (rst_n),
     .scan_mode (scan_mode),
+    .scan_en   (1'b0),
     .mem_block (mem_block),
     .req       (req),
     .write     (write),
@@ -45,7 +50,9 @@ module pam_sram_tb;
 
   pam_sram_256x32 u_narrow (
     .clk       (clk),
+    .rst_n     (rst_n),
     .scan_mode (scan_mode),
+    .scan_en   (1'b0),
     .mem_block (mem_block),
     .req       (req),
     .write     (write),
@@ -93,6 +100,8 @@ module pam_sram_tb;
 
   initial begin
     repeat (2) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
 
     // fill the low 64 words of each
     for (int i = 0; i < 64; i++) begin

@@ -17,16 +17,16 @@ sram_models="$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_64x64_c
 cell_models="$cells/sg13g2_stdcell.v $cells/sg13g2_udp.v"
 
 case $unit in
-  pam_sram)       rtl="pam_sram_256x64 pam_sram_64x64 pam_sram_256x32"; models=$sram_models ;;
+  pam_sram)       rtl="pam_clock_gate pam_sram_256x64 pam_sram_64x64 pam_sram_256x32"; models="$sram_models $cell_models" ;;
   pam_clock_gate) rtl="pam_clock_gate"; models=$cell_models ;;
   pam_reset_sync) rtl="pam_sync pam_reset_sync"; models="" ;;
-  pam_host)       rtl="pam_sync pam_reset_sync pam_ahb pam_regs"; models="" ;;
-  pam_ingest)     rtl="pam_sync pam_reset_sync pam_ingest"; models="" ;;
+  pam_host)       rtl="pam_sync pam_reset_sync pam_clock_gate pam_ahb pam_regs"; models=$cell_models ;;
+  pam_ingest)     rtl="pam_sync pam_reset_sync pam_clock_gate pam_ingest"; models=$cell_models ;;
   pam_pyramid)    rtl="pam_clock_gate pam_pyramid"; models=$cell_models ;;
   pam_normalizer) rtl="pam_clock_gate pam_normalizer"; models=$cell_models ;;
-  pam_sorter)     rtl="pam_sorter"; models="" ;;
+  pam_sorter)     rtl="pam_clock_gate pam_sorter"; models=$cell_models ;;
   pam_lane)       rtl="pam_clock_gate pam_lane"; models=$cell_models ;;
-  pam_refit)      rtl="pam_refit"; models="" ;;
+  pam_refit)      rtl="pam_clock_gate pam_refit"; models=$cell_models ;;
   pam_smoke)      rtl="$(python3 -c 'import json; print(" ".join(f[4:-3] for f in json.load(open("'"$root"'/design.json"))["files"]))')"
                   models="$sram_models $cell_models" ;;
   *) echo "unknown unit $unit"; exit 2 ;;
