@@ -98,12 +98,47 @@ $(FLOW)/3_grid.odb: $(FLOW)/grid.hash
 	$(call LAYOUT_RUN,flow/grid.tcl) > $(FLOW)/3_grid.log 2>&1 || { tail -30 $(FLOW)/3_grid.log; exit 1; }
 
 $(FLOW)/place.hash: $(FLOW)/3_grid.odb FORCE
-	$(call input_hash,$(FLOW)/3_grid.odb flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl $(LAYOUT_COMMON))
+	$(call input_hash,$(FLOW)/3_grid.odb flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/clock_gates.tcl $(LAYOUT_COMMON))
 
 $(FLOW)/4_place.def: $(FLOW)/place.hash
 	$(call LAYOUT_RUN,flow/place.tcl) > $(FLOW)/4_place.log 2>&1 || { tail -30 $(FLOW)/4_place.log; exit 1; }
 	head -4 $(FLOW)/4_place_timing.rpt
 	head -4 $(FLOW)/4_place_timing_shift.rpt
+
+# power at the typical corner on a window of the workload, from the placed netlist with ideal clocks and
+# from the netlist with its clock tree
+export TYPICAL_LIBS
+POWER_SCRIPTS := scripts/power_estimate.sh flow/power_estimate.tcl tests/power/power_window.sv tb/pam_tb.sv
+
+$(FLOW)/power_place/power.rpt: $(FLOW)/4_place.def $(POWER_SCRIPTS)
+	scripts/power_estimate.sh $(@D) $(FLOW)/4_place.v $(FLOW)/4_place.def 0
+
+$(FLOW)/power_cts/power.rpt: $(FLOW)/5_cts.odb $(POWER_SCRIPTS)
+	scripts/power_estimate.sh $(@D) $(FLOW)/5_cts.v $(FLOW)/5_cts.def 1
+
+power-place: $(FLOW)/power_place/power.rpt
+power-cts: $(FLOW)/power_cts/power.rpt
+.PHONY: power-place power-cts
+
+# each register's change duty in the RTL run of the workload, with its power from a sign-off power table
+DUTY := build/duty
+DUTY_NETLIST ?= $(FLOW)/synth.v
+DUTY_POWER ?= build/signoff/$(TOP)/power/instances.tsv
+DUTY_SIGNALS ?=
+
+$(DUTY)/workload.vcd: $(RTL_FILES) tb/pam_tb.sv
+	@mkdir -p $(@D)
+	bash scripts/bench_files.sh > $(@D)/files.f
+	$(RTL_SIM) +vcd_arrays -f $(@D)/files.f --top pam_tb +test=workload +period_ns=7.0 -vcd $@.part > $(@D)/sim.log 2>&1 \
+	  || { tail -5 $(@D)/sim.log; exit 1; }
+	grep -q "^BENCH PASS" $(@D)/sim.log
+	mv $@.part $@
+
+power-duty: $(DUTY)/workload.vcd
+	python3 scripts/power_duty.py --vcd $< --netlist $(DUTY_NETLIST) --power $(DUTY_POWER) --signals "$(DUTY_SIGNALS)" > $(DUTY)/duty.tsv
+	@head -2 $(DUTY)/duty.tsv
+
+.PHONY: power-duty
 
 # routing stages, on more threads
 ROUTE_THREADS ?= 8

@@ -158,3 +158,5 @@ report_checks -scenes func_slow -path_delay max -group_path_count 5 -fields {sle
 report_checks -scenes func_fast -path_delay min -group_path_count 5 -digits 3 >> $report
 
 write_db $flow_dir/5_cts.odb
+write_def $flow_dir/5_cts.def
+write_verilog $flow_dir/5_cts.v

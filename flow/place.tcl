@@ -12,6 +12,7 @@ global_placement -density 0.65 -timing_driven
 
 stitch_scan_chains
 source flow/spares.tcl
+source flow/clock_gates.tcl
 
 # port buffers, scan_en tree and electrical repair
 buffer_ports

@@ -139,6 +139,13 @@ set spare_tie sg13g2_tielo
 # the cells' fanout limit
 set spare_tie_fanout 8
 
+# clock gates
+# a gate stands at its flip-flops' centre; one whose flip-flops lie on both sides of the middle SRAM rows,
+# or spread wider than this, in um of half perimeter, is split into clones, one for each group; at 500 um
+# a third of the flip-flops' gates were cloned for no less power at the clock tree and 0.13 ns less setup
+set gate_span 1200.0
+set gate_clones_most 4
+
 # clock tree
 # the cells' fanout limit of 8 holds on clock nets too
 set cluster_size 8
