@@ -297,7 +297,6 @@ $(ECO)/masks.rpt: $(ECO)/$(TOP).gds scripts/gds_layers_changed.py
 # the spare rules on the patched layout, with the cell that the patch used counted as logic; the scan
 # checks take the same list
 ECO_USED_SPARES = $(shell sed -n 's/^mux \([^ ]*\) .*/\1/p' $(ECO)/patch.rpt 2> /dev/null)
-export USED_SPARES = $(ECO_USED_SPARES)
 
 check-spares: $(ECO)/$(TOP).def
 	mkdir -p $(OWN)
@@ -315,14 +314,18 @@ $(ECO)/$(TOP)_patch.png: $(ECO)/$(TOP).def flow/eco_picture.tcl scripts/legend.s
 	  $(call PICTURE_RUN,flow/eco_picture.tcl) > $(ECO)/picture.log 2>&1 || { tail -20 $(ECO)/picture.log; exit 1; }
 	scripts/legend.sh $(ECO)/patch_plain.png $@ $(PATCH_KEYS)
 
+# the rebuilt ECO must be release 1.3's signed-off layout, by the hash of its DEF; the GDS carries the time
+# it was written
 eco: $(ECO)/$(TOP).gds $(ECO)/changes.rpt
+	cd $(ECO) && sha256sum --check $(CURDIR)/eco/release-1.3.sha256
 
 .PHONY: eco check-spares picture-eco
 
-# the layout that the views, the checks and sign-off read, and the stitching log of its scan chains, which
-# the metal ECO left as release 1.2 stitched them
-LAYOUT := $(ECO)
-STITCH_LOG := $(START_FLOW)/4_place.log
+# the layout that the views, the checks and sign-off read: release 1.4 is a new layout from the RTL, which
+# uses no spare cell, and release 1.3's ECO layout is rebuilt only for the comparison of the chip's view
+LAYOUT := $(FLOW)
+STITCH_LOG := $(FLOW)/4_place.log
+export USED_SPARES =
 
 # hand-off views
 VIEWS := build/views
@@ -404,7 +407,7 @@ early: $(FLOW)/4_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/4_place.def
 
 # floorplan and scan rules on the placed layout, by default release 1.2's, which the metal ECO keeps
-CHECK_FLOW ?= $(START_FLOW)
+CHECK_FLOW ?= $(FLOW)
 
 check: $(CHECK_FLOW)/4_place.def
 	CHECK_DEF=$(CHECK_FLOW)/2_scan.def CHECK_PART=floorplan $(call VIEW_RUN,scripts/check_floorplan.tcl) \
@@ -843,11 +846,11 @@ xcheck-fault:
 SIGNOFF_STEPS := $(OWN)/signoff_steps.txt
 
 SIGNOFF_ARGS ?=
-OWN_CHECKS := scan-sim xcheck balance-check check check-spares check-lef check-lef-release check-liberty check-slack check-spef
+OWN_CHECKS := scan-sim xcheck balance-check check check-lef check-lef-release check-liberty check-slack check-spef
 
 signoff:
 	@mkdir -p $(OWN) && rm -f $(SIGNOFF_STEPS)
-	$(MAKE) synth eco views measure paths fill-timing decap-report picture-eco; echo "layout $$?" >> $(SIGNOFF_STEPS)
+	$(MAKE) synth gds eco views measure paths fill-timing decap-report picture; echo "layout $$?" >> $(SIGNOFF_STEPS)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS); echo "signoff $$?" >> $(SIGNOFF_STEPS)
 	for check in $(OWN_CHECKS); do $(MAKE) $$check; echo "$$check $$?" >> $(SIGNOFF_STEPS); done
 	@awk '{ print ($$2 == 0 ? "PASS " : "FAIL ") $$1 } $$2 != 0 { failed++ } END { exit (NR != $(words layout signoff $(OWN_CHECKS)) || failed > 0) }' $(SIGNOFF_STEPS)

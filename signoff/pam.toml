@@ -2,44 +2,28 @@ include = "signoff/pam.limits.toml"
 design = "design.json"
 
 [vars]
-layout = "build/eco"
-start = "build/start/src/build/flow"
+layout = "build/flow"
+start = "build/eco"
 
-# the patched netlist is compared with this commit's RTL synthesized
 [files]
-synth = "build/flow/synth.v"
+synth = "$layout/synth.v"
 def = "$layout/pam.def"
 gds = "$layout/pam.gds"
 
-# release 1.3 is a metal ECO on release 1.2's routed layout, rebuilt from its commit by make start: one spare
-# mux2 is wired in on Metal1 to Metal3 and Via1 and Via2, and every other layer stays as it was
+# release 1.4 is a new layout of clock-gated RTL; the chip keeps release 1.3's outline, ports, pins and pin
+# order, so the layout is judged against release 1.3's DEF, rebuilt by make start and make eco
 [frozen]
 start = "$start/pam.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["Metal4", "Via3", "Metal5", "Via4", "TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
+keep = ["ports", "pins", "pin_order", "outline"]
 
-# the ECO's own targets, stated in the integration notes, section Release 1.3: the patch touches four nets
-# (engine_idle's old next state, refit_start, the new next state and the mux's tie net), and changed fill
-# counts as one more
+# power recovery by clock gating, release 1.4: at most 45.4 mW at the workload, 15% below release 1.3's
+# 53.38 mW, with the energy of the workload run recorded beside it
 [[goal]]
-figure = "cells_added"
-max = 0
+figure = "power_mw"
+max = 45.4
 
 [[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 5
+figure = "workload_energy_nj"
 
 [decks]
 density = true
@@ -116,56 +100,56 @@ built = "build/views/pam_balance.rpt"
 
 [[fault]]
 name = "cut_scan_chain"
-build = "make -o build/eco/pam.def plant-cut-chain"
-command = "make -o build/eco/pam.def scan-sim"
-needs = ["build/eco/pam.v", "build/start/src/build/flow/4_place.log"]
+build = "make -o build/flow/pam.def plant-cut-chain"
+command = "make -o build/flow/pam.def scan-sim"
+needs = ["build/flow/pam.v", "build/flow/4_place.log"]
 says = "FAIL chain 3"
 release = true
 
 [[fault]]
 name = "result_count_without_reset"
 patch = "tests/faults/result_count_reset.patch"
-command = "make -o build/eco/pam.def xcheck"
-needs = ["build/eco/pam.v"]
+command = "make -o build/flow/pam.def xcheck"
+needs = ["build/flow/pam.v"]
 says = "res_valid is x"
 release = true
 
 [[fault]]
 name = "heavy_divisor_nets"
-build = "python3 scripts/load_nets.py build/eco/pam_slow.spef 'u_normalizer\\.stage5_divisor' 0.3 build/eco/heavy.spef && mv build/eco/heavy.spef build/eco/pam_slow.spef"
+build = "python3 scripts/load_nets.py build/flow/pam_slow.spef 'u_normalizer\\.stage5_divisor' 0.3 build/flow/heavy.spef && mv build/flow/heavy.spef build/flow/pam_slow.spef"
 command = "make balance-check"
-needs = ["build/eco/pam.v", "build/eco/pam_slow.spef"]
+needs = ["build/flow/pam.v", "build/flow/pam_slow.spef"]
 says = "FAIL 1 of 10 stages"
 release = true
 
 [[fault]]
 name = "turned_macro"
-build = "python3 scripts/turn_macro.py build/start/src/build/flow/4_place.def build/start/src/build/flow/turned.def && mv build/start/src/build/flow/turned.def build/start/src/build/flow/4_place.def"
-command = "make -o build/start/src/build/flow/4_place.def check"
-needs = ["build/start/src/build/flow/4_place.def", "build/start/src/build/flow/2_scan.def"]
+build = "python3 scripts/turn_macro.py build/flow/4_place.def build/flow/turned.def && mv build/flow/turned.def build/flow/4_place.def"
+command = "make -o build/flow/4_place.def check"
+needs = ["build/flow/4_place.def", "build/flow/2_scan.def"]
 says = "FAIL macro u_full_mem0 orientation"
 release = true
 
 [[fault]]
 name = "spare_named_flop"
-build = "python3 scripts/spare_name.py build/start/src/build/flow/4_place.def build/start/src/build/flow/spare_named.def --instance 'engine_idle$_DFF_PP1_' && mv build/start/src/build/flow/spare_named.def build/start/src/build/flow/4_place.def"
-command = "make -o build/start/src/build/flow/4_place.def check"
-needs = ["build/start/src/build/flow/4_place.def", "build/start/src/build/flow/2_scan.def"]
+build = "python3 scripts/spare_name.py build/flow/4_place.def build/flow/spare_named.def --instance 'engine_idle$_DFF_PP1_' && mv build/flow/spare_named.def build/flow/4_place.def"
+command = "make -o build/flow/4_place.def check"
+needs = ["build/flow/4_place.def", "build/flow/2_scan.def"]
 says = "FAIL spare cells"
 release = true
 
 [[fault]]
 name = "moved_lef_pin"
 build = "python3 scripts/move_lef_pin.py build/views/pam.lef build/views/moved.lef pix_valid --dy 0.84 && mv build/views/moved.lef build/views/pam.lef"
-command = "make -o build/eco/pam.def -o build/views/pam.lef check-lef"
-needs = ["build/eco/pam.def", "build/views/pam.lef"]
+command = "make -o build/flow/pam.def -o build/views/pam.lef check-lef"
+needs = ["build/flow/pam.def", "build/views/pam.lef"]
 says = "FAIL pin pix_valid shapes differ"
 release = true
 
 [[fault]]
 name = "moved_release_pin"
 build = "python3 scripts/move_lef_pin.py build/views/pam.lef build/views/moved.lef pix_valid --dy 0.84 && mv build/views/moved.lef build/views/pam.lef"
-command = "make -o build/eco/pam.def -o build/views/pam.lef -o build/release-1.1/pam.lef check-lef-release"
+command = "make -o build/flow/pam.def -o build/views/pam.lef -o build/release-1.1/pam.lef check-lef-release"
 needs = ["build/views/pam.lef", "build/release-1.1/pam.lef"]
 says = "FAIL statements differ"
 release = true
@@ -173,31 +157,23 @@ release = true
 [[fault]]
 name = "skewed_liberty_arc"
 build = "python3 scripts/skew_liberty_arc.py build/views/pam_slow.lib build/views/skewed.lib pix_valid setup_rising 0.02 && mv build/views/skewed.lib build/views/pam_slow.lib && rm -f build/own/views/model_slow.txt"
-command = "make -o build/eco/pam.def -o build/views/pam.v -o build/views/pam_slow.spef -o build/views/pam_fast.spef -o build/views/pam_slow.lib -o build/views/pam_fast.lib check-liberty"
+command = "make -o build/flow/pam.def -o build/views/pam.v -o build/views/pam_slow.spef -o build/views/pam_fast.spef -o build/views/pam_slow.lib -o build/views/pam_fast.lib check-liberty"
 needs = ["build/views/pam.v", "build/views/pam_slow.spef", "build/views/pam_fast.spef", "build/views/pam_slow.lib", "build/views/pam_fast.lib"]
 says = "FAIL slow input pix_valid setup"
 release = true
 
 [[fault]]
 name = "heavy_worst_net"
-build = "python3 scripts/scale_spef_net.py --report build/eco/7_final_timing.rpt --scene func_slow --factor 2 build/views/pam_slow.spef build/views/heavy.spef && mv build/views/heavy.spef build/views/pam_slow.spef"
-command = "make -o build/eco/pam.def -o build/views/pam.v -o build/views/pam_slow.spef -o build/views/pam_fast.spef check-slack"
-needs = ["build/views/pam.v", "build/views/pam_slow.spef", "build/views/pam_fast.spef", "build/eco/7_final_timing.rpt"]
+build = "python3 scripts/scale_spef_net.py --report build/flow/7_final_timing.rpt --scene func_slow --factor 2 build/views/pam_slow.spef build/views/heavy.spef && mv build/views/heavy.spef build/views/pam_slow.spef"
+command = "make -o build/flow/pam.def -o build/views/pam.v -o build/views/pam_slow.spef -o build/views/pam_fast.spef check-slack"
+needs = ["build/views/pam.v", "build/views/pam_slow.spef", "build/views/pam_fast.spef", "build/flow/7_final_timing.rpt"]
 says = "FAIL func_slow setup"
 release = true
 
 [[fault]]
 name = "split_spef_net"
-build = "make -o build/eco/pam.def -o build/views/pam_slow.spef plant-split-spef"
-command = "make -o build/eco/pam.def -o build/views/pam_slow.spef -o build/views/pam_fast.spef check-spef"
+build = "make -o build/flow/pam.def -o build/views/pam_slow.spef plant-split-spef"
+command = "make -o build/flow/pam.def -o build/views/pam_slow.spef -o build/views/pam_fast.spef check-spef"
 needs = ["build/views/pam_slow.spef", "build/views/pam_fast.spef"]
 says = "spare_x11_y06_low_5: "
-release = true
-
-[[fault]]
-name = "used_spare_unlisted"
-build = "sed -i 's/^mux [^ ]*/mux none/' build/eco/patch.rpt"
-command = "make -o build/eco/pam.def check-spares"
-needs = ["build/eco/pam.def", "build/eco/patch.rpt"]
-says = "FAIL spare cells"
 release = true
