@@ -504,7 +504,8 @@ plant-split-spef:
 	  res && !done && NF >= 4 { done = 1; next } $$1 == "*END" { inside = 0; res = 0 } { print }' \
 	  $(VIEWS)/$(TOP)_slow.spef > $(VIEWS)/split.spef && mv $(VIEWS)/split.spef $(VIEWS)/$(TOP)_slow.spef
 
-# The finding behind the parasitics row of signoff/pending, made again from the finished layout: the
+# The finding behind release 1.3's parasitics tool item, made again from its layout, which make eco
+# rebuilds; release 1.4's layout has no net that the extraction splits. The
 # one net that OpenROAD's extraction of the DEF leaves in pieces is cut out alone, written once as the
 # layout tool wrote it and once with its paths and vias in the opposite order, and each copy is
 # extracted by OpenROAD and by the layout tool. Expected: OpenROAD splits the net as written and joins
@@ -512,7 +513,7 @@ plant-split-spef:
 # are printed either way and the target fails if the finding is not seen.
 ORDER_NET := spare_x11_y06_low_5
 ORDER := $(OWN)/extract-order
-extract-order: $(LAYOUT)/$(TOP).def scripts/def_one_net.py scripts/def_extract.tcl scripts/spef_connected.py
+extract-order: $(ECO)/$(TOP).def scripts/def_one_net.py scripts/def_extract.tcl scripts/spef_connected.py
 	rm -rf $(ORDER) && mkdir -p $(ORDER)
 	python3 scripts/def_one_net.py $< $(ORDER_NET) $(ORDER)/written.def
 	python3 scripts/def_one_net.py $< $(ORDER_NET) $(ORDER)/reversed.def --reverse
