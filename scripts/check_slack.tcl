@@ -71,7 +71,9 @@ puts [format "%-11s flow report      setup %7.3f ns  tns %9.3f ns  hold %7.3f ns
 # total negative slack is printed, not judged, since it sums the rounding of every failing endpoint
 set period [get_property [get_clocks clk] period]
 set failures 0
-foreach {name here there} [list setup $setup $flow_setup hold $hold $flow_hold] {
+# the SRAM margin is a hold uncertainty on the macros' clock pins, and this timer then drops the clock's
+# setup uncertainty there, so setup is compared from the hand-off constraints alone
+foreach {name here there} [list setup $handoff_setup $flow_setup hold $hold $flow_hold] {
   set tolerance [expr {max($tolerance_floor, [dict get $tolerance_share $name] * $period)}]
   set gap [expr {$here - $there}]
   set verdict [expr {abs($gap) <= $tolerance ? "PASS" : "FAIL"}]
