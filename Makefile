@@ -654,6 +654,19 @@ check-slack: $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_slow.spef $(VIEWS)/$(TOP)_fast.sp
 	  grep -E "^(PASS|FAIL)" $$log || tail -3 $$log; \
 	done; done; exit $$status
 
+# setup and hold at the clock gates' enables, at the slow and fast corners, in func mode
+gate-slack: $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_slow.spef $(VIEWS)/$(TOP)_fast.spef scripts/gate_slack.tcl
+	@mkdir -p $(VIEW_CHECKS)
+	for corner in slow fast; do \
+	  GATE_CORNER=$$corner GATE_NETLIST=$(VIEWS)/$(TOP).v GATE_SPEF=$(VIEWS)/$(TOP)_$$corner.spef \
+	    GATE_SDC=$(VIEWS)/sdc/func.sdc GATE_REPORT=$(VIEW_CHECKS)/gates_$$corner.rpt \
+	    $(TIMER) -no_init -no_splash -exit scripts/gate_slack.tcl > $(VIEW_CHECKS)/gates_$$corner.log 2>&1 \
+	    || { tail -5 $(VIEW_CHECKS)/gates_$$corner.log; exit 1; }; \
+	done
+	cat $(VIEW_CHECKS)/gates_slow.rpt $(VIEW_CHECKS)/gates_fast.rpt
+
+.PHONY: gate-slack
+
 # the check must reject parasitics in which the heaviest net of the worst setup path is twice as heavy
 check-slack-fault: $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_slow.spef $(VIEWS)/sdc/func.sdc
 	mkdir -p $(VIEW_CHECKS)/fault
