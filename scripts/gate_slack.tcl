@@ -13,8 +13,8 @@ set ::clock_tree_built 1
 source $::env(GATE_SDC)
 read_spef $::env(GATE_SPEF)
 
-set enables [get_pins -hierarchical -quiet -filter "lib_pin_name == GATE"]
-set enables [lmap pin $enables { if {[get_property [get_property $pin cell] ref_name] eq "sg13g2_slgcp_1"} { set pin } else continue }]
+set enables [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == sg13g2_slgcp_1"] -filter "direction == input"]
+set enables [lmap pin $enables { if {[get_property $pin lib_pin_name] eq "GATE"} { set pin } else continue }]
 if {![llength $enables]} { puts "FAIL gates $corner: no clock gate enable found"; exit 1 }
 
 set out [open $::env(GATE_REPORT) w]
