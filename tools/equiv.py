@@ -58,6 +58,55 @@ text = text[:header.start(1)] + ",\n ".join(kept) + text[header.end(1):]
 text, count = re.subn(r"\boutput\s+(\[7:0\]\s*)scan_out\s*;", r"wire \1scan_out;", text)
 if count != 1:
     sys.exit("scan_out declaration not found in %s" % args.netlist)
+# clock gates cloned by the layout (flow/clock_gates.tcl) have no partner in the reference, so each
+# clone is folded into its gate: its flip-flops are put back on the gate's output and the clone is
+# removed, once its enable, test enable and clock are shown to come from the gate's own nets through
+# buffers alone
+cells = list(re.finditer(r"^\s*(sg13g2_\w+)\s+(\\\S+|\S+)\s*\((.*?)\);\s*$", text, re.S | re.M))
+buffer_input = {}
+for cell in cells:
+    if re.match(r"sg13g2_buf_\d+$", cell.group(1)):
+        pins = dict(re.findall(r"\.(\w+)\(([^()]*)\)", cell.group(3)))
+        if "X" in pins and "A" in pins:
+            buffer_input[pins["X"].strip()] = pins["A"].strip()
+
+
+def root(net):
+    seen = set()
+    while net in buffer_input and net not in seen:
+        seen.add(net)
+        net = buffer_input[net]
+    return net
+
+
+gates = {}
+for cell in cells:
+    if cell.group(1) == "sg13g2_slgcp_1":
+        gates[cell.group(2)] = dict((pin, net.strip()) for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", cell.group(3)))
+folded = 0
+spans = []
+for name, pins in gates.items():
+    match = re.match(r"(.*)_clone\d+$", name)
+    if not match:
+        continue
+    original = gates.get(match.group(1))
+    if original is None:
+        sys.exit("clock gate clone %s has no gate %s" % (name, match.group(1)))
+    for pin in ("CLK", "GATE", "SCE"):
+        if root(pins[pin]) != root(original[pin]):
+            sys.exit("clock gate clone %s: %s comes from %s, its gate's from %s" % (name, pin, root(pins[pin]), root(original[pin])))
+    clone_net = re.escape(pins["GCLK"])
+    text, count = re.subn(r"\.CLK\(\s*%s\s*\)" % clone_net, ".CLK(%s)" % original["GCLK"], text)
+    if count == 0:
+        sys.exit("clock gate clone %s drives no clock pin" % name)
+    folded += 1
+    spans.append(name)
+for name in spans:
+    text, count = re.subn(r"^\s*sg13g2_slgcp_1\s+%s\s*\(.*?\);\s*$" % re.escape(name), "", text, count=1, flags=re.S | re.M)
+    if count != 1:
+        sys.exit("clock gate clone %s not removed" % name)
+print("%d clock gate clones folded into their gates" % folded)
+
 netlist = os.path.join(inputs, "netlist.v")
 open(netlist, "w").write(text)
 
