@@ -401,6 +401,18 @@ balance-fault: $(LAYOUT)/$(TOP).def
 equiv: $(FLOW)/4_place.def
 	$(call EQUIV_RUN,$(FLOW)/equiv,$(FLOW)/4_place.v)
 
+# a clock gate clone whose enable comes from another net must not be folded into its gate
+equiv-clone-fault: $(FLOW)/4_place.def
+	mkdir -p $(FLOW)/equiv-fault
+	perl -0pe 's/(sg13g2_slgcp_1 \S+_clone1\s+\(\.GATE\()[^)]*\)/$${1}rst_n)/' $(FLOW)/4_place.v > $(FLOW)/equiv-fault/netlist.v
+	! cmp -s $(FLOW)/4_place.v $(FLOW)/equiv-fault/netlist.v
+	$(call EQUIV_RUN,$(FLOW)/equiv-fault/run,$(FLOW)/equiv-fault/netlist.v) > $(FLOW)/equiv-fault/check.log 2>&1; \
+	  status=$$?; grep -m 1 "clone" $(FLOW)/equiv-fault/check.log; test $$status -ne 0 \
+	  && grep -q "GATE comes from rst_n" $(FLOW)/equiv-fault/check.log
+	@echo "PASS equiv-clone-fault: a clone with another enable is refused, as it must be"
+
+.PHONY: equiv-clone-fault
+
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 
 early: $(FLOW)/4_place.def
@@ -432,7 +444,7 @@ check-spare-fault: $(CHECK_FLOW)/4_place.def
 .PHONY: check-spare-fault
 
 # one make run, so every check reads the same placed layout
-ci-flow: equiv early
+ci-flow: equiv equiv-clone-fault early
 	$(MAKE) check check-fault check-spare-fault CHECK_FLOW=$(FLOW)
 
 # the small text views are committed, and sign-off compares them with the ones just built
@@ -784,6 +796,23 @@ idle-release-1.2: $(RELEASE_1_3_RTL)/pam.sv
 	@echo "PASS idle-release-1.2: the run and the assertion fail on release 1.2's sequencer, as they must"
 
 .PHONY: idle idle-release-1.2
+
+# survivor 3 of sign-off's mutant draw: the coarse memory's read_pending stuck at 1 opens the read-data
+# register's gate every cycle, which changes no output; the SRAM unit bench must see its clock run
+SRAM_GATE_FAULT := build/sram-gate-fault
+
+sram-gate-fault:
+	rm -rf $(SRAM_GATE_FAULT) && mkdir -p $(SRAM_GATE_FAULT)/tests
+	cp -r rtl design.json $(SRAM_GATE_FAULT)/
+	cp -r tests/unit $(SRAM_GATE_FAULT)/tests/
+	sed -i "s/read_pending <= enable \& ~write;/read_pending <= 1'b1;/" $(SRAM_GATE_FAULT)/rtl/pam_sram_64x64.sv
+	grep -q "read_pending <= 1'b1;" $(SRAM_GATE_FAULT)/rtl/pam_sram_64x64.sv
+	$(SRAM_GATE_FAULT)/tests/unit/run.sh pam_sram > $(SRAM_GATE_FAULT)/check.log 2>&1; status=$$?; \
+	  grep -m 2 "read-data clock" $(SRAM_GATE_FAULT)/check.log; test $$status -ne 0 \
+	  && grep -q "read-data clock 1 ran at" $(SRAM_GATE_FAULT)/check.log
+	@echo "PASS sram-gate-fault: the SRAM bench sees the read-data clock run without a read, as it must"
+
+.PHONY: sram-gate-fault
 
 # every run of the top-level testbench with release 1.3's RTL bound beside this RTL, the two compared at
 # every output port

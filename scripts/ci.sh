@@ -43,6 +43,9 @@ step formal_fault make formal-fault
 step shadow make shadow
 step shadow_fault make shadow-fault
 
+# the SRAM bench must see a read-data clock that runs without a read (mutant survivor 3)
+step sram_gate_fault make sram-gate-fault
+
 # release 1.0's RTL with the refit patch must be release 1.2's, and that with the idle patch release 1.3's
 step eco_source make eco-source
 

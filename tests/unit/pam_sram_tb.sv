@@ -64,6 +64,26 @@ module pam_sram_tb;
 
   always #3.5 clk = ~clk;
 
+  // each read-data register is clocked only at the edge after its macro reads
+  logic read_at_last_edge = 1'b0;
+  int   data_clocks [3] = '{0, 0, 0};
+
+  always @(posedge clk) begin
+    read_at_last_edge <= rst_n & req & ~write & ~scan_mode & ~mem_block;
+  end
+
+  always @(posedge u_wide.rdata_clk) check_data_clock(0);
+  always @(posedge u_short.rdata_clk) check_data_clock(1);
+  always @(posedge u_narrow.rdata_clk) check_data_clock(2);
+
+  function automatic void check_data_clock(input int which);
+    data_clocks[which]++;
+    if (rst_n && !read_at_last_edge) begin
+      $error("read-data clock %0d ran at %0t without a read at the edge before", which, $time);
+      errors++;
+    end
+  endfunction
+
   // inputs change at the falling edge, away from the macro model's derived clock
   task automatic access(input logic is_write, input logic [7:0] where, input logic [63:0] data, input logic [63:0] mask);
     @(negedge clk);
@@ -149,6 +169,13 @@ module pam_sram_tb;
     if (rdata_wide !== 64'h1111_2222_3333_4444 || rdata_narrow !== 32'h3333_4444) begin
       $error("word 200 read back as %h %h", rdata_wide, rdata_narrow);
       errors++;
+    end
+
+    foreach (data_clocks[k]) begin
+      if (data_clocks[k] < 64) begin
+        $error("read-data clock %0d ran %0d times over at least 64 reads", k, data_clocks[k]);
+        errors++;
+      end
     end
 
     if (errors == 0) begin
