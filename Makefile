@@ -883,7 +883,16 @@ xcheck-fault:
 	  status=$$?; grep -m 3 -E "FAIL|res_valid is" $(OWN)/xcheck-fault/check.log; test $$status -eq 1 \
 	  && grep -q "res_valid is x" $(OWN)/xcheck-fault/sim.log
 
-.PHONY: xcheck xcheck-fault
+# survivor 0 of sign-off's mutant draw: the sequencer's winner_held without its reset passes the testbench,
+# whose two-state start chose 0 for it; the four-state run from X must reject it
+winner-reset-fault:
+	rm -rf $(OWN)/winner-reset-fault
+	python3 scripts/drop_reset.py --out $(OWN)/winner-reset-fault/rtl --file rtl/pam_sequencer.sv --line "winner_held   <= 1'b0;" $(RTL_FILES)
+	scripts/xcheck.sh rtl $(OWN)/winner-reset-fault $$(cat $(OWN)/winner-reset-fault/rtl/sources.f) > $(OWN)/winner-reset-fault/check.log 2>&1; \
+	  status=$$?; grep -m 2 -E "FAIL|is [0-9A-Fa-f]*X" $(OWN)/winner-reset-fault/check.log; test $$status -eq 1 \
+	  && grep -q "FAIL xcheck rtl" $(OWN)/winner-reset-fault/check.log
+
+.PHONY: xcheck xcheck-fault winner-reset-fault
 
 # every step runs, whatever the one before it gave, and the last line fails if any did
 SIGNOFF_STEPS := $(OWN)/signoff_steps.txt

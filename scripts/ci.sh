@@ -46,6 +46,9 @@ step shadow_fault make shadow-fault
 # the SRAM bench must see a read-data clock that runs without a read (mutant survivor 3)
 step sram_gate_fault make sram-gate-fault
 
+# the four-state run must reject the sequencer's winner_held without its reset (mutant survivor 0)
+step winner_reset_fault make winner-reset-fault
+
 # release 1.0's RTL with the refit patch must be release 1.2's, and that with the idle patch release 1.3's
 step eco_source make eco-source
 
