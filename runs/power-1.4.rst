@@ -197,3 +197,409 @@ Layout: each gate is placed at its sinks after global placement, and a
 gate whose sinks spread wider than one clock-tree region is cloned, one
 clone a region (``flow/place.tcl``). The tree is built below the gates
 with the same cluster and skew settings.
+
+3. Changes
+----------
+
+The RTL follows the plan as the review corrected it (design review,
+cases CG-1 to CG-11). 29 new gates put about 2,000 more flip-flops behind
+a gate, and 414 of 10,112 flip-flops stay on the ungated clk against
+2,404 in release 1.3. Registers that load every cycle, one-cycle pulses
+that a default assignment clears, counters that also move on their own,
+the port registers and the synchronizers stay ungated. Each gated
+register keeps its own load condition inside the gated block, so a gate
+that opens more often than its registers load changes nothing.
+
+Each new group, with the duty of its gate's enable in the RTL run of the
+workload (``make power-duty``) and the power of its flip-flops and gate
+from sign-off's ``power/instances.tsv`` of run 9 (release 1.3) and of the
+release 1.4 layout (``scripts/power_compare.py``, which wrote the figures
+below from the two tables and the synthesized netlist):
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - flip-flops
+     - enable duty
+     - release 1.3, mW
+     - release 1.4, mW
+   * - ``u_refit.u_gate_busy``
+     - 269
+     - 0.0087
+     - 1.390
+     - 0.020
+   * - ``u_sorter.u_gate_list``
+     - 232
+     - 0.0388
+     - 1.147
+     - 0.062
+   * - ``u_result.u_gate_buffer``
+     - 194
+     - 0.0005
+     - 1.135
+     - 0.005
+   * - ``u_sequencer.u_gate_drain``
+     - 118
+     - 0.0452
+     - 0.621
+     - 0.053
+   * - ``u_sequencer.u_gate_list``
+     - 118
+     - 0.0017
+     - 0.613
+     - 0.008
+   * - ``u_sequencer.u_gate_template``
+     - 47
+     - 0.0015
+     - 0.244
+     - 0.003
+   * - ``u_sequencer.u_gate_take``
+     - 33
+     - 0.0002
+     - 0.169
+     - 0.003
+   * - ``u_sequencer.u_gate_score``
+     - 27
+     - 0.0415
+     - 0.146
+     - 0.014
+   * - ``u_sequencer.u_gate_issue``
+     - 21
+     - 0.0571
+     - 0.108
+     - 0.014
+   * - ``u_tilebuf.u_gate_owner``
+     - 9
+     - 0.0010
+     - 0.045
+     - 0.003
+   * - ``u_regs.u_gate_access``
+     - 77
+     - 0.0112
+     - 0.457
+     - 0.009
+   * - ``u_regs.u_gate_count``
+     - 48
+     - 0.0005
+     - 0.288
+     - 0.004
+   * - ``u_ingest.u_gate_skid``
+     - 64
+     - 0.1110
+     - 0.337
+     - 0.059
+   * - ``u_ingest.u_gate_left``
+     - 32
+     - 0.1243
+     - 0.181
+     - 0.051
+   * - ``u_ingest.u_gate_count``
+     - 10
+     - 0.2486
+     - 0.060
+     - 0.026
+   * - ``u_ingest.u_gate_address``
+     - 9
+     - 0.1243
+     - 0.049
+     - 0.018
+   * - ``u_window.u_gate_align``
+     - 74
+     - 0.2675
+     - 0.440
+     - 0.185
+   * - ``u_window.u_gate_image``
+     - 64
+     - 0.1349
+     - 0.372
+     - 0.096
+   * - ``u_window.u_gate_sums``
+     - 45
+     - 0.0823
+     - 0.237
+     - 0.039
+   * - ``u_window.u_gate_load``
+     - 19
+     - 0.2208
+     - 0.106
+     - 0.031
+   * - ``u_window.u_gate_tload``
+     - 12
+     - 0.1347
+     - 0.065
+     - 0.015
+   * - ``u_full_mem0`` to ``u_full_mem3``, ``u_gate_rdata``
+     - 4 x 64
+     - 0.016 to 0.027
+     - 1.360
+     - 0.100
+   * - ``u_mid_mem.u_gate_rdata``
+     - 64
+     - 0.1106
+     - 0.343
+     - 0.075
+   * - ``u_tmpl_mem.u_gate_rdata``
+     - 64
+     - 0.1340
+     - 0.357
+     - 0.096
+   * - ``u_coarse_mem.u_gate_rdata``
+     - 64
+     - 0.0243
+     - 0.329
+     - 0.023
+   * - ``u_cand_mem.u_gate_rdata``
+     - 28
+     - 0.0044
+     - 0.137
+     - 0.003
+   * - all new groups
+     - 1,998
+     -
+     - 10.74
+     - 1.02
+   * - left on clk (with the eight ``read_pending`` flags)
+     - 414
+     -
+     - 2.64
+     - 2.69
+
+A gate's enable duty is close to its group's change duty in every case
+but the refit's, whose gate is open while the refit runs (0.0087 against
+at most 0.005), so nothing larger was left in the groups. The finer gating
+inside the lanes and the pyramid builder was not done, because their
+groups change exactly as often as their gates open (section 1).
+
+The SRAMs' pins keep release 1.3's encoding (``A_WEN`` from ``write``,
+``A_REN`` from its inverse). With ``A_REN`` following the macro enable,
+as the plan had it, the estimate at placement fell from 6.08 mW to
+1.27 mW for the eight macros. The real saving is the idle charge of about
+0.25 mW. The power check weighs each of the macro's power states by the
+product of its pins' shares of high time, and with ``A_REN`` tied to
+``A_MEN`` that product is far below the share of cycles that read, so the
+figure would have hidden some 4.8 mW of read power. The encoding stays as
+it was, and the SRAMs read 5.86 mW in both releases.
+
+4. Judged at placement and after the tree
+-----------------------------------------
+
+``make power-place`` and ``make power-cts`` run the workload on the
+placed netlist in the simulator, dump two tiles of it (150.0 to 201.4 us
+of the run), and report power at the typical corner in OpenROAD, which
+sign-off's power check also uses. On release 1.3's routed layout, with
+sign-off's typical parasitics, the estimate reads 57.84 mW where
+sign-off's power check, over the whole run, reads 53.38 mW, a ratio of
+0.923. The window is busier than the run as a whole, whose first 49 us
+hold no tile.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - flip-flops
+     - gates
+     - clock tree
+     - SRAMs
+     - logic
+     - total, mW
+   * - release 1.2's, placed
+     - 30.76
+     - 0.93
+     -
+     - 6.08
+     - 9.76
+     - 47.53
+   * - release 1.4's, placed
+     - 21.35
+     - 1.18
+     -
+     - 6.08
+     - 9.99
+     - 38.60
+   * - release 1.2's, after the tree
+     - 31.01
+     - 0.21
+     - 11.43
+     - 6.08
+     - 9.89
+     - 58.62
+   * - release 1.4's, after the tree, 500 um clone span (96 clones)
+     - 21.22
+     - 0.55
+     - 7.01
+     - 6.08
+     - 10.08
+     - 44.94
+   * - release 1.4's, after the tree, sides only (5 clones)
+     - 21.20
+     - 0.30
+     - 7.22
+     - 6.08
+     - 10.19
+     - 44.99
+   * - release 1.4's, after the tree, 1,200 um clone span (6 clones)
+     - 21.21
+     - 0.31
+     - 7.28
+     - 6.08
+     - 10.15
+     - 45.03
+
+Before the tree the clock is ideal, so the gates carry the clock pins'
+load and the tree is missing. The tree's estimate fell from 11.43 to
+7.28 mW, because its leaves under the new gates switch only when the
+gates open. Cloning by distance as well as by side of the SRAM rows gave
+no less power, and the tree's setup slack was 0.476 ns with the 96
+clones of a 500 um span against 0.608 ns with the 5 clones by side alone
+(both built at four threads). Gates are therefore cloned only where their
+flip-flops lie on both sides or spread over more than 1,200 um, which adds
+one clone of the pyramid builder's gate; that tree, built at the flow's
+eight threads, reads 0.482 ns, and the routed layout meets setup with
+the margin given below. Scaled by 0.923, the estimate after the tree
+foretold about 41.6 mW.
+
+5. On the routed layout
+-----------------------
+
+Sign-off's power check of whole sign-off run 11 (``runs/release-1.4.rst``)
+reads 40.07 mW at the typical corner, 13.31 mW or 24.9% under release
+1.3's 53.38 mW, against the goal of 45.4 mW; the workload run takes
+18,484 nJ against 24,623 nJ. The estimate after the tree, scaled by
+0.923, had foretold 41.6 mW. The SRAMs, which the gates do not touch,
+read the same 5.86 mW.
+
+By kind, from sign-off's ``power/instances.tsv`` of run 9 and of the
+release 1.4 layout (``scripts/power_compare.py``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - release 1.3, mW
+     - release 1.4, mW
+     - change, mW
+   * - flip-flops
+     - 28.60
+     - 18.91
+     - -9.69
+   * - clock tree buffers
+     - 10.16
+     - 6.21
+     - -3.95
+   * - clock gates
+     - 0.20
+     - 0.29
+     - +0.09
+   * - SRAMs
+     - 5.86
+     - 5.86
+     - 0.00
+   * - logic and other buffers
+     - 8.53
+     - 8.77
+     - +0.23
+   * - fill and decap
+     - 0.04
+     - 0.04
+     - 0.00
+   * - total
+     - 53.38
+     - 40.07
+     - -13.31
+
+Flip-flops and clock gates by unit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - release 1.3, mW
+     - release 1.4, mW
+   * - sequencer
+     - 2.16
+     - 0.35
+   * - refit
+     - 1.48
+     - 0.11
+   * - sorter
+     - 1.15
+     - 0.06
+   * - result buffer
+     - 1.14
+     - 0.01
+   * - registers
+     - 0.82
+     - 0.09
+   * - ingest
+     - 1.24
+     - 0.77
+   * - window
+     - 3.55
+     - 2.72
+   * - SRAM wrappers (eight)
+     - 2.53
+     - 0.33
+   * - lanes (three)
+     - 9.78
+     - 9.83
+   * - pyramid builder
+     - 4.22
+     - 4.22
+   * - normalizer
+     - 0.44
+     - 0.44
+
+The lanes, the pyramid builder and the normalizer were gated already and
+did not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3 (run 9)
+     - release 1.4
+   * - power, slow corner (``signoff/pam_slow_power.toml``)
+     - 44.43 mW (release 1.2's layout)
+     - 33.87 mW, of which SRAMs 4.72 mW and clock network 5.27 mW
+   * - sign-off's clock network power, typical
+     - 10.36 mW
+     - 6.52 mW
+   * - IR drop, every strap fed
+     - 0.051%
+     - 0.071%
+   * - IR drop, fed at a 75.6 um TopMetal2 pitch (``make ir-feed``)
+     - 0.051% (release 1.2)
+     - 0.071%
+   * - setup, slow corner with OCV
+     - +0.378 ns
+     - +0.333 ns
+   * - hold, fast corner
+     - +0.078 ns
+     - +0.080 ns
+   * - clock gates' enables (``make gate-slack``)
+     -
+     - +0.196 ns setup (slow), +0.332 ns hold (fast); +2.833 ns setup
+       (fast), +0.966 ns hold (slow)
+   * - synthesized cells, registers, clock gates
+     - 49,124, 10,104, 65
+     - 48,997, 10,112, 94 (and 6 clones in the layout)
+   * - cell area, utilization
+     - 1,196,896 um², 59.1%
+     - 1,191,261 um², 58.9%
+
+The worst gate enable at the slow corner is an existing queue gate of the
+window; the result buffer's gate, whose enable comes from ``res_ready``
+(design review, CG-10), keeps 2.83 ns at the fast corner and more at the
+slow one. The drop fed at the TopMetal2 pitch rose from 0.051% to 0.071%
+although the power fell; its worst point was not traced, and both
+figures stay far under the 3% limit.
+
+6. Not checked
+--------------
+
+* The estimate covers two tiles of the workload, not the whole run, and
+  the factor between them was taken from release 1.3's layout alone.
+* Glitch power is left out by the estimate and by sign-off's power check
+  alike, since both run without cell delays.
+* The enables' duty was measured at 7.0 ns with the workload's one seed.
