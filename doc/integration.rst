@@ -61,6 +61,18 @@ setup and hold slack at each corner within 5 ps or 0.1% of the period.
 Releases
 --------
 
+Release 1.4 recovers power by clock gating: the same function, cycle
+counts, clocks, outline, pins and pin order as release 1.3, at 40.07 mW
+at the workload against 53.38 mW (typical corner). The RTL changed, so
+the flow placed and routed it again, and every mask changes. The chip
+takes a new GDS (all layers), netlist, SPEF and Liberty views, and keeps
+its floorplan: sign-off judges the layout against release 1.3's DEF and
+finds the outline, ports, pins and pin order unchanged, and the LEF
+differs from release 1.1's (and so from release 1.3's) only in the pins'
+antenna figures (``make check-lef-release``). Release 1.4 is the new base
+for any later metal fix, with spare modules placed by the same rule as
+in release 1.2.
+
 Release 1.3 fixes STATUS.IDLE, which read 1 for one clk cycle as a
 tile's winner passed to the refit (design review, R-12), by a metal-only
 ECO on release 1.2's routed layout. One spare ``sg13g2_mux2_1`` is wired
@@ -87,7 +99,9 @@ layout of release 1.0, which changed the refit's one-sided rule
 (specification, section Refit).
 
 Each release is built from its own commit with ``make signoff`` in a
-clean checkout. Release 1.3 is built by ``make eco``, which rebuilds
+clean checkout. Release 1.4 is built by the flow (``make gds views``);
+its ``make signoff`` also rebuilds release 1.3 (``make start`` and ``make
+eco``, each checked by hash) for the comparison. Release 1.3 is built by ``make eco``, which rebuilds
 release 1.2 from that release's commit (``make start``, checked by hash)
 and then applies the metal ECO, with ``signoff/pam.toml``. Release 1.2
 is built by the flow (``make gds views``) at its commit. Release 1.1 is
@@ -184,7 +198,7 @@ Test
 ``scan_mode`` and ``scan_en`` are both 0 in functional operation. In shift
 mode both are 1 and both clocks run at 40 ns. There are eight chains from
 ``scan_in[k]`` to ``scan_out[k]``, stitched by location after placement.
-Chains 0 to 6 hold 1,429 or 1,430 clk flip-flops each and chain 7 holds
+Chains 0 to 6 hold 1,430 or 1,431 clk flip-flops each and chain 7 holds
 the 96 hclk flip-flops, so each chain is clocked by one clock and needs
 no lockup latch. ``scan_out`` carries no meaning in functional operation.
 In ``scan_mode`` the clk reset comes straight from ``rst_n`` to the port
@@ -198,13 +212,12 @@ The block's supply pins are its TopMetal1 straps, 37 for ``VDD`` and 38
 for ``VSS``, each running the full height. The static IR-drop limit is 3%
 of the supply on each rail, and the block's own grid takes a small share
 of it. Sign-off feeds every strap along its whole length, as a chip grid
-that joins the straps from above would, and gave 0.051% (0.61 mV, on
-``VSS``) in whole sign-off run 8 of release 1.2. Fed only where
-TopMetal2 straps of a chip grid cross the block's straps, at the kit's
-stock TopMetal2 pitch of 75.6 um (one strap of each net every 75.6 um, the
-first ``VDD`` strap 13.6 um above the block's lower edge, ``VSS`` half a
-pitch above it), the drop was 0.051% (0.62 mV, on ``VSS``; layout of
-release 1.2, ``signoff run signoff/pam_feed.toml --only ir``). A chip
+that joins the straps from above would, and gave 0.071% (0.85 mV) in
+whole sign-off run 11 of release 1.4. Fed only where TopMetal2 straps of a
+chip grid cross the block's straps, at the kit's stock TopMetal2 pitch of
+75.6 um (one strap of each net every 75.6 um, the first ``VDD`` strap
+13.6 um above the block's lower edge, ``VSS`` half a pitch above it), the
+drop was 0.071% (0.85 mV; layout of release 1.4, ``make ir-feed``). A chip
 grid of that pitch or closer therefore keeps the block well within its
 share, and the chip's own drop comes on top.
 
@@ -221,19 +234,21 @@ without cell delays, so glitches are left out.
      - leakage
      - source
    * - typical (1.20 V, 25 C)
-     - 53.38 mW
-     - 40.56 mW and 12.76 mW
+     - 40.07 mW
+     - 29.21 mW and 10.80 mW
      - 0.053 mW
-     - whole sign-off run 8 of release 1.2
+     - whole sign-off run 11 of release 1.4
    * - slow (1.08 V, 125 C)
-     - 44.43 mW
-     - 33.72 mW and 10.62 mW
+     - 33.87 mW
+     - 24.75 mW and 9.04 mW
      - 0.084 mW
      - ``signoff run signoff/pam_slow_power.toml --only power``, layout
-       of release 1.2
+       of release 1.4
 
 The SRAM macros take 4.72 mW of the slow figure and the clock network
-8.35 mW.
+5.27 mW. Releases 1.2 and 1.3 drew 53.38 mW at the typical corner and 44.43 mW at
+the slow one; the clock gates of release 1.4 take the difference off the
+flip-flops' clock pins and the clock tree's leaves.
 
 Timing exceptions
 -----------------

@@ -512,12 +512,45 @@ sequencing take ``rst_n`` straight to the port handshake flip-flops and
 to the rest of the clk logic, and hold the SRAM enables blocked. The
 port release flip-flop is cleared from ``rst_n`` as well. The
 synchronizer and the sequencing flip-flops are on the scan chains, and
-no value shifted through them reaches a reset. Clock gates
-(``pam_clock_gate`` on ``sg13g2_slgcp_1``) stop the lanes, the window,
-the normalizer and the pyramid builder when they have no work, with the
-test enable on ``scan_en``. There are eight scan chains. Chain 7 holds
+no value shifted through them reaches a reset. There are eight scan chains. Chain 7 holds
 only hclk flip-flops and chains 0 to 6 hold the clk flip-flops, balanced
 to within 10%, so no chain changes clock.
+
+Clock gating
+~~~~~~~~~~~~
+
+Every clk register group that holds its value in some cycles is clocked
+through a clock gate (``pam_clock_gate`` on ``sg13g2_slgcp_1``), whose
+enable is the group's load condition and whose test enable is
+``scan_en``, so shift clocks every flip-flop. Gates serve the lanes, the
+window, the normalizer and the pyramid builder, and from release 1.4
+also the sequencer, the tile buffers, the refit, the sorter, the result
+buffer, the registers, the ingest and each SRAM's read-data register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - enable
+   * - a unit's registers that share a load condition
+     - the OR of their load conditions; each register keeps its own
+       condition inside the gated block
+   * - SRAM read-data register
+     - ``read_pending``, set at the edge at which the macro reads and
+       cleared by the core reset
+   * - the window's image transport register
+     - its read tag, one edge behind ``read_pending``, outside the full
+       level
+
+The macro's output changes only at a read, so the read-data register
+holds the same value every cycle as an ungated one would. A register that
+a default assignment sets every cycle (``level_start``, ``sort_clear``
+and the other one-cycle pulses), a counter that also moves on its own,
+the port registers, the synchronizers, the reset sequencing and
+``engine_idle`` stay on the ungated clk: 414 of 10,112 flip-flops. The
+enable must settle before the clock's rising edge less the gate's setup,
+and sign-off times it as a setup and hold check at the gate's ``GATE``
+pin.
 
 Floorplan
 ---------
@@ -686,6 +719,14 @@ up the west column and branches into both bands, with the SRAM clock
 pins on the same tree as the flip-flops. The hclk tree serves only the
 AHB front end in band B.
 
+Each clock gate stands at the centre of its flip-flops, placed there
+after global placement. A gate whose flip-flops lie on both sides of the
+middle SRAM rows, which part the tree into a north and a south branch, or
+spread over more than 1,200 um of half perimeter, is cloned, one clone
+for each group, with the same enable. Release 1.4 has 94 gates and 6
+clones. The tree is built below each gate with the same cluster size and
+skew bound as below the root.
+
 Decoupling capacitance
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -712,6 +753,13 @@ nets, 1.08 nF of it on data nets (``flow/decap_report.tcl``). Less the
 make up the remaining 1.65 nF.
 The capacitance of the wells and of the SRAMs' own arrays is left out,
 as margin.
+
+Release 1.4's clock gates bring the workload's power to 40.07 mW, 233.7 pC
+a cycle. By the same rule the block then needs 1.95 nF between its
+rails, or about 1.03 nF of decap beside the idle capacitance. The block
+keeps the 1.65 nF of decap, which holds the droop to about 46 mV (3.8%)
+and leaves the rest of the 5% to spare, and the decap still follows the
+power of each tile as the new layout draws it.
 
 Each decap cell's capacitance comes from the kit's transistor netlist
 with its device models, by a small-signal analysis between the supplies
