@@ -371,6 +371,12 @@ at most 0.005), so nothing larger was left in the groups. The finer gating
 inside the lanes and the pyramid builder was not done, because their
 groups change exactly as often as their gates open (section 1).
 
+Every template, middle and full-tile read is used: template words issued
+and loaded were counted equal in six runs, and each image read is carried
+by its read tag to the window. Ten of each tile's hundred coarse reads are
+not used and stay, for the reason given in ``runs/release-1.4.rst``,
+section Open items (about 17 uW).
+
 The SRAMs' pins keep release 1.3's encoding (``A_WEN`` from ``write``,
 ``A_REN`` from its inverse). With ``A_REN`` following the macro enable,
 as the plan had it, the estimate at placement fell from 6.08 mW to
