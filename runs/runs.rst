@@ -239,3 +239,53 @@ placed or routed layout, macros aside.
      - TM2.c only (density)
      - 1,196,896
      - ``release-1.3.rst``
+   * - power estimates at placement and after the tree, release 1.2's layout and the gated RTL (500 um, sides only, 1,200 um clone spans)
+     - 6a488cd
+     - placement, clock tree
+     - +0.476, +0.608, +0.482 at the tree (flow)
+     -
+     -
+     -
+     -
+     -
+     - ``power-1.4.rst``
+   * - checks piece by piece on the working build of the gated RTL (power, slack, equiv, crossings, frozen, parasitics, routing, antenna, LVS, DRC)
+     - aed970d to 5725eca
+     - sign-off, partial: 40.07 mW; routing failed on one router-check marker, later a tool item
+     - +0.333
+     - 0
+     - +0.080
+     -
+     - TM2.c only (density); one router-check marker
+     - 1,191,261
+     - ``release-1.4.rst``
+   * - whole sign-off 10, make signoff from a clean checkout, stopped in DRC
+     - 3563dbf
+     - stopped after its routing check failed as on the working build
+     - +0.333
+     - 0
+     - +0.080
+     -
+     -
+     - 1,191,261
+     - ``release-1.4.rst``
+   * - whole sign-off 11, make signoff from a clean checkout (release 1.3 rebuilt for the comparison)
+     - 42f68fa
+     - SIGNOFF OPEN (TopMetal2 density; tool item on one router-check marker), 29 passed, frozen 4 of 4, every own check passed
+     - +0.333
+     - 0
+     - +0.080
+     -
+     - TM2.c only (density)
+     - 1,191,261
+     - ``release-1.4.rst``, ``power-1.4.rst``
+   * - release 1.4, signoff run --release on run 11's build
+     - 42f68fa, 38cb2c2
+     - SIGNOFF FAIL on the two listed items; 10 of 10 faults, 21 of 21 recorded figures
+     - +0.333
+     - 0
+     - +0.080
+     -
+     - TM2.c only (density)
+     - 1,191,261
+     - ``release-1.4.rst``
