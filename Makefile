@@ -814,6 +814,26 @@ sram-gate-fault:
 
 .PHONY: sram-gate-fault
 
+# survivor 107 of sign-off's mutant draw: the sequencer's second centre register loaded at every edge of
+# its gated clock changes a record only where the second coarse candidate lies at x = 8 and its middle
+# centre must clamp to 15; a tile found for that case must pass with this RTL and fail with the mutant
+CENTRE := build/centre
+CENTRE_FAULT := build/centre-fault
+
+centre:
+	tests/centre/run.sh $(CENTRE)
+
+centre-fault:
+	rm -rf $(CENTRE_FAULT) && mkdir -p $(CENTRE_FAULT)
+	cp -r rtl $(CENTRE_FAULT)/
+	patch -p1 --forward --no-backup-if-mismatch -d $(CENTRE_FAULT) < tests/faults/centre_load.patch
+	tests/centre/run.sh $(CENTRE_FAULT)/work $(CENTRE_FAULT)/rtl > $(CENTRE_FAULT)/check.log 2>&1; status=$$?; \
+	  grep -E "^(ERROR|BENCH|FAIL|PASS)" $(CENTRE_FAULT)/check.log | head -4; test $$status -ne 0 \
+	  && grep -q "record 12 (case 34, template set 0): design 00e907a0b00c4000, model 010c05d0c00c0000" $(CENTRE_FAULT)/check.log
+	@echo "PASS centre-fault: the edge-centre tile's record differs with the centre register loaded at every edge, as it must"
+
+.PHONY: centre centre-fault
+
 # every run of the top-level testbench with release 1.3's RTL bound beside this RTL, the two compared at
 # every output port
 SHADOW := build/shadow

@@ -46,6 +46,10 @@ step shadow_fault make shadow-fault
 # the SRAM bench must see a read-data clock that runs without a read (mutant survivor 3)
 step sram_gate_fault make sram-gate-fault
 
+# the edge-centre tile must pass, and fail with the second centre register loaded at every edge (mutant survivor 107)
+step centre make centre
+step centre_fault make centre-fault
+
 # the four-state run must reject the sequencer's winner_held without its reset (mutant survivor 0)
 step winner_reset_fault make winner-reset-fault
 
