@@ -197,10 +197,23 @@ Open items
     read and rejects it (``make sram-gate-fault``, in CI);
   - 107, which sign-off names as the value after the first ``for`` of the
     sequencer's centre loading stuck at 1, also passes the workload,
-    corners and subpixel runs on sign-off's own mutated build. No test of
-    the project kills it yet, and the exact change was not traced: making
-    that loop's condition 1 in the RTL, the nearest reading, fails the
-    workload run at once, so sign-off's change is another one.
+    corners and subpixel runs on sign-off's own mutated build. Its
+    ``mutated.v`` forces to 1 the enable of ``centre_x[1]`` in the level-1
+    branch, so that register loads the second list entry's centre,
+    clamped at 31, at every edge of ``gclk_list``. The edge at which the
+    middle level's centres are taken (``centres_taken``) comes while the
+    list still holds the coarse candidates, so the second middle window
+    loses its clamp at 15. That changes a record only where the second
+    coarse candidate lies at x = 8, whose middle centre must
+    be 15 and not 16, which no tile of the bench's data has. The other
+    edges of that clock were not traced one by one.
+    ``tests/centre/gen_case.py`` searches noise seeds for such a tile
+    (seed 5099) and sends it as case 34 of the lanes run from a copy of
+    the bench's data; ``make centre`` passes with this RTL, and
+    ``make centre-fault``, the RTL with ``tests/faults/centre_load.patch``
+    (a load of that register at every edge, written after both level
+    branches of the RTL), fails on record 12 as it must.
+    Both run in CI.
   The proof of mutant 112 of an earlier draw was not rerun on the gated
   RTL in full: its search task reached step 269 of 300 under a 400 s limit
   on the sequencer's gated RTL and was stopped, and it was not timed on
