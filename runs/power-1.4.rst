@@ -373,9 +373,10 @@ groups change exactly as often as their gates open (section 1).
 
 Every template, middle and full-tile read is used: template words issued
 and loaded were counted equal in six runs, and each image read is carried
-by its read tag to the window. Ten of each tile's hundred coarse reads are
-not used and stay, for the reason given in ``runs/release-1.4.rst``,
-section Open items (about 17 uW).
+by its read tag to the window. Twelve of each tile's hundred coarse reads
+are not used and stay (about 20 uW); ``runs/release-1.4.rst``, section
+Open items, gives which they are, how they were found after release, and
+the fix that was designed and not built.
 
 The SRAMs' pins keep release 1.3's encoding (``A_WEN`` from ``write``,
 ``A_REN`` from its inverse). With ``A_REN`` following the macro enable,

@@ -160,7 +160,10 @@ Open items
   and not the shapes, so the item stands in ``signoff/pending`` as a
   tool item, and the layout tool's router check of the finished
   database, which the finish stage requires to be clean, stands in for
-  it.
+  it. The row was tried again after release with the same sign-off
+  version (1.6d): ``signoff run signoff/pam.toml --only routing`` on run
+  11's build, with its own output folder, took 1,691 s and reported the
+  same one marker at the same place, so the row stays.
   The kit's metal rules, which sign-off's ``drc`` check runs on the GDS,
   find no marker there or anywhere else.
 * Release 1.3's tool item on sign-off's extraction of the spare tie net
@@ -221,14 +224,31 @@ Open items
 * The finer gating inside the lanes and the pyramid builder was not done,
   since their groups change exactly as often as their gates open.
 * Every template, middle and full-tile read is used, counted in six runs
-  (8,832 template words issued and loaded in the workload run). Ten of each
-  tile's hundred coarse-memory reads are not: the row loaded for a coarse
-  block's last template row only ever sits where no lane reads it (160
-  reads in the workload run, about 17 uW). A read that is dropped hands
-  its cycle to the pyramid builder's coarse writes, which the tile buffers
-  hold back while a read is issued, and that can move the ingest's
-  timing, so the reads stay; dropping them kept all twelve runs' outputs
-  equal in a trial copy, which proves nothing about other timings.
+  (8,832 template words issued and loaded in the workload run). Twelve of
+  each tile's hundred coarse-memory reads are not, two words each of six
+  rows. A coarse block k (k = 0 to 3) holds the offset rows 2k and
+  2k + 1, whose eight template rows need image rows 2k to 2k + 8, and
+  the row loader reads rows 2k to 2k + 9; block 4 holds offset row 8
+  alone, and its loader starts at row 7 (``block_origin`` in the
+  sequencer), so rows 7 and 16 (read as 15) are not needed. That is 192
+  reads in the workload run, about 20 uW, scaled from the 17 uW that the
+  release notes first gave for the ten reads of the last rows alone.
+  The count of twelve was found after release by two trial copies of the
+  RTL, not kept, whose coarse address was inverted for one kind of those
+  reads each: every testbench run beside release 1.3's RTL (the shadow
+  run) kept all outputs equal in both, which shows the reads unused in
+  those runs and proves nothing beyond them. The first notes of this
+  release said ten and missed block 4's first row.
+
+  Release 1.4 issues these reads. The reason given at release, that a
+  dropped read hands its cycle to the pyramid builder's coarse writes
+  and can move the ingest's timing, holds only if the read's cycle is
+  given away. A fix that keeps the arbitration was designed and not
+  built: the window flags a coarse read as unused from its row loader
+  (the last template row of a block, or block 4's first row), and the
+  tile buffers drop the memory enable for it while still holding the
+  builder's writes back in that cycle. It changes the RTL, so it needs
+  a new layout, a whole sign-off and a release run.
 * The transport register of the template memory stays ungated: its exact
   enable would need the clk reset in it, because a template read cut off
   by a clk reset still reaches the memory's read-data register.
