@@ -62,7 +62,10 @@ Runs
 
 3. ``.ci/run`` on a clean clone of the final commit: 24 steps passed and none failed on a clean
    clone of 038813a in 26 minutes, beside the release run; the commits
-   after it change only records in ``runs/``.
+   after it change only records in ``runs/``. After release, with the
+   tests of mutant 107 added (``make centre``, ``make centre-fault``), 26
+   steps passed and none failed on a clean clone of e3bb3f6 with an empty
+   home folder, in 10 minutes.
 
 Run 10, the same command at commit 3563dbf, was stopped in its DRC once
 the working build's routing check (below) had failed; its layout is
