@@ -275,6 +275,7 @@ module pam #(
   logic         mid_rd_req;
   logic [6:0]   mid_rd_addr;
   logic         coarse_rd_req;
+  logic         coarse_rd_used;
   logic [4:0]   coarse_rd_addr;
   logic [3:0]   full_req;
   logic [3:0]   full_write;
@@ -322,6 +323,7 @@ module pam #(
     .mid_rd_req      (mid_rd_req),
     .mid_rd_addr     (mid_rd_addr),
     .coarse_rd_req   (coarse_rd_req),
+    .coarse_rd_used  (coarse_rd_used),
     .coarse_rd_addr  (coarse_rd_addr),
     .full_req        (full_req),
     .full_write      (full_write),
@@ -625,6 +627,7 @@ module pam #(
     .mid_addr       (mid_rd_addr),
     .mid_rdata      (mid_rdata),
     .coarse_req     (coarse_rd_req),
+    .coarse_used    (coarse_rd_used),
     .coarse_addr    (coarse_rd_addr),
     .coarse_rdata   (coarse_rdata),
     .tmpl_mem_req   (tmpl_mem_req),

@@ -32,6 +32,7 @@ module pam_tilebuf (
   input  logic         mid_rd_req,
   input  logic [6:0]   mid_rd_addr,
   input  logic         coarse_rd_req,
+  input  logic         coarse_rd_used,
   input  logic [4:0]   coarse_rd_addr,
 
   output logic [3:0]   full_req,
@@ -137,7 +138,9 @@ module pam_tilebuf (
   assign mid_wdata    = mid_wr_data;
   assign mid_wr_ready = ~mid_rd_req;
 
-  assign coarse_req      = coarse_rd_req | coarse_wr_valid;
+  // a search read whose data no lane uses keeps its cycle, and so the writes'
+  // timing, but leaves the memory disabled
+  assign coarse_req      = coarse_rd_req ? coarse_rd_used : coarse_wr_valid;
   assign coarse_write    = ~coarse_rd_req;
   assign coarse_addr     = coarse_rd_req ? {search_pointer, coarse_rd_addr} : coarse_wr_addr;
   assign coarse_wdata    = coarse_wr_data;

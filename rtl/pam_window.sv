@@ -25,6 +25,7 @@ module pam_window #(
   output logic [6:0]              mid_addr,
   input  logic [63:0]             mid_rdata,
   output logic                    coarse_req,
+  output logic                    coarse_used,
   output logic [4:0]              coarse_addr,
   input  logic [63:0]             coarse_rdata,
 
@@ -229,6 +230,12 @@ module pam_window #(
   assign mid_addr    = {read_y[4:0], read_word[1:0]};
   assign coarse_req  = load_issue & level == 2'd0;
   assign coarse_addr = {read_y[3:0], read_word[0]};
+
+  // a coarse read whose row no lane selects: a block's last template row loads
+  // window row 2, which only the next template row would use, and the last
+  // block's first row loads window row 0, which its lanes never select
+  assign coarse_used = ~(load_row_v == template_last
+                         | load_row_block == 4'd4 & load_row_v == 5'd0 & load_row_a == 2'd0);
 
   // read tags, two cycles behind for the full memories and three through the transport register
   logic [2:0]             tag_first;

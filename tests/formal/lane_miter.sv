@@ -170,6 +170,7 @@ module lane_miter #(
     .mid_addr       (),
     .mid_rdata      (mid_rdata),
     .coarse_req     (),
+    .coarse_used    (),
     .coarse_addr    (),
     .coarse_rdata   (coarse_rdata),
     .tmpl_mem_req   (),
