@@ -834,6 +834,25 @@ centre-fault:
 
 .PHONY: centre centre-fault
 
+# the coarse memory is enabled for 88 of each tile's 100 coarse read requests in the workload run, and the
+# count fails with the memory enabled for every request
+READS ?= build/reads
+READS_FAULT ?= build/reads-fault
+
+coarse-reads:
+	tests/reads/run.sh $(READS)
+
+coarse-reads-fault:
+	rm -rf $(READS_FAULT) && mkdir -p $(READS_FAULT)
+	cp -r rtl $(READS_FAULT)/
+	patch -p1 --forward --no-backup-if-mismatch -d $(READS_FAULT) < tests/faults/coarse_used.patch
+	tests/reads/run.sh $(READS_FAULT)/work $(READS_FAULT)/rtl > $(READS_FAULT)/check.log 2>&1; status=$$?; \
+	  grep -E "^(ERROR|BENCH|COARSE|FAIL|PASS)" $(READS_FAULT)/check.log | head -4; test $$status -ne 0 \
+	  && grep -q "^FAIL coarse-reads: 1600 enabled coarse reads for 16 tiles, not 1408" $(READS_FAULT)/check.log
+	@echo "PASS coarse-reads-fault: the count fails with the coarse memory enabled for every read request, as it must"
+
+.PHONY: coarse-reads coarse-reads-fault
+
 # every run of the top-level testbench with release 1.3's RTL bound beside this RTL, the two compared at
 # every output port
 SHADOW := build/shadow

@@ -50,6 +50,11 @@ step sram_gate_fault make sram-gate-fault
 step centre make centre
 step centre_fault make centre-fault
 
+# the coarse memory must be enabled for 88 of each tile's 100 coarse read requests, and the count must fail
+# with the memory enabled for every request
+step coarse_reads make coarse-reads
+step coarse_reads_fault make coarse-reads-fault
+
 # the four-state run must reject the sequencer's winner_held without its reset (mutant survivor 0)
 step winner_reset_fault make winner-reset-fault
 
