@@ -462,3 +462,72 @@ starts that way and reads ``list_valid`` as X after reset where release
 1.3 read 0. Its check treats X as a match, so it passes. In the top
 level the core reset falls from X at the synchronizer, and silicon
 resets on the level.
+
+Coarse memory enables, release 1.4
+----------------------------------
+
+Release 1.4 leaves the coarse memory disabled for the twelve reads of a
+tile whose row no lane selects (``runs/power-1.4.rst``, section 3). The
+cases below were traced by hand through the window's row loader, the
+sequencer's lane items, the tile buffers and the SRAM wrapper when the
+change was made, and no other reviewer read them. The shadow run
+compares every output with release 1.3's RTL at every change in all
+twelve testbench runs, and covers every case below in addition to the
+tests named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - CE-1
+     - A disabled read leaves the wrapper's read-data register with the
+       previous word, and the window loads that word under the read's
+       tag. Were the row one that a lane selects, a record would change.
+       The coarse lanes select window rows 0 and 1 of a pair block and
+       row 1 of the last block; the disabled reads fill row 2 at a
+       block's last template row, which only a next template row would
+       use, and row 0 at the last block's first row.
+     - serious if the rows were wrong
+     - The window flags only those two kinds of read as unused.
+     - shadow run, all twelve runs; lanes run at four to six lanes
+       (``make lanes``), whose lane items differ; the edge-centre tile
+       (``make centre``)
+   * - CE-2
+     - Were the disabled read's cycle handed to the pyramid builder, its
+       coarse writes would move, and with them the ingest's stalls and
+       the tile's cycle count.
+     - minor
+     - The tile buffers keep the write held back in that cycle
+       (``coarse_wr_ready`` and the address select still follow the
+       read request); only the memory enable drops.
+     - testbench figure ``tile_cycles`` (3,592) and every record
+       unchanged; shadow run
+   * - CE-3
+     - A flag taken from the wrong row state would disable used reads,
+       or leave unused ones enabled.
+     - serious
+     - none needed
+     - ``make coarse-reads`` counts 1,408 enabled reads of 1,600
+       requests in the workload run, 88 a tile, and
+       ``make coarse-reads-fault``, with every request enabled, reads
+       1,600 and fails
+   * - CE-4
+     - The first read after a clk reset or an abort could be a disabled
+       one and leave the read-data register unknown.
+     - minor
+     - none needed: a level starts at block 0's first row, whose reads
+       are used, so a used read always comes first.
+     - four-state run ``make xcheck`` (RTL and netlist); shadow run of
+       ``clk_reset``, ``clk_reset_sweep`` and ``clk_reset_long``
+   * - CE-5
+     - In scan mode the macro enable is already blocked in the wrapper,
+       so the flag adds no path from the scan inputs to the array.
+     - minor
+     - none needed
+     - none: the wrapper, which blocks the enable in scan mode, is
+       unchanged, and no run drives scan mode with a search under way
