@@ -61,9 +61,12 @@ setup and hold slack at each corner within 5 ps or 0.1% of the period.
 Releases
 --------
 
-Release 1.4 recovers power by clock gating: the same function, cycle
-counts, clocks, outline, pins and pin order as release 1.3, at 40.07 mW
-at the workload against 53.38 mW (typical corner). The RTL changed, so
+Release 1.4 recovers power by clock gating, and by leaving the coarse
+memory disabled for the reads that no lane uses: the same function,
+cycle counts, clocks, outline, pins and pin order as release 1.3, at
+40.05 mW at the workload against 53.38 mW (typical corner). It
+supersedes the first candidate of release 1.4 (commit 42f68fa), which a
+chip should not take. The RTL changed, so
 the flow placed and routed it again, and every mask changes. The chip
 takes a new GDS (all layers), netlist, SPEF and Liberty views, and keeps
 its floorplan: sign-off judges the layout against release 1.3's DEF and
@@ -212,12 +215,12 @@ The block's supply pins are its TopMetal1 straps, 37 for ``VDD`` and 38
 for ``VSS``, each running the full height. The static IR-drop limit is 3%
 of the supply on each rail, and the block's own grid takes a small share
 of it. Sign-off feeds every strap along its whole length, as a chip grid
-that joins the straps from above would, and gave 0.071% (0.85 mV) in
-whole sign-off run 11 of release 1.4. Fed only where TopMetal2 straps of a
+that joins the straps from above would, and gave 0.035% (0.43 mV) in
+whole sign-off run 14 of release 1.4. Fed only where TopMetal2 straps of a
 chip grid cross the block's straps, at the kit's stock TopMetal2 pitch of
 75.6 um (one strap of each net every 75.6 um, the first ``VDD`` strap
 13.6 um above the block's lower edge, ``VSS`` half a pitch above it), the
-drop was 0.071% (0.85 mV; layout of release 1.4, ``make ir-feed``). A chip
+drop was 0.036% (0.43 mV; layout of release 1.4, ``make ir-feed``). A chip
 grid of that pitch or closer therefore keeps the block well within its
 share, and the chip's own drop comes on top.
 
@@ -234,19 +237,19 @@ without cell delays, so glitches are left out.
      - leakage
      - source
    * - typical (1.20 V, 25 C)
-     - 40.07 mW
-     - 29.21 mW and 10.80 mW
+     - 40.05 mW
+     - 29.43 mW and 10.57 mW
      - 0.053 mW
-     - whole sign-off run 11 of release 1.4
+     - whole sign-off run 14 of release 1.4
    * - slow (1.08 V, 125 C)
-     - 33.87 mW
-     - 24.75 mW and 9.04 mW
-     - 0.084 mW
+     - 33.84 mW
+     - 24.93 mW and 8.83 mW
+     - 0.085 mW
      - ``signoff run signoff/pam_slow_power.toml --only power``, layout
        of release 1.4
 
-The SRAM macros take 4.72 mW of the slow figure and the clock network
-5.27 mW. Releases 1.2 and 1.3 drew 53.38 mW at the typical corner and 44.43 mW at
+The SRAM macros take 4.70 mW of the slow figure and the clock network
+5.40 mW. Releases 1.2 and 1.3 drew 53.38 mW at the typical corner and 44.43 mW at
 the slow one; the clock gates of release 1.4 take the difference off the
 flip-flops' clock pins and the clock tree's leaves.
 

@@ -374,9 +374,17 @@ groups change exactly as often as their gates open (section 1).
 Every template, middle and full-tile read is used: template words issued
 and loaded were counted equal in six runs, and each image read is carried
 by its read tag to the window. Twelve of each tile's hundred coarse reads
-are not used and stay (about 20 uW); ``runs/release-1.4.rst``, section
-Open items, gives which they are, how they were found after release, and
-the fix that was designed and not built.
+are not used: the row of a block's last template row, which only a next
+template row would need, and the last block's first row, which its lanes
+never select. The first candidate of this release (42f68fa, run 11)
+issued them; they were found after it (``runs/release-1.4.rst``, section
+Open items). Release 1.4 leaves the coarse memory disabled for them. The
+window flags the read as unused from its row loader, and the tile
+buffers drop the memory enable but still hold the pyramid builder's
+writes back in that cycle, so no cycle count moves. At the workload that
+is 192 fewer reads (1,408 of 1,600, ``make coarse-reads``), and the
+macros' figure fell from 5.86 to 5.84 mW between runs 11 and 14, close to
+the 20 uW expected from the reads' share.
 
 The SRAMs' pins keep release 1.3's encoding (``A_WEN`` from ``write``,
 ``A_REN`` from its inverse). With ``A_REN`` following the macro enable,
@@ -386,7 +394,8 @@ as the plan had it, the estimate at placement fell from 6.08 mW to
 product of its pins' shares of high time, and with ``A_REN`` tied to
 ``A_MEN`` that product is far below the share of cycles that read, so the
 figure would have hidden some 4.8 mW of read power. The encoding stays as
-it was, and the SRAMs read 5.86 mW in both releases.
+it was, and the SRAMs read 5.86 mW in release 1.3 and 5.84 mW in release
+1.4.
 
 4. Judged at placement and after the tree
 -----------------------------------------
@@ -469,51 +478,55 @@ foretold about 41.6 mW.
 5. On the routed layout
 -----------------------
 
-Sign-off's power check of whole sign-off run 11 (``runs/release-1.4.rst``)
-reads 40.07 mW at the typical corner, 13.31 mW or 24.9% under release
-1.3's 53.38 mW, against the goal of 45.4 mW; the workload run takes
-18,484 nJ against 24,623 nJ. The estimate after the tree, scaled by
-0.923, had foretold 41.6 mW. The SRAMs, which the gates do not touch,
-read the same 5.86 mW.
+Sign-off's power check of whole sign-off run 14 (``runs/release-1.4.rst``)
+reads 40.05 mW at the typical corner for release 1.4, 13.33 mW or 25.0%
+under release 1.3's 53.38 mW, against the goal of 45.4 mW; the workload
+run takes 18,477 nJ against 24,623 nJ. The first candidate (run 11,
+commit 42f68fa, the same RTL but for the coarse reads) read 40.07 mW and
+18,484 nJ. The estimate after the tree, scaled by 0.923, had foretold
+41.6 mW for the first candidate.
 
-By kind, from sign-off's ``power/instances.tsv`` of run 9 and of the
-release 1.4 layout (``scripts/power_compare.py``):
+By kind, from sign-off's ``power/instances.tsv`` of run 9, run 11 and
+run 13 (``scripts/power_compare.py``); run 13's power figures equal run
+14's in every digit, on the same layout. Run 14's clock tree reads 0.18 mW
+more and its other logic 0.18 mW less than run 11's, a new layout's
+spread that was not traced:
 
 .. list-table::
    :header-rows: 1
 
    * - kind
-     - release 1.3, mW
-     - release 1.4, mW
-     - change, mW
+     - release 1.3 (run 9), mW
+     - first candidate (run 11), mW
+     - release 1.4 (run 14), mW
    * - flip-flops
      - 28.60
      - 18.91
-     - -9.69
+     - 18.90
    * - clock tree buffers
      - 10.16
      - 6.21
-     - -3.95
+     - 6.39
    * - clock gates
      - 0.20
      - 0.29
-     - +0.09
+     - 0.30
    * - SRAMs
      - 5.86
      - 5.86
-     - 0.00
+     - 5.84
    * - logic and other buffers
      - 8.53
      - 8.77
-     - +0.23
+     - 8.59
    * - fill and decap
      - 0.04
      - 0.04
-     - 0.00
+     - 0.04
    * - total
      - 53.38
      - 40.07
-     - -13.31
+     - 40.05
 
 Flip-flops and clock gates by unit:
 
@@ -522,38 +535,50 @@ Flip-flops and clock gates by unit:
 
    * - unit
      - release 1.3, mW
+     - first candidate, mW
      - release 1.4, mW
    * - sequencer
      - 2.16
      - 0.35
+     - 0.35
    * - refit
      - 1.48
+     - 0.11
      - 0.11
    * - sorter
      - 1.15
      - 0.06
+     - 0.06
    * - result buffer
      - 1.14
+     - 0.01
      - 0.01
    * - registers
      - 0.82
      - 0.09
+     - 0.09
    * - ingest
      - 1.24
+     - 0.77
      - 0.77
    * - window
      - 3.55
      - 2.72
+     - 2.75
    * - SRAM wrappers (eight)
      - 2.53
      - 0.33
+     - 0.34
    * - lanes (three)
      - 9.78
      - 9.83
+     - 9.80
    * - pyramid builder
      - 4.22
      - 4.22
+     - 4.22
    * - normalizer
+     - 0.44
      - 0.44
      - 0.44
 
@@ -565,42 +590,51 @@ did not change.
 
    * - figure
      - release 1.3 (run 9)
-     - release 1.4
+     - first candidate (run 11)
+     - release 1.4 (run 14)
    * - power, slow corner (``signoff/pam_slow_power.toml``)
      - 44.43 mW (release 1.2's layout)
      - 33.87 mW, of which SRAMs 4.72 mW and clock network 5.27 mW
+     - 33.84 mW, of which SRAMs 4.70 mW and clock network 5.40 mW
    * - sign-off's clock network power, typical
      - 10.36 mW
      - 6.52 mW
+     - 6.70 mW
    * - IR drop, every strap fed
      - 0.051%
      - 0.071%
+     - 0.035%
    * - IR drop, fed at a 75.6 um TopMetal2 pitch (``make ir-feed``)
      - 0.051% (release 1.2)
      - 0.071%
+     - 0.036%
    * - setup, slow corner with OCV
      - +0.378 ns
      - +0.333 ns
+     - +0.436 ns
    * - hold, fast corner
      - +0.078 ns
      - +0.080 ns
+     - +0.072 ns (shift mode), +0.074 ns (function)
    * - clock gates' enables (``make gate-slack``)
      -
-     - +0.196 ns setup (slow), +0.332 ns hold (fast); +2.833 ns setup
-       (fast), +0.966 ns hold (slow)
+     - +0.196 ns setup (slow), +0.332 ns hold (fast); +2.833 ns setup (fast), +0.966 ns hold (slow)
+     - +0.525 ns setup (slow), +0.369 ns hold (fast); +2.574 ns setup (fast), +1.040 ns hold (slow)
    * - synthesized cells, registers, clock gates
      - 49,124, 10,104, 65
      - 48,997, 10,112, 94 (and 6 clones in the layout)
+     - 49,156, 10,112, 94 (and 10 clones in the layout)
    * - cell area, utilization
      - 1,196,896 um², 59.1%
      - 1,191,261 um², 58.9%
+     - 1,199,226 um², 59.2%
 
 The worst gate enable at the slow corner is an existing queue gate of the
 window; the result buffer's gate, whose enable comes from ``res_ready``
-(design review, CG-10), keeps 2.83 ns at the fast corner and more at the
-slow one. The drop fed at the TopMetal2 pitch rose from 0.051% to 0.071%
-although the power fell; its worst point was not traced, and both
-figures stay far under the 3% limit.
+(design review, CG-10), keeps 2.57 ns at the fast corner and more at the
+slow one. The IR drop with every strap fed fell from 0.071% to 0.035%
+between runs 11 and 14 with the power nearly equal; the cause was not
+traced, and both figures stay far under the 3% limit.
 
 6. Not checked
 --------------

@@ -279,7 +279,7 @@ placed or routed layout, macros aside.
      - TM2.c only (density)
      - 1,191,261
      - ``release-1.4.rst``, ``power-1.4.rst``
-   * - release 1.4, signoff run --release on run 11's build
+   * - first candidate of release 1.4, signoff run --release on run 11's build
      - 42f68fa, 38cb2c2
      - SIGNOFF FAIL on the two listed items; 10 of 10 faults, 21 of 21 recorded figures
      - +0.333
@@ -288,4 +288,44 @@ placed or routed layout, macros aside.
      -
      - TM2.c only (density)
      - 1,191,261
+     - ``release-1.4.rst``
+   * - whole sign-off 12, make signoff from a clean checkout, coarse memory disabled for unused reads
+     - 77a461f
+     - stopped in sign-off: the same placement failed the floorplan rules' spare cover (reset synchronizer, three modules in reach)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``release-1.4.rst``
+   * - whole sign-off 13, make signoff from a clean checkout, spare stage moving a small unit's registers
+     - 3c15197
+     - sign-off open on TM2.c, failed only on the committed views (still run 11's); routing 6 of 6; every own check passed
+     - +0.436
+     - 0
+     - +0.072
+     -
+     - TM2.c only (density)
+     - 1,199,226
+     - ``release-1.4.rst``, ``power-1.4.rst``
+   * - whole sign-off 14, make signoff from a clean checkout beside the locked limits
+     - 656790b
+     - SIGNOFF OPEN (TopMetal2 density), 30 passed, lock 3 of 3, rebuilt 7 of 7, frozen 4 of 4, routing 6 of 6, every own check passed
+     - +0.436
+     - 0
+     - +0.072
+     -
+     - TM2.c only (density)
+     - 1,199,226
+     - ``release-1.4.rst``, ``power-1.4.rst``
+   * - release 1.4, signoff run --release on run 14's build
+     - 656790b
+     - SIGNOFF FAIL on the one listed item (TopMetal2 density); 10 of 10 faults, 21 of 21 recorded figures
+     - +0.436
+     - 0
+     - +0.072
+     -
+     - TM2.c only (density)
+     - 1,199,226
      - ``release-1.4.rst``
