@@ -102,7 +102,9 @@ Runs
 
 5. ``.ci/run`` on a clean clone of the release commit with an empty home
    folder: 28 steps passed and none failed, in 14 minutes, beside run
-   14.
+   14. On a clean clone of 408dd51, which records these runs, 28 steps
+   passed and none failed, in 11 minutes; the commit after it only
+   records that run.
 
 The first candidate, commit 42f68fa
 -----------------------------------
