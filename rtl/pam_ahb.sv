@@ -40,6 +40,7 @@ module pam_ahb (
   state_t     state;
   logic       ack_seen;
   logic       busy_seen;
+  logic       busy_checked;
   logic       up_seen;
   logic       irq_seen;
   logic       start;
@@ -89,7 +90,17 @@ module pam_ahb (
   // transfer acceptance
   assign open_phase    = (state == IDLE) | (state == DONE) | (state == ERROR_LAST);
   assign start         = open_phase & ahb_hsel & ahb_hready & ahb_htrans[1];
-  assign crossing_free = ~ack_seen & ~busy_seen;
+  assign crossing_free = ~ack_seen & ~busy_seen & busy_checked;
+
+  // after an hclk reset, busy must be seen low at two samples before the first crossing. A request withdrawn
+  // by the reset can still raise busy late, and the second sample comes one hclk period after the first
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      busy_checked <= 1'b0;
+    end else if (!busy_seen) begin
+      busy_checked <= 1'b1;
+    end
+  end
 
   // a transfer refused for a clk reset waits a few cycles first, so one that follows the release closely
   // sees the domain up through the synchronizers

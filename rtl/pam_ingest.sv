@@ -38,9 +38,14 @@ module pam_ingest (
   logic        last_write;
   logic [9:0]  beat_count;
   logic [31:0] left_half;
-  logic        tile_room;
   logic        tile_start;
-  logic        room;
+  logic        incoming;
+  logic        room_if_none;
+  logic        room_if_taken;
+  logic        tile_room_if_none;
+  logic        tile_room_if_taken;
+  logic        ready_if_none;
+  logic        ready_if_taken;
   logic        skid_load;
   logic        skid_clk;
   logic        count_clk;
@@ -96,16 +101,22 @@ module pam_ingest (
   assign tile_open_next  = (tile_receiving & ~last_write) | arrive;
   assign last_write      = full_wr_en & (full_wr_addr == 9'd511);
 
-  // ready only for beats that have room and a tile to go to, counting a beat that may arrive at this edge
-  assign room       = ({1'b0, skid_count_next} + {2'd0, pix_ready}) <= 3'd1;
-  assign tile_room  = tile_open_next & ~port_full_next & ~((port_count_next == 10'd1023) & pix_ready);
-  assign tile_start = ~tile_open_next & enable & fill_free;
+  // the next edge's ready is worked out for both outcomes of this edge and chosen by the port's own
+  // pix_valid, so pix_ready stays high until a beat is taken whatever the source's pattern of offers
+  assign incoming           = pix_valid & pix_ready;
+  assign room_if_none       = skid_count_next <= 2'd1;
+  assign room_if_taken      = skid_count_next == 2'd0;
+  assign tile_room_if_none  = tile_open_next & ~port_full_next;
+  assign tile_room_if_taken = tile_open_next & ~port_full_next & (port_count_next != 10'd1023);
+  assign tile_start         = ~tile_open_next & enable & fill_free;
+  assign ready_if_none      = room_if_none & (tile_room_if_none | tile_start);
+  assign ready_if_taken     = room_if_taken & (tile_room_if_taken | tile_start);
 
   always_ff @(posedge clk or negedge port_rst_n) begin
     if (!port_rst_n) begin
       pix_ready <= 1'b0;
     end else begin
-      pix_ready <= room & (tile_room | tile_start);
+      pix_ready <= incoming ? ready_if_taken : ready_if_none;
     end
   end
 

@@ -407,7 +407,11 @@ module pam_normalizer #(
   // division invariant, where the operands are meaningful
   remainder_below_divisor : assert property (@(posedge clk) stage4_valid && !stage4_clear |-> stage4_remainder < stage4_divisor);
 
-  // the sequencer writes and inserts scores in lockstep, so the latency must be exactly ten
-  fixed_latency : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) out_valid == $past(in_valid, 10));
+  // the sequencer writes and inserts scores in lockstep, so the latency must be exactly ten. The check waits
+  // for ten edges out of reset, because a short reset clears the stages but not the history that $past sees
+  fixed_latency : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    &{$past(rst_n, 1), $past(rst_n, 2), $past(rst_n, 3), $past(rst_n, 4), $past(rst_n, 5),
+      $past(rst_n, 6), $past(rst_n, 7), $past(rst_n, 8), $past(rst_n, 9), $past(rst_n, 10)}
+    |-> out_valid == $past(in_valid, 10));
 
 endmodule

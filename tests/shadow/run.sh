@@ -32,6 +32,10 @@ git show "$release:design.json" > "$work/release/design.json" || { echo "FAIL sh
 for file in $(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$work/release/design.json"); do
   git show "$release:$file" > "$work/release/$(basename "$file")" || { echo "FAIL shadow: $file is not in release 1.3"; exit 1; }
 done
+# the pixel port's ready and the front end's second busy sample change the handshakes, so the release copy
+# takes the same two changes and the comparison stays on everything else
+patch -p0 --forward --no-backup-if-mismatch -d "$work/release" < tests/shadow/mends.patch \
+  || { echo "FAIL shadow: tests/shadow/mends.patch does not apply to release 1.3"; exit 1; }
 python3 - "$work/release" "$prefix" <<'EOF' || { echo "FAIL shadow: renaming release 1.3's modules"; exit 1; }
 import pathlib, re, sys
 
@@ -108,5 +112,5 @@ for index in "${!runs[@]}"; do
 done
 
 printf '%s\n' "${results[@]}"
-echo "$(( ${#runs[@]} - failed )) passed, $failed failed, in $(( $(date +%s) - started )) s, against release 1.3 at ${release:0:7}"
+echo "$(( ${#runs[@]} - failed )) passed, $failed failed, in $(( $(date +%s) - started )) s, against release 1.3 at ${release:0:7} with tests/shadow/mends.patch"
 [ $failed -eq 0 ]
