@@ -321,6 +321,30 @@ eco: $(ECO)/$(TOP).gds $(ECO)/changes.rpt
 
 .PHONY: eco check-spares picture-eco
 
+# release 1.4, rebuilt from its own commit with its own make, keeps release 1.3's outline, ports, pins and pin
+# order, and is what sign-off's frozen comparison reads; release 1.3's metal ECO is no longer part of the build
+RELEASE_1_4_COMMIT := 656790b2dd333b1089eff7c098bfb016ad5f207a
+PREVIOUS := build/release-1.4
+PREVIOUS_FLOW := $(PREVIOUS)/src/build/flow
+PREVIOUS_VIEWS := $(PREVIOUS)/src/build/views
+
+$(PREVIOUS)/src/Makefile:
+	git cat-file -e $(RELEASE_1_4_COMMIT)^{commit} || { echo "release 1.4's commit $(RELEASE_1_4_COMMIT) is not in this clone"; exit 1; }
+	rm -rf $(PREVIOUS)/src && mkdir -p $(PREVIOUS)/src
+	git archive $(RELEASE_1_4_COMMIT) | tar -x -C $(PREVIOUS)/src
+
+$(PREVIOUS_FLOW)/$(TOP).def $(PREVIOUS_VIEWS)/$(TOP).lef: $(PREVIOUS)/src/Makefile
+	cd $(PREVIOUS)/src && env -i PATH="$$PATH" HOME="$$HOME" PDK_ROOT="$$PDK_ROOT" PDK="$$PDK" FLOW_HOME="$$FLOW_HOME" \
+	  PYTHON_EXE="$(PYTHON_EXE)" make gds views THREADS=4 ROUTE_THREADS=8 > ../make.log 2>&1 || { tail -20 $(PREVIOUS)/make.log; exit 1; }
+
+# the rebuilt release must be the signed-off layout, so every view committed with it must come out the same
+previous: $(PREVIOUS_FLOW)/$(TOP).def
+	for view in $(TOP).lef $(TOP)_slow.lib $(TOP)_fast.lib $(TOP)_balance.rpt sdc/func.sdc sdc/shift.sdc sdc/common.sdc; do \
+	  cmp $(PREVIOUS)/src/views/$$view $(PREVIOUS_VIEWS)/$$view || exit 1; done
+	@echo "PASS previous: release 1.4 rebuilt from $(RELEASE_1_4_COMMIT), its committed views equal"
+
+.PHONY: previous
+
 # the layout that the views, the checks and sign-off read: release 1.4 is a new layout from the RTL, which
 # uses no spare cell, and release 1.3's ECO layout is rebuilt only for the comparison of the chip's view
 LAYOUT := $(FLOW)
@@ -941,7 +965,7 @@ OWN_CHECKS := scan-sim xcheck balance-check check check-lef check-lef-release ch
 
 signoff:
 	@mkdir -p $(OWN) && rm -f $(SIGNOFF_STEPS)
-	$(MAKE) synth gds eco views measure paths fill-timing decap-report picture; echo "layout $$?" >> $(SIGNOFF_STEPS)
+	$(MAKE) synth gds previous views measure paths fill-timing decap-report picture; echo "layout $$?" >> $(SIGNOFF_STEPS)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS); echo "signoff $$?" >> $(SIGNOFF_STEPS)
 	for check in $(OWN_CHECKS); do $(MAKE) $$check; echo "$$check $$?" >> $(SIGNOFF_STEPS); done
 	@awk '{ print ($$2 == 0 ? "PASS " : "FAIL ") $$1 } $$2 != 0 { failed++ } END { exit (NR != $(words layout signoff $(OWN_CHECKS)) || failed > 0) }' $(SIGNOFF_STEPS)

@@ -58,9 +58,6 @@ step coarse_reads_fault make coarse-reads-fault
 # the four-state run must reject the sequencer's winner_held without its reset (mutant survivor 0)
 step winner_reset_fault make winner-reset-fault
 
-# release 1.0's RTL with the refit patch must be release 1.2's, and that with the idle patch release 1.3's
-step eco_source make eco-source
-
 # the idle run and assertion must fail on release 1.2's sequencer
 step idle_release_1_2 make idle-release-1.2
 

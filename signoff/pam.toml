@@ -3,15 +3,15 @@ design = "design.json"
 
 [vars]
 layout = "build/flow"
-start = "build/eco"
+start = "build/release-1.4/src/build/flow"
 
 [files]
 synth = "$layout/synth.v"
 def = "$layout/pam.def"
 gds = "$layout/pam.gds"
 
-# release 1.4 is a new layout of clock-gated RTL; the chip keeps release 1.3's outline, ports, pins and pin
-# order, so the layout is judged against release 1.3's DEF, rebuilt by make start and make eco
+# the chip keeps release 1.3's outline, ports, pins and pin order, which release 1.4 kept, so the layout is
+# judged against release 1.4's DEF, rebuilt from its commit by make previous
 [frozen]
 start = "$start/pam.def"
 keep = ["ports", "pins", "pin_order", "outline"]
