@@ -790,6 +790,27 @@ lanes:
 
 .PHONY: lanes
 
+# the top-level testbench with a pixel source that lowers pix_valid between offers, at three and five lanes
+PACING ?= build/pacing
+
+pacing:
+	status=0; for count in 3 5; do PACING_WORK=$(PACING)/$$count tests/pacing/run.sh $$count || status=1; done; exit $$status
+
+# release 1.4's ingest takes beats 1 to 1,023 of a tile from such a source and never beat 1,024, at every
+# period and phase, so the run must fail with that hang
+pacing-release-1.4:
+	mkdir -p $(PACING)/release-1.4
+	git show $(RELEASE_1_4_COMMIT):rtl/pam_ingest.sv > $(PACING)/release-1.4/pam_ingest.sv
+	PACING_WORK=$(PACING)/release-1.4 tests/pacing/run.sh 3 $(PACING)/release-1.4/pam_ingest.sv \
+	  > $(PACING)/release-1.4/check.log 2>&1; status=$$?; cat $(PACING)/release-1.4/check.log; test $$status -eq 1 \
+	  && grep -q "^BENCH FAIL period 2, phase 0: tile 0 (case 2) gave no record within 10048 clk cycles, 1023 of 1024 beats taken" \
+	    $(PACING)/release-1.4/sim.log \
+	  && test $$(grep -c "^PATTERN period .*: FAIL tile 0 (case [0-9]*) gave no record within [0-9]* clk cycles, 1023 of 1024 beats taken" \
+	    $(PACING)/release-1.4/sim.log) -eq 12
+	@echo "PASS pacing-release-1.4: the run fails on release 1.4's ingest with the hang, as it must"
+
+.PHONY: pacing pacing-release-1.4
+
 # the refit accuracy run, which judges records against true positions, on this RTL and on release 1.0's
 # refit, where it must fail
 accuracy:

@@ -33,6 +33,10 @@ done
 # the top-level testbench at four, five and six lanes
 step lanes make lanes
 
+# a pixel source that lowers pix_valid between offers at three and five lanes, and the hang on release 1.4's ingest
+step pacing make pacing
+step pacing_release_1_4 make pacing-release-1.4
+
 # the proof of the reset sequencer's surviving mutant, and the proofs failing on changed logic;
 # the lane mutant's proof takes about 20 minutes and runs with make formal
 step formal make formal FORMAL_CASES=mutant16
