@@ -169,8 +169,10 @@ Timing
 
 The port budgets are those of the specification, counted from the mean
 arrival of the clock at the registers. ``pix_data`` and ``pix_valid`` are
-captured by registers at the west edge and ``pix_ready`` comes from one,
-so the upstream stage has 65% of the period both ways. ``res_valid`` and
+captured by registers at the west edge, ``pix_valid`` also selects the
+next value of ``pix_ready`` through one multiplexer, and ``pix_ready``
+comes from a register, so the upstream stage has 65% of the period both
+ways. ``res_valid`` and
 ``res_data`` come from registers, and ``res_ready`` drives the load enable
 of the output registers, with 3.15 ns outside the block in each
 direction. The AHB-Lite ports have 10 ns of the 20 ns hclk period

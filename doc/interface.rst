@@ -115,9 +115,12 @@ Pixel stream
 ------------
 
 A beat is transferred at a rising clk edge when ``pix_valid`` and
-``pix_ready`` are both high. ``pix_data`` and ``pix_valid`` enter a
-register at the west edge, and ``pix_ready`` comes straight from one, so
-the source sees no combinational path. A tile is 1,024 beats, row by row
+``pix_ready`` are both high. The source may lower ``pix_valid``, or
+change ``pix_data``, before its beat is taken. ``pix_data`` and
+``pix_valid`` enter registers at the west edge, ``pix_valid`` also
+selects the next value of the ``pix_ready`` register, and ``pix_ready``
+comes straight from that register, so the source sees no combinational
+path. A tile is 1,024 beats, row by row
 from the top, 16 beats a row, pixel 0 of a beat in bits 7:0 and leftmost.
 Tiles are framed by counting beats. The first beat accepted after a clk
 reset is pixel 0 of a tile, so the source must restart its tile with the

@@ -493,17 +493,49 @@ address phase after the reset is taken.
 
 After an hclk reset the front end holds back its first request until the
 clk side's busy flag, passed through a synchronizer that resets to busy,
-reads low, so that no acknowledge or pending template access from before
-the reset can complete a later transfer. The clk side sets busy at the
-clk edge after its request synchronizer first shows a request, and keeps
-it set while the acknowledge is high or a template access is pending.
-That edge is what makes the hold-back safe. An hclk reset that withdraws
-a request at time t can still let the synchronizer show it for the first
-time up to one clk period (7 ns) after t, so busy is set by t + 14 ns.
-The front end first samples busy at the first hclk edge after the
-release, which comes at least one hclk period after t because
-``hresetn`` is released at an hclk edge. RTL assertions in the register
-block hold both rules.
+has read low at two successive hclk edges, so that no acknowledge or
+pending template access from before the reset can complete a later
+transfer. The clk side sets busy at the clk edge after its request
+synchronizer first shows a request, and keeps it set while the
+acknowledge is high or a template access is pending. That edge is what
+makes the hold-back safe.
+
+Let ``hresetn`` fall at time t. The request reaches its synchronizer
+low after the ``hresetn`` tree, the reset-to-Q delay of ``host_req`` and
+the wire between them. The synchronizer can still show the request for
+the first time up to one clk period after that, so busy is set 14 ns
+after it, and it reaches the front end's busy synchronizer after its own
+clock-to-Q delay and wire. ``hresetn`` is released at an hclk edge, so
+the front end's first sample of busy comes at least one hclk period
+after t and its second at least 40 ns after t. The hold-back is safe
+when these delays, with the setup time and the skew within the clk tree,
+add up to less than 26 ns. They are bounded as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - delay
+     - bound
+     - held by
+   * - ``hresetn`` tree, from the port to ``host_req``
+     - 10 ns beyond the hclk latency
+     - recovery timing of the front end at 10 ns input delay
+   * - reset-to-Q of ``host_req``
+     - 2.2 ns, the largest of the slow table
+     - the cell's Liberty arc, which the timer does not time
+   * - ``host_req`` to ``u_req_sync``, the wire with clock-to-Q
+     - 4 ns
+     - a bound of its own in the constraints
+   * - ``host_busy`` and ``host_ack`` to their synchronizers
+     - 4 ns
+     - bounds of their own in the constraints
+   * - setup and skew within the clk tree
+     - 0.5 ns
+     - clock tree and Liberty
+
+The bounds add up to 20.7 ns, 5.3 ns inside the limit. With a single
+sample of busy the limit would be 6 ns. RTL assertions in the register
+block hold both rules of the clk side.
 
 The modes are ``func`` (``scan_mode`` = 0, ``scan_en`` = 0) and
 ``shift`` (``scan_mode`` = 1, ``scan_en`` = 1, both clocks at 40 ns). In
@@ -861,7 +893,8 @@ Budgets
    * - pixel inputs and ``pix_ready``
      - 4.55 ns
      - 2.24 ns
-     - a register right at the west edge, both ways
+     - a register right at the west edge, both ways, and ``pix_valid``
+       also selects the next ``pix_ready`` through one multiplexer
    * - ``res_ready``
      - 3.15 ns
      - 3.64 ns
