@@ -44,6 +44,10 @@ module pam_ahb (
   logic       up_seen;
   logic       irq_seen;
   logic       start;
+  logic       cross_start;
+  logic       taken_write;
+  logic [11:0] taken_addr;
+  logic [2:0] taken_size;
   logic       open_phase;
   logic       crossing_free;
   logic [2:0] down_wait;
@@ -91,6 +95,7 @@ module pam_ahb (
   assign open_phase    = (state == IDLE) | (state == DONE) | (state == ERROR_LAST);
   assign start         = open_phase & ahb_hsel & ahb_hready & ahb_htrans[1];
   assign crossing_free = ~ack_seen & ~busy_seen & busy_checked;
+  assign cross_start   = (state == WAIT) & up_seen & crossing_free;
 
   // after an hclk reset, busy must be seen low at two samples before the first crossing. A request withdrawn
   // by the reset can still raise busy late, and the second sample comes one hclk period after the first
@@ -113,7 +118,7 @@ module pam_ahb (
       down_wait <= (state == WAIT && !up_seen) ? down_wait + 3'd1 : 3'd0;
       case (state)
         WAIT: begin
-          if (up_seen && crossing_free) begin
+          if (cross_start) begin
             state    <= CROSS;
             host_req <= 1'b1;
           end else if (!up_seen && down_wait == 3'd7) begin
@@ -137,11 +142,18 @@ module pam_ahb (
   end
 
   // holding registers
+  // the address phase is kept apart from the request's registers, which change only as the request rises,
+  // because after an hclk reset the clk side can still start a withdrawn request from them
   always_ff @(posedge hclk) begin
     if (start) begin
-      host_write <= ahb_hwrite;
-      host_addr  <= ahb_haddr;
-      host_size  <= ahb_hsize;
+      taken_write <= ahb_hwrite;
+      taken_addr  <= ahb_haddr;
+      taken_size  <= ahb_hsize;
+    end
+    if (cross_start) begin
+      host_write <= taken_write;
+      host_addr  <= taken_addr;
+      host_size  <= taken_size;
     end
     if (state == WAIT) begin
       host_wdata <= ahb_hwdata;
