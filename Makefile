@@ -811,6 +811,43 @@ pacing-release-1.4:
 
 .PHONY: pacing pacing-release-1.4
 
+# release 1.4's normalizer compared out_valid with in_valid ten edges back from the first edge out of reset, so
+# its assertion fires after a short clk reset; the short-reset unit bench must fail on that alone
+UNIT_FAULTS := build/unit-faults
+
+normalizer-reset-release-1.4:
+	rm -rf $(UNIT_FAULTS)/normalizer-reset && mkdir -p $(UNIT_FAULTS)/normalizer-reset
+	git show $(RELEASE_1_4_COMMIT):rtl/pam_normalizer.sv > $(UNIT_FAULTS)/normalizer-reset/pam_normalizer.sv
+	tests/unit/run.sh pam_normalizer_reset "$(RTL_SIM)" $(UNIT_FAULTS)/normalizer-reset \
+	  > $(UNIT_FAULTS)/normalizer-reset/check.log 2>&1; status=$$?; grep -m 2 "fixed_latency" $(UNIT_FAULTS)/normalizer-reset/check.log; \
+	  test $$status -eq 1 && grep -q "fixed_latency" $(UNIT_FAULTS)/normalizer-reset/check.log \
+	  && grep -q "^BENCH PASS" $(UNIT_FAULTS)/normalizer-reset/check.log
+	@echo "PASS normalizer-reset-release-1.4: the assertion fails on release 1.4's normalizer after a short reset, as it must"
+
+# release 1.4's front end sampled busy once after an hclk reset, and from 7 ns of delay between the two sides
+# its first transfer can be completed by the withdrawn one
+hold-back-release-1.4:
+	rm -rf $(UNIT_FAULTS)/hold-back && mkdir -p $(UNIT_FAULTS)/hold-back
+	git show $(RELEASE_1_4_COMMIT):rtl/pam_ahb.sv > $(UNIT_FAULTS)/hold-back/pam_ahb.sv
+	tests/unit/run.sh pam_hold_back "$(RTL_SIM)" $(UNIT_FAULTS)/hold-back > $(UNIT_FAULTS)/hold-back/check.log 2>&1; \
+	  status=$$?; grep -E "^(smallest|largest|BENCH)" $(UNIT_FAULTS)/hold-back/check.log; \
+	  test $$status -eq 1 && grep -q "^smallest failing delay 7 ns" $(UNIT_FAULTS)/hold-back/check.log
+	@echo "PASS hold-back-release-1.4: the bench fails on release 1.4's front end from 7 ns, as it must"
+
+# with the request's address and control loaded in the address phase, a withdrawn request that the clk side
+# takes up late performs a write that the manager never issued
+hold-back-fault:
+	rm -rf $(UNIT_FAULTS)/request-registers && mkdir -p $(UNIT_FAULTS)/request-registers
+	cp -r rtl $(UNIT_FAULTS)/request-registers/
+	patch -p1 --forward --no-backup-if-mismatch -d $(UNIT_FAULTS)/request-registers < tests/faults/request_registers.patch
+	tests/unit/run.sh pam_hold_back "$(RTL_SIM)" $(UNIT_FAULTS)/request-registers/rtl \
+	  > $(UNIT_FAULTS)/request-registers/check.log 2>&1; status=$$?; \
+	  grep -E "^(smallest|largest|BENCH)" $(UNIT_FAULTS)/request-registers/check.log; \
+	  test $$status -eq 1 && grep -q "^BENCH FAIL .*, [1-9][0-9]* stray writes" $(UNIT_FAULTS)/request-registers/check.log
+	@echo "PASS hold-back-fault: the bench finds the stray writes, as it must"
+
+.PHONY: normalizer-reset-release-1.4 hold-back-release-1.4 hold-back-fault
+
 # the refit accuracy run, which judges records against true positions, on this RTL and on release 1.0's
 # refit, where it must fail
 accuracy:

@@ -37,6 +37,12 @@ step lanes make lanes
 step pacing make pacing
 step pacing_release_1_4 make pacing-release-1.4
 
+# the short-reset and hold-back unit benches must fail on release 1.4's normalizer and front end, and the
+# hold-back bench with the request's registers loaded in the address phase
+step normalizer_reset_release_1_4 make normalizer-reset-release-1.4
+step hold_back_release_1_4 make hold-back-release-1.4
+step hold_back_fault make hold-back-fault
+
 # the proof of the reset sequencer's surviving mutant, and the proofs failing on changed logic;
 # the lane mutant's proof takes about 20 minutes and runs with make formal
 step formal make formal FORMAL_CASES=mutant16

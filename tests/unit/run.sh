@@ -1,13 +1,15 @@
 #!/usr/bin/env bash
-# usage: tests/unit/run.sh UNIT [SIMULATOR_COMMAND]
+# usage: tests/unit/run.sh UNIT [SIMULATOR_COMMAND [RTL_FOLDER]]
 # builds tests/unit/UNIT_tb.sv with the RTL it needs and the PDK's cell and SRAM models,
 # in Verilator by default or with the given command (which takes -f LIST --top TOP)
+# a module found in RTL_FOLDER is taken from there instead of rtl/, and the build goes there too
 set -euo pipefail
 
 unit=$1
 simulator=${2:-}
 root=$(cd "$(dirname "$0")/../.." && pwd)
-work=$root/build/rtl-p/unit/$unit
+modules=${3:+$(cd "$3" && pwd)}
+work=${modules:-$root/build/rtl-p}/unit/$unit
 mkdir -p "$work"
 
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -21,9 +23,11 @@ case $unit in
   pam_clock_gate) rtl="pam_clock_gate"; models=$cell_models ;;
   pam_reset_sync) rtl="pam_sync pam_reset_sync"; models="" ;;
   pam_host)       rtl="pam_sync pam_reset_sync pam_clock_gate pam_ahb pam_regs"; models=$cell_models ;;
+  pam_hold_back)  rtl="pam_sync pam_reset_sync pam_clock_gate pam_ahb pam_regs"; models=$cell_models ;;
   pam_ingest)     rtl="pam_sync pam_reset_sync pam_clock_gate pam_ingest"; models=$cell_models ;;
   pam_pyramid)    rtl="pam_clock_gate pam_pyramid"; models=$cell_models ;;
   pam_normalizer) rtl="pam_clock_gate pam_normalizer"; models=$cell_models ;;
+  pam_normalizer_reset) rtl="pam_clock_gate pam_normalizer"; models=$cell_models ;;
   pam_sorter)     rtl="pam_clock_gate pam_sorter"; models=$cell_models ;;
   pam_lane)       rtl="pam_clock_gate pam_lane"; models=$cell_models ;;
   pam_refit)      rtl="pam_clock_gate pam_refit"; models=$cell_models ;;
@@ -35,9 +39,19 @@ esac
 list=$work/files.f
 {
   echo "$root/tests/unit/${unit}_tb.sv"
-  for module in $rtl; do echo "$root/rtl/$module.sv"; done
+  for module in $rtl; do
+    if [ -n "$modules" ] && [ -f "$modules/$module.sv" ]; then
+      echo "$modules/$module.sv"
+    else
+      echo "$root/rtl/$module.sv"
+    fi
+  done
   for model in $models; do echo "$model"; done
 } > "$list"
+if [ -n "$modules" ] && ! grep -q "^$modules/" "$list"; then
+  echo "none of $rtl found in $modules"
+  exit 2
+fi
 
 # the SRAM models simulate only in their functional form
 cd "$root"
