@@ -537,6 +537,15 @@ The bounds add up to 20.7 ns, 5.3 ns inside the limit. With a single
 sample of busy the limit would be 6 ns. RTL assertions in the register
 block hold both rules of the clk side.
 
+The clk side can take up a withdrawn request that it had not yet
+started, reading its address and control two clk edges after its
+synchronizer caught it, which is 30.7 ns after t by the same bounds. The
+front end therefore keeps each address phase in registers of its own
+and copies it into the request's registers only as it raises the
+request, which for the first transfer after an hclk reset is at least
+80 ns after t. A withdrawn request that is still performed is thus the
+abandoned transfer itself, as the interface specification allows.
+
 The modes are ``func`` (``scan_mode`` = 0, ``scan_en`` = 0) and
 ``shift`` (``scan_mode`` = 1, ``scan_en`` = 1, both clocks at 40 ns). In
 ``scan_mode``, multiplexers at the three outputs of the clk reset
