@@ -11,7 +11,8 @@ the parts that those fixes changed (the clk reset sequencing, the AHB
 front end's reset and busy flag, and the refit's one-sided fit) brought
 R-5 to R-9, and each was worked through the RTL. R-10 and R-11 concern
 release 1.0 and are fixed in release 1.1. R-12 concerns release 1.2 and
-is fixed in release 1.3 by a metal ECO on its spare cells. The last column names the
+is fixed in release 1.3 by a metal ECO on its spare cells. R-13 to R-16
+concern release 1.4 and are fixed in release 1.5. The last column names the
 test or run that covers each case, and its state.
 
 .. list-table::
@@ -312,6 +313,65 @@ test or run that covers each case, and its state.
        tile against hclk-aligned STATUS reads. Both fail on release
        1.2's sequencer in the cycle after ``refit_start``
        (``make idle-release-1.2``, in CI) and pass on release 1.3.
+   * - R-13
+     - Templates are loaded, ENABLE is 1, and the source offers a tile's
+       beats only at every second clk edge, lowering ``pix_valid`` in
+       between. Once 1,023 beats are in, the ingest cannot tell from its
+       registered copy of ``pix_valid`` whether the last beat was taken,
+       so it raises ``pix_ready`` in every other cycle, in the phase
+       opposite to the source's. Beat 1,024 is never taken and the tile
+       hangs, for sources offering every 4 or 6 cycles as well. The skid
+       buffer's last free slot gave the same pattern while the builder
+       stalled.
+     - serious
+     - The ``pix_ready`` register works out both outcomes of the edge and
+       selects with ``pix_valid`` itself, so ``pix_ready`` falls only
+       when a beat is taken or for the tile's own reasons.
+     - ``make pacing``: 29 tiles from 13 source patterns at three and
+       five lanes, every record compared; it fails on release 1.4's
+       ingest with 1,023 of 1,024 beats taken
+       (``make pacing-release-1.4``, in CI)
+   * - R-14
+     - A clk reset of three to seven clk cycles comes while the
+       normalizer holds scores. Its ``fixed_latency`` assertion compares
+       ``out_valid`` with ``in_valid`` ten edges back from the first edge
+       out of reset, and so sees inputs from before the reset, which the
+       reset has cleared from the stages. The records stay correct.
+     - minor
+     - The assertion holds only once ``rst_n`` was high at each of the
+       ten edges before.
+     - unit bench ``pam_normalizer_reset``, 48 resets of 1 to 12 cycles;
+       it fails on release 1.4's normalizer
+       (``make normalizer-reset-release-1.4``, in CI); the smoke bench in
+       the four-state simulator
+   * - R-15
+     - After an hclk reset the front end sampled busy once, at the first
+       hclk edge after the release. A request withdrawn by the reset can
+       raise busy 14 ns after the withdrawal reaches the clk side, so the
+       ``hresetn`` tree, the reset-to-Q and wire of ``host_req``, the
+       clock-to-Q and wire of busy, setup and skew had to stay below
+       6 ns, which no constraint held. Otherwise the old template read
+       completes the next CTRL write with OKAY and stale data.
+     - serious
+     - The front end needs busy low at two samples, which gives 26 ns,
+       and the request, busy and acknowledge crossings are bounded to
+       4 ns each. The specification counts the delays (20.7 ns).
+     - unit bench ``pam_hold_back``, delay sums of 0 to 26 ns at 84
+       clock and reset phases each; it fails on release 1.4's front end
+       from 7 ns (``make hold-back-release-1.4``, in CI); sign-off's
+       timing of the three bounds
+   * - R-16
+     - In the case of R-15 with more than about 6 ns of ``hresetn`` tree,
+       the clk side takes up the withdrawn request after the front end
+       has loaded the next transfer's address and control into the
+       request's registers, and performs a write that the manager never
+       issued.
+     - serious
+     - The address phase goes into registers of its own, and the
+       request's registers copy it only as the request rises.
+     - unit bench ``pam_hold_back`` with 10 ns of tree; with the old
+       loading (``tests/faults/request_registers.patch``) it finds 56
+       stray writes (``make hold-back-fault``, in CI)
 
 Checked and found sound
 -----------------------
