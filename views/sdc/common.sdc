@@ -80,6 +80,13 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 # the acknowledge, the held response and the interrupt reach hclk the same way
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+# the hold-back after an hclk reset needs the hresetn tree, the request's crossing and busy's crossing to
+# add up to less than 26 ns, so the handshake's three crossings get a tighter bound than the rest
+set_max_delay 4.0 -ignore_clock_latency -from [get_cells {u_ahb.host_req$_*}] -to [get_cells {u_regs.u_req_sync.sync_stage1$_*}]
+# as for the request
+set_max_delay 4.0 -ignore_clock_latency -from [get_cells {u_regs.host_busy$_*}] -to [get_cells {u_ahb.u_busy_sync.sync_stage1$_*}]
+# as for the request
+set_max_delay 4.0 -ignore_clock_latency -from [get_cells {u_regs.host_ack$_*}] -to [get_cells {u_ahb.u_ack_sync.sync_stage1$_*}]
 # the clocks are asynchronous, so a crossing has no hold relation
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 # the clocks are asynchronous, so a crossing has no hold relation
