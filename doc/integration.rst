@@ -179,8 +179,9 @@ direction. The AHB-Lite ports have 10 ns of the 20 ns hclk period
 outside the block.
 
 ``hresetn`` must be released synchronously to hclk, as AHB-Lite requires.
-Its recovery and removal are timed against hclk. ``rst_n`` may change at
-any time. Both clocks must run while ``rst_n`` is low. Its assertion
+Its recovery and removal are timed against hclk. ``rst_n`` may be
+asserted at any time and must stay low for at least three clk cycles, with both
+clocks running. Its assertion
 drops the port handshake flip-flops at once and blocks the SRAMs two clk
 edges later, one edge before the core reset. Its release passes a two-stage
 synchronizer, and the ports follow the core by one edge. While ``rst_n``

@@ -137,7 +137,8 @@ A record is transferred at a rising clk edge when ``res_valid`` and
 ``res_ready`` are both high. ``res_valid`` and ``res_data`` come straight
 from registers, and ``res_data`` holds its value while ``res_valid`` is
 high and ``res_ready`` low. Records leave in tile order, each exactly
-once. When the output buffer is full the next tile's search waits, and
+once. The output buffer holds three records, the output registers
+included. When it is full the next tile's search waits, and
 when tiles keep arriving ``pix_ready`` falls, so a long stall on the
 result stream loses and repeats nothing.
 
@@ -179,9 +180,31 @@ as described under Resets. The response is OKAY, or ERROR with the usual
 two cycles. Read data is valid in the last cycle of an OKAY read. OKAY
 means that the transfer was performed and ERROR that nothing was
 performed, and every transfer is answered exactly once, whatever the
-timing and length of a clk reset. A transfer takes about eight hclk
-cycles when the engine is idle, and can take a few clk cycles more while
-a search holds the template memory.
+timing and length of a clk reset.
+
+A transfer crosses one hclk cycle after its address phase when the
+front end is free, and up to three cycles after it directly after
+another transfer or as the first transfer after an hclk reset. The
+clk side answers a register access at once and a template access when
+the template memory is free, and the acknowledge returns through a
+two-stage synchronizer.
+The data phase of a transfer that crosses is therefore at most:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - hclk cycles
+   * - engine idle
+     - 9
+   * - a search holds the template memory, for at most four clk cycles
+       at a time
+     - 10
+   * - first transfer after an hclk reset
+     - 10, or 12 when the reset withdrew a template read that a search
+       was holding
+
+Resets gives the figures for a transfer that meets a clk reset.
 
 Only aligned word transfers (``ahb_hsize`` = 2, ``ahb_haddr[1:0]`` = 0)
 are supported. These get ERROR and change nothing:
@@ -242,6 +265,36 @@ Registers
 Bits that the table does not name read as zero and ignore writes. Writes
 to the read-only registers are ignored and get OKAY.
 
+CYCLES counts clk cycles from the cycle in which the sequencer starts a
+tile's coarse level to the cycle in which the tile's last
+full-resolution score leaves the normalizer. It varies with the content,
+because a block whose window starts in the last column of a memory word
+reads one word more a row, and with the hand-over, because a tile taken
+right after another waits for that tile's last full-resolution row. A
+search starts while the previous search's last scores are still
+leaving the normalizer, so in sustained operation CYCLES exceeds the
+interval between records, by 44, 38, 49 and 32 cycles at three to six
+lanes. Over the testbench's 97 tiles, alone and back to back, it reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - lanes
+     - tile alone
+     - tile after a tile
+   * - 3
+     - 3,622 to 3,626
+     - 3,632 to 3,636
+   * - 4
+     - 2,751 to 2,755
+     - 2,755 to 2,759
+   * - 5
+     - 2,344 to 2,353
+     - 2,350 to 2,359
+   * - 6
+     - 1,917 to 1,921
+     - 1,917 to 1,921
+
 STATUS.IDLE is 1 when no tile is partly received, held for search or
 being searched and the refit has no record to finish. Records may still
 wait in the output buffer. IDLE is a clk register, so it falls one clk
@@ -261,7 +314,9 @@ an even w, in bits 31:0 and 63:32.
 Enable and tile boundaries
 --------------------------
 
-Setting ENABLE lets ``pix_ready`` rise as soon as a tile buffer is free.
+``pix_ready`` rises in the clk cycle after the CTRL write that sets
+ENABLE is performed, before the write's response ends, when a tile
+buffer is free.
 Clearing ENABLE takes effect at the next tile boundary. The tile being
 received is completed, every received tile is searched and its record
 delivered, and ``pix_ready`` then stays low until ENABLE is set again.
@@ -277,9 +332,10 @@ records in the output buffer, and the registers CTRL, STATUS, TILES and
 CYCLES. ``pix_ready`` and ``res_valid`` fall at once when ``rst_n`` falls
 and stay low until the reset has been released through the synchronizer.
 The contents of all memories, templates included, are kept. ``rst_n``
-may be asserted at any time and for any length. Both clocks must run
-while ``rst_n`` is low for three clk cycles at least, so that the reset
-reaches the whole domain.
+may be asserted at any time. It must stay low for at least three clk
+cycles, with both clocks running, so that the reset reaches the whole
+domain. hclk may stop between AHB transfers. The engine does not need
+it, and ``irq`` is updated once hclk runs again.
 
 An hclk reset (``hresetn`` low) alone abandons the AHB transfer in
 progress, with no response, and leaves the engine running and the
@@ -293,11 +349,12 @@ waits until the clk side has finished any handshake that was under way
 before the reset, so an acknowledge from before the reset can never
 complete a later transfer.
 
-While the clk domain is in reset, every AHB transfer gets ERROR and
-nothing is performed, and the response does not wait for the reset to
-end. The front end passes the clk domain's up flag through a
-synchronizer and answers a transfer that finds the domain down with
-ERROR itself, without a request to the clk side. A transfer whose
+The front end passes the clk domain's up flag through a synchronizer. A
+transfer that finds the domain down waits in the front end for up to
+eight hclk cycles, without a request to the clk side. If the up flag
+returns within the wait, the transfer is passed on, performed after the
+release and answered OKAY. Otherwise the front end answers ERROR itself
+and nothing is performed. A transfer whose
 address phase begins 40 ns or more after ``rst_n`` fell, with ``rst_n``
 low until its response, has a data phase of exactly 10 hclk cycles:
 ``ahb_hreadyout`` is low in the first 9 and ``ahb_hresp`` is ERROR in
@@ -306,9 +363,15 @@ is released takes one cycle more, because the synchronizer of the up
 flag leaves reset showing the domain up. Its data phase is 11 hclk
 cycles, with ``ahb_hreadyout`` low in the first 10, and later
 transfers take 10 again. A transfer that is under way when ``rst_n``
-falls, or begins less than 40 ns after, ends no later than 10 hclk
+falls, or begins less than 40 ns after, ends no later than 16 hclk
 cycles after its address phase or 13 hclk cycles after the first hclk
-edge that follows the fall, whichever is later. No clk reset can hold
+edge that follows the fall, whichever is later. For a transfer answered
+ERROR the first figure is 10 in place of 16. One performed after the
+wait has a data phase of at most 14 hclk cycles on its own and 16
+directly after another transfer. A search never holds the template memory then,
+because the reset clears every tile. A transfer whose address phase is
+sampled 15 ns or more after ``rst_n`` rises is always performed, 8 ns
+when every synchronizer resolves at its first edge. No clk reset can hold
 the bus, however long it lasts, so ``rst_n`` may come from a register on
 the same bus.
 
@@ -362,4 +425,6 @@ Requests that meet
    * - transfer acknowledged just before a clk reset
      - completes with OKAY and its data. A template write was written
    * - clk reset during a pending transfer, before its acknowledge
-     - ERROR, nothing performed, within the bound given in Resets
+     - ERROR with nothing performed, or OKAY with the transfer performed
+       after the release if the domain is up again within the front
+       end's wait, within the bounds given in Resets

@@ -208,6 +208,14 @@ the schedule, at least 184 cycles, covers the two level changes (the last
 block's drain, the normalizer's latency, the sorter and the first rows of
 the next level, about 45 cycles each) and the start of the next tile.
 
+A tile that arrives with the engine idle and the output buffer empty
+gives its record on ``res_valid`` at most 3,679, 2,808, 2,406 and 1,974
+clk cycles after its last beat at three to six lanes, over the
+testbench's tiles. That is 14 cycles from the last beat to the start of
+the search, the search itself (CYCLES in the interface specification)
+and 39 cycles from the last score through the refit to the output
+registers.
+
 Block overlap
 ~~~~~~~~~~~~~
 
@@ -282,7 +290,10 @@ Refit accuracy
 How close a record comes to the true sub-pixel position depends on how
 the score falls off around the peak. The bounds below are derived for a
 score that falls off as a Gaussian of 1 px, r² = exp(-d²/2) at a distance
-of d pixels, and they hold for wider fall-offs. An error is the record's
+of d pixels, and they hold only for that fall-off or wider ones. Other
+fall-offs, such as those of spots that lie close together, can give
+larger errors with the record still equal to the reference model's. An
+error is the record's
 offset less the true position limited to the search range, in
 sixteenths of a pixel.
 
@@ -480,8 +491,8 @@ completes with stable address and data, and memory contents survive.
 The release passes the same synchronizer and then the same two
 flip-flops, so the memories are unblocked one edge before the logic
 leaves reset, and the port handshake flip-flops are released one edge
-after it. A reset of any length, however short, is carried through the
-whole sequence. A template write from the host is issued only in a cycle
+after it. A reset held low for the three clk cycles that the interface
+specification requires is carried through the whole sequence. A template write from the host is issued only in a cycle
 in which the memories are not blocked, and the registers acknowledge it
 in the cycle it is written, so the reset never leaves one written but
 refused or refused but written.
