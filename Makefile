@@ -944,18 +944,18 @@ shadow:
 	tests/shadow/run.sh --work $(SHADOW)
 
 # the comparison must catch bit 33 of res_data left unloaded when a record leaves a full result buffer,
-# which the stalls run meets once, and ahb_hrdata loaded on reads only, which the testbench itself passes
+# which the long_stall run meets once, and ahb_hrdata loaded on reads only, which the testbench itself passes
 shadow-fault:
 	rm -rf $(SHADOW_FAULT) && mkdir -p $(SHADOW_FAULT)/result $(SHADOW_FAULT)/ahb
 	cp -r rtl $(SHADOW_FAULT)/result/
 	cp -r rtl $(SHADOW_FAULT)/ahb/
 	patch -p1 --forward --no-backup-if-mismatch -d $(SHADOW_FAULT)/result < tests/faults/result_data_load.patch
 	patch -p1 --forward --no-backup-if-mismatch -d $(SHADOW_FAULT)/ahb < tests/faults/ahb_read_data_load.patch
-	tests/shadow/run.sh --rtl $(SHADOW_FAULT)/result/rtl --work $(SHADOW_FAULT)/result --test +test=stalls \
+	tests/shadow/run.sh --rtl $(SHADOW_FAULT)/result/rtl --work $(SHADOW_FAULT)/result --test +test=long_stall \
 	  > $(SHADOW_FAULT)/result/check.log 2>&1; status=$$?; cat $(SHADOW_FAULT)/result/check.log; test $$status -eq 1 \
-	  && grep -q "^SHADOW MISMATCH at 349597.500 ns: res_data working fcac0ac200070000, release 1.3 fcac0ac000070000" \
+	  && grep -q "^SHADOW MISMATCH at 288760.500 ns: res_data working fa0f0b7dfb010000, release 1.3 fa0f0b7ffb010000" \
 	    $(SHADOW_FAULT)/result/check.log \
-	  && grep -q "^FAIL +test=stalls, 1 mismatches" $(SHADOW_FAULT)/result/check.log
+	  && grep -q "^FAIL +test=long_stall, 1 mismatches" $(SHADOW_FAULT)/result/check.log
 	tests/shadow/run.sh --rtl $(SHADOW_FAULT)/ahb/rtl --work $(SHADOW_FAULT)/ahb --test +test=registers \
 	  > $(SHADOW_FAULT)/ahb/check.log 2>&1; status=$$?; cat $(SHADOW_FAULT)/ahb/check.log; test $$status -eq 1 \
 	  && grep -q "^SHADOW MISMATCH at 107893.300 ns: ahb_hrdata working 948e8781, release 1.3 5041030a" \
