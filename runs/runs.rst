@@ -329,3 +329,33 @@ placed or routed layout, macros aside.
      - TM2.c only (density)
      - 1,199,226
      - ``release-1.4.rst``
+   * - whole sign-off 15, make signoff from a clean checkout, three repairs before the request's registers
+     - e2d06d6
+     - stopped in DRC after the RTL changed again; normalizer stage 4 at 100.5% and two SRAM input slews over
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``release-1.5.rst``
+   * - layout and views, make synth gds views from a clean checkout
+     - 2e08780
+     - views committed as 8ab28dd; electrical, slack and clocks passed on its build
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``release-1.5.rst``
+   * - whole sign-off 16, make signoff from a clean checkout beside the locked limits
+     - 8ab28dd
+     - SIGNOFF FAIL on record alone (the three new crossing bounds, then recorded) and open on TopMetal2 density, 30 passed, every own check passed
+     - +0.375
+     - 0
+     - +0.079
+     -
+     - TM2.c only (density)
+     - 1,192,119
+     - ``release-1.5.rst``

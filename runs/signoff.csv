@@ -6,17 +6,17 @@ pam,bench_tile_cycles,3592
 pam,cell_area_um2,1.19923e+06
 pam,core_area_um2,3.14136e+06
 pam,die_area_um2,3.22101e+06
-pam,excepted_endpoints,1566
-pam,exceptions,12
+pam,excepted_endpoints,1572
+pam,exceptions,15
 pam,hold_slack_ns,0.072496
-pam,max_delays_ns,47
+pam,max_delays_ns,51
 pam,multicycles,3
 pam,period_ns,7
 pam,power_mw,40.054
 pam,setup_slack_ns,0.435679
 pam,synth_cells,49156
 pam,tile_cycles_headroom,208
-pam,timed_endpoints,42555
+pam,timed_endpoints,42623
 pam,wire_length_um,3.98888e+06
 pam_eco,bench_edge_flag_pct,18
 pam_eco,bench_lanes,3
