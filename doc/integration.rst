@@ -61,6 +61,19 @@ setup and hold slack at each corner within 5 ps or 0.1% of the period.
 Releases
 --------
 
+Release 1.5 repairs the pixel port, which never took a tile's last beat
+from a source that lowers ``pix_valid`` between offers in step with the
+port's own pattern, the normalizer's latency assertion, which failed
+after a short clk reset, and the AHB front end's hold-back after an hclk
+reset (design review, R-13 to R-16). The first transfer after an hclk
+reset takes one hclk cycle more, and the cycle counts of the engine are
+unchanged. The flow placed and routed the RTL again, so every mask
+changes. The chip takes a new GDS, netlist, SPEF, Liberty views and
+constraints, whose three handshake crossings carry a 4 ns bound, and
+keeps its floorplan: sign-off judges the layout against release 1.4's
+DEF and finds the outline, ports, pins and pin order unchanged, and the
+LEF differs from release 1.4's only in the pins' antenna figures.
+
 Release 1.4 recovers power by clock gating, and by leaving the coarse
 memory disabled for the reads that no lane uses: the same function,
 cycle counts, clocks, outline, pins and pin order as release 1.3, at
@@ -102,9 +115,12 @@ layout of release 1.0, which changed the refit's one-sided rule
 (specification, section Refit).
 
 Each release is built from its own commit with ``make signoff`` in a
-clean checkout. Release 1.4 is built by the flow (``make gds views``);
-its ``make signoff`` also rebuilds release 1.3 (``make start`` and ``make
-eco``, each checked by hash) for the comparison. Release 1.3 is built by ``make eco``, which rebuilds
+clean checkout. Release 1.5 is built by the flow (``make gds views``);
+its ``make signoff`` also rebuilds release 1.4 from that release's commit
+(``make previous``, every committed view compared) for the comparison.
+Release 1.4 is built by the flow as well; its ``make signoff`` also
+rebuilds release 1.3 (``make start`` and ``make eco``, each checked by
+hash) for the comparison. Release 1.3 is built by ``make eco``, which rebuilds
 release 1.2 from that release's commit (``make start``, checked by hash)
 and then applies the metal ECO, with ``signoff/pam.toml``. Release 1.2
 is built by the flow (``make gds views``) at its commit. Release 1.1 is
