@@ -1,9 +1,10 @@
 Release 1.5
 ===========
 
-Release 1.5 is the commit that brings in the figures of whole sign-off
-run 16, which ``make signoff`` ran from a clean checkout of commit
-8ab28dd. The commits between them change documents, tests and the
+Release 1.5 is commit 3df4aa5, which brings in the figures of whole
+sign-off run 16, which ``make signoff`` ran from a clean checkout of
+commit 8ab28dd. The records of the release run and of CI are committed
+after it. The commits between them change documents, tests and the
 recorded constraint figures, not the layout's inputs. It repairs three
 faults of release 1.4 at the pixel port, in the normalizer's latency
 assertion and in the AHB front end's hold-back after an hclk reset, and
@@ -152,6 +153,24 @@ Runs
    (slow) and +0.332 ns of hold (fast) over 103 enables, and
    ``signoff run signoff/pam_slow_power.toml --only power`` gave 34.07 mW
    at the slow corner (33.84 mW in release 1.4).
+
+4. ``signoff run signoff/pam.toml --release`` ran from a clean checkout
+   of 3df4aa5 on run 16's build, in 49 minutes beside CI::
+
+      FAIL  drc          3 of 4 items passed, 2330 s
+              fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' ...
+      PASS  faults       10 of 10 items passed, 572 s
+      PASS  record       21 of 21 items passed, 0 s
+      SIGNOFF FAIL pam (not signed off): 32 passed; failed: drc; not applicable: levels
+
+   It failed on the listed TopMetal2 item alone, which a release allows
+   no more than any other open item.
+
+5. CI (``.ci/run`` with an empty HOME) on a clean checkout of 3df4aa5
+   passed 34 of 34 steps in 30 minutes, beside the release run. On
+   d08caf2 it had failed one step, ``shadow_fault``, whose planted result
+   fault no longer showed in the ``stalls`` run; the target now uses
+   ``long_stall`` (the commit before 3df4aa5).
 
 .. list-table:: Against release 1.4
    :header-rows: 1

@@ -359,3 +359,13 @@ placed or routed layout, macros aside.
      - TM2.c only (density)
      - 1,192,119
      - ``release-1.5.rst``
+   * - release 1.5, signoff run --release on run 16's build
+     - 3df4aa5
+     - SIGNOFF FAIL on the one listed item (TopMetal2 density); 32 passed, 10 of 10 faults, 21 of 21 recorded figures
+     - +0.375
+     - 0
+     - +0.079
+     -
+     - TM2.c only (density)
+     - 1,192,119
+     - ``release-1.5.rst``
