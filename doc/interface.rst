@@ -271,10 +271,12 @@ full-resolution score leaves the normalizer. It varies with the content,
 because a block whose window starts in the last column of a memory word
 reads one word more a row, and with the hand-over, because a tile taken
 right after another waits for that tile's last full-resolution row. A
-search starts while the previous search's last scores are still
-leaving the normalizer, so in sustained operation CYCLES exceeds the
-interval between records, by 44, 38, 49 and 32 cycles at three to six
-lanes. Over the testbench's 97 tiles, alone and back to back, it reads:
+middle window starts there when it is centred on column 8, and a full
+window when it is centred on column 8, 16 or 24. The table holds for any
+content. Its low end is reached when no window starts in the last column
+of a word, and its high end when every window of the middle and full
+levels does, whatever the tile before held. A tile taken a few cycles later than right after another
+reads between the two columns.
 
 .. list-table::
    :header-rows: 1
@@ -289,11 +291,18 @@ lanes. Over the testbench's 97 tiles, alone and back to back, it reads:
      - 2,751 to 2,755
      - 2,755 to 2,759
    * - 5
-     - 2,344 to 2,353
-     - 2,350 to 2,359
+     - 2,344 to 2,363
+     - 2,350 to 2,369
    * - 6
      - 1,917 to 1,921
      - 1,917 to 1,921
+
+A search can start up to 44, 38, 49 and 32 cycles at three to six lanes
+before the last score of the search before it leaves the normalizer,
+whatever the content. So with ``res_ready`` high, the interval between a
+record and the one before is at least the later tile's CYCLES less that
+figure. It is exactly that when the tile is already held for search as
+the last full-resolution row of the search before it starts.
 
 STATUS.IDLE is 1 when no tile is partly received, held for search or
 being searched and the refit has no record to finish. Records may still

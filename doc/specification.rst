@@ -209,10 +209,10 @@ block's drain, the normalizer's latency, the sorter and the first rows of
 the next level, about 45 cycles each) and the start of the next tile.
 
 A tile that arrives with the engine idle and the output buffer empty
-gives its record on ``res_valid`` at most 3,679, 2,808, 2,406 and 1,974
-clk cycles after its last beat at three to six lanes, over the
-testbench's tiles. That is 14 cycles from the last beat to the start of
-the search, the search itself (CYCLES in the interface specification)
+gives its record on ``res_valid`` at most 3,679, 2,808, 2,416 and 1,974
+clk cycles after its last beat at three to six lanes. That is 14 cycles
+from the last beat to the start of the search, the search itself (at
+most the largest CYCLES of a tile alone in the interface specification)
 and 39 cycles from the last score through the refit to the output
 registers.
 
@@ -221,11 +221,29 @@ Block overlap
 
 The window unit keeps a second set of row buffers and loads the next
 block's first rows while the current block works on its last template
-rows, so a block start costs no cycles. A block's sums leave the
+rows. A block start waits only for the rows that the last template row
+leaves no time to read, at most 11 cycles. A block's sums leave the
 accumulators through a second bank before the next block writes them,
 one offset a cycle into the normalizer, so no sum is overwritten before
 it is drained. At a level change the next level's blocks can only start
 once the sorter holds the last score of the level before.
+
+The window rows are read one memory word a cycle. A row of a window takes
+three words at the middle level and five at full resolution, and one more
+when the window starts in the last column of a word. The extra word delays
+the read that follows it by one cycle, but its own row is complete no
+later, because the alignment then needs no final shift cycle. The first
+block of the middle and full levels waits for the three first rows of
+each of its windows, read back to back, so windows in the last column add
+2 cycles a level with one window a block and 5 with two. At five lanes a
+middle block start also waits for one row of the block's first window and
+three of its second, so windows in the last column add 3 cycles at each
+of the three. At the other lane counts a block start waits at most for one
+row a window, which is complete no later with the extra word. The content
+changes the search's length in no other way, and a longer read never
+makes a later row start earlier. So CYCLES (interface specification,
+Registers) lies in a range of 4 cycles at three, four and six lanes and
+19 at five, whatever the content.
 
 Sorter
 ------

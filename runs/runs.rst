@@ -369,3 +369,13 @@ placed or routed layout, macros aside.
      - TM2.c only (density)
      - 1,192,119
      - ``release-1.5.rst``
+   * - search length at three to six lanes, RTL simulation of the worst-case and low-end tiles
+     - c2f0369
+     - CYCLES and the lone tile's latency bounded for any content; five lanes' figures raised to 2,363, 2,369 and 2,416
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``search-cycles.rst``
