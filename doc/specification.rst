@@ -221,11 +221,10 @@ Block overlap
 
 The window unit keeps a second set of row buffers and loads the next
 block's first rows while the current block works on its last template
-rows. A block start waits only for the rows that the last template row
-leaves no time to read, at most 11 cycles. A block's sums leave the
-accumulators through a second bank before the next block writes them,
-one offset a cycle into the normalizer, so no sum is overwritten before
-it is drained. At a level change the next level's blocks can only start
+rows. A block start within a level can still wait for its first rows,
+for at most 11 cycles. A block's sums leave the accumulators through a
+second bank before the next block writes them, one offset a cycle into
+the normalizer, so no sum is overwritten before it is drained. At a level change the next level's blocks can only start
 once the sorter holds the last score of the level before.
 
 The window rows are read one memory word a cycle. A row of a window takes
