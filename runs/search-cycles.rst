@@ -60,7 +60,11 @@ The first figure is with no window in the last column, the second with
 every window there. The other waits for rows (the coarse level's, and the
 full level's second block at three, four and six lanes) and every other
 part of the search (the work-list cycles, the waits for the next level's
-centres and the end of the search) were equal in the two tiles.
+centres and the end of the search) were equal in the two tiles. Within
+the coarse level, the last block's start waited 1, 2, 3 and 11 cycles at
+three to six lanes, and blocks 1 to 3 waited 2 cycles each at six lanes.
+That 11 is the longest wait at a block start within a level that the
+specification gives.
 
 Runs
 ----
