@@ -183,11 +183,13 @@ performed, and every transfer is answered exactly once, whatever the
 timing and length of a clk reset.
 
 A transfer crosses one hclk cycle after its address phase when the
-front end is free, and up to three cycles after it directly after
-another transfer or as the first transfer after an hclk reset. The
-clk side answers a register access at once and a template access when
-the template memory is free, and the acknowledge returns through a
-two-stage synchronizer.
+front end is free, up to two cycles after it one idle cycle after
+another transfer, and up to three directly after another transfer or as
+the first transfer after an hclk reset. That reset adds one cycle when
+it withdrew a transfer and two when it withdrew a template read that a
+search was holding. The clk side answers a register access at once and
+a template access when the template memory is free, and the acknowledge
+returns through a two-stage synchronizer.
 The data phase of a transfer that crosses is therefore at most:
 
 .. list-table::
@@ -361,9 +363,9 @@ complete a later transfer.
 The front end passes the clk domain's up flag through a synchronizer. A
 transfer that finds the domain down waits in the front end for up to
 eight hclk cycles, without a request to the clk side. If the up flag
-returns within the wait, the transfer is passed on, performed after the
-release and answered OKAY. Otherwise the front end answers ERROR itself
-and nothing is performed. A transfer whose
+returns within the wait, the transfer is passed on and answered after
+the release as at any other time. Otherwise the front end answers ERROR
+itself and nothing is performed. A transfer whose
 address phase begins 40 ns or more after ``rst_n`` fell, with ``rst_n``
 low until its response, has a data phase of exactly 10 hclk cycles:
 ``ahb_hreadyout`` is low in the first 9 and ``ahb_hresp`` is ERROR in
@@ -375,12 +377,17 @@ transfers take 10 again. A transfer that is under way when ``rst_n``
 falls, or begins less than 40 ns after, ends no later than 16 hclk
 cycles after its address phase or 13 hclk cycles after the first hclk
 edge that follows the fall, whichever is later. For a transfer answered
-ERROR the first figure is 10 in place of 16. One performed after the
-wait has a data phase of at most 14 hclk cycles on its own and 16
-directly after another transfer. A search never holds the template memory then,
-because the reset clears every tile. A transfer whose address phase is
-sampled 15 ns or more after ``rst_n`` rises is always performed, 8 ns
-when every synchronizer resolves at its first edge. No clk reset can hold
+ERROR because of the reset the first figure is 10 in place of 16. For
+any other first transfer after an hclk reset it is 17 when that reset
+withdrew a transfer, and 18 when it withdrew a template read that a
+search was holding. One passed on after the wait has a data phase of at
+most 14 hclk cycles on its own, 15 one idle cycle after another
+transfer, and 16 directly after another transfer or as the first
+transfer after an hclk reset (17 and 18 when that reset withdrew a
+transfer, as above). A search never holds the template memory then, because the reset clears
+every tile. A transfer whose address phase is sampled 15 ns or more
+after ``rst_n`` rises is never refused because of the reset, 8 ns when
+every synchronizer resolves at its first edge. No clk reset can hold
 the bus, however long it lasts, so ``rst_n`` may come from a register on
 the same bus.
 
@@ -434,6 +441,6 @@ Requests that meet
    * - transfer acknowledged just before a clk reset
      - completes with OKAY and its data. A template write was written
    * - clk reset during a pending transfer, before its acknowledge
-     - ERROR with nothing performed, or OKAY with the transfer performed
-       after the release if the domain is up again within the front
-       end's wait, within the bounds given in Resets
+     - ERROR with nothing performed, or, if the domain is up again
+       within the front end's wait, passed on and answered after the
+       release as at any other time, within the bounds given in Resets

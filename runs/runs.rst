@@ -379,3 +379,13 @@ placed or routed layout, macros aside.
      -
      -
      - ``search-cycles.rst``
+   * - AHB transfers passed on after the front end's wait, RTL simulation of 890,000 transfers against clk resets
+     - db9d748
+     - figures for a transfer refused for its size or address and for the first after an hclk reset; 15 one idle cycle after a transfer, 17 and 18 after an hclk reset that withdrew one
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``ahb-reset-waits.rst``
